@@ -41,23 +41,27 @@ set reseq [lindex $reseq 0]
 lassign [size_of [lindex $slices 0]] slice_width slice_height
 lassign [size_of $reseq] reseq_width reseq_height
 
-set x $edge
+# Each partition after the first goes a channel east of the last one's placed
+# edge, less 0.05 um and rounded down to the site grid. place_macro can then
+# shift it east by half a track for its pins and the channel stays under 10 um.
+lassign [site_ceiling $edge $edge] x y
 foreach slice $slices {
-  place_on_grid $slice {*}[site_ceiling $x $edge] R0
-  set x [expr { $x + $slice_width + $channel }]
+  place_on_grid $slice $x $y R0
+  set x [expr { double([[$slice getBBox] xMax]) / $dbu + $channel - 0.05 }]
 }
-set slices_east [expr { $x - $channel }]
+set slices_east [expr { double([[[lindex $slices end] getBBox] xMax]) / $dbu }]
 
 # RESEQ
 # In the north-east corner, under the completion pins, with the ECO margin to
 # the north die edge.
-set reseq_x [expr { $die_width - $edge - $reseq_width }]
 set reseq_y [expr { $die_height - $::env(RESEQ_MARGIN_UM) - $reseq_height }]
-place_on_grid $reseq $reseq_x $reseq_y R0
+place_on_grid $reseq $x $reseq_y R0
 set reseq_box [$reseq getBBox]
 set reseq_x [expr { double([$reseq_box xMin]) / $dbu }]
-if { $reseq_x - $slices_east < $channel - 0.1 || $reseq_x - $slices_east > $channel + 0.6 } {
-  utl::error FLW 963 [format "top floorplan: %.2f um between u_slice3 and the reseq" [expr { $reseq_x - $slices_east }]]
+set reseq_east [expr { $die_width - double([$reseq_box xMax]) / $dbu }]
+if { $reseq_x - $slices_east > $channel || $reseq_east < $edge } {
+  utl::error FLW 963 [format "top floorplan: %.2f um between u_slice3 and the reseq, %.2f um to the east edge" \
+    [expr { $reseq_x - $slices_east }] $reseq_east]
 }
 
 # No cells in the margin above the reseq, which keeps its tracks for the

@@ -25,30 +25,47 @@ if { $channel < 6.0 } {
 }
 utl::info FLW 934 [format "reseq floorplan: %d window pairs with %.2f um channels" $pairs $channel]
 
+# The channels carry the macros' wires up to the logic and hold only the hold buffers at the
+# pins. Logic placed deeper in them had its wires cross the macro row, where no horizontal
+# track is free, so the middle of each channel is blocked outright.
+set pin_room 4.0
 set x $core_x1
 foreach {west east} $windows {
   place_on_grid $west $x $core_y1 MY
   place_on_grid $east [expr { $x + $window_width + $channel }] $core_y1 R0
-  keep_pin_room $west 4.0
-  keep_pin_room $east 4.0
+  keep_pin_room $west $pin_room
+  keep_pin_room $east $pin_room
+  set west_box [$west getBBox]
+  set east_box [$east getBBox]
+  set reach [expr { round($pin_room * $dbu) }]
+  odb::dbBlockage_create $block [expr { [$west_box xMax] + $reach }] [$west_box yMin] \
+    [expr { [$east_box xMin] - $reach }] [$west_box yMax]
   set x [expr { $x + 2 * $window_width + $channel }]
 }
 
 # PINS
-# Completion ports on the north edge, one core after another, egress on the east edge, and the
-# links to the top on the west edge.
+# Completion ports on the north edge, egress on the east edge, and the links to the top on the
+# west edge.
 set die [$block getDieArea]
 set die_x1 [expr { double([$die xMin]) / $dbu }]
 set die_x2 [expr { double([$die xMax]) / $dbu }]
 set die_y1 [expr { double([$die yMin]) / $dbu }]
 set die_y2 [expr { double([$die yMax]) / $dbu }]
 
+# Bit k of every core stands side by side, so that each window's write multiplexer for bit k
+# draws its 16 inputs from a few microns of the edge. In core order the multiplexers spanned the
+# whole width and global routing did not converge. The valid and ready pins stand in the middle.
+set cores [llength [get_ports {cpl_valid[*]}]]
+set bits [expr { [llength [get_ports {cpl_data[*]}]] / $cores }]
 set completion {}
-for { set core_index 0 } { $core_index < [llength [get_ports {cpl_valid[*]}]] } { incr core_index } {
-  set low [expr { 68 * $core_index }]
-  lappend completion "cpl_valid\[$core_index\]" "cpl_ready\[$core_index\]"
-  for { set bit $low } { $bit < $low + 68 } { incr bit } {
-    lappend completion "cpl_data\[$bit\]"
+for { set bit 0 } { $bit < $bits } { incr bit } {
+  if { $bit == $bits / 2 } {
+    for { set core_index 0 } { $core_index < $cores } { incr core_index } {
+      lappend completion "cpl_valid\[$core_index\]" "cpl_ready\[$core_index\]"
+    }
+  }
+  for { set core_index 0 } { $core_index < $cores } { incr core_index } {
+    lappend completion "cpl_data\[[expr { $bits * $core_index + $bit }]\]"
   }
 }
 pin_row top [expr { $die_x1 + 1.0 }] [expr { $die_x2 - 1.0 }] $completion
