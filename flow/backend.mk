@@ -6,7 +6,7 @@ BACKEND_SETTINGS = flow/common/backend.mk
 CTS_INPUTS = $(LEVEL_INPUTS) flow/common/place.mk $(BACKEND_SETTINGS) \
              flow/lib/clock_tree.tcl flow/lib/post_cts.tcl
 ROUTE_INPUTS = $(LEVEL_INPUTS) flow/common/place.mk $(BACKEND_SETTINGS) flow/lib/post_global_route.tcl
-FINAL_INPUTS = $(LEVEL_INPUTS) $(BACKEND_SETTINGS)
+FINAL_INPUTS = $(LEVEL_INPUTS) $(BACKEND_SETTINGS) flow/lib/final_layer_rc.tcl flow/lib/final_names.tcl
 VIEWS_INPUTS = $(LEVEL_INPUTS) $(BACKEND_SETTINGS) flow/lib/write_views.tcl
 
 backend_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -99,7 +99,8 @@ report-final-$(1):
 
 # VIEWS
 # LEF abstract and one Liberty view per corner, each corner in its own session, from the mode
-# file without its driving cell.
+# file without its driving cell. Scan enable is left free as well, so that the views keep the
+# scan ports' arcs for the top's shift mode.
 .PHONY: views-$(1)
 views-$(1): $(call stamps,$(1))/views.done
 
@@ -109,7 +110,7 @@ $(call stamps,$(1))/views.hash: FORCE
 $(call stamps,$(1))/views.done: $(call stamps,$(1))/final.done $(call stamps,$(1))/views.hash
 	rm -f $(call results,$(1))/$(1).lef $(call results,$(1))/$(1)_*.lib
 	mkdir -p build/$(1)/views/$(VARIANT)
-	grep -v '^set_driving_cell' flow/$(1)/func.sdc > build/$(1)/views/$(VARIANT)/views.sdc
+	grep -v -e '^set_driving_cell' -e '^set_case_analysis' flow/$(1)/func.sdc > build/$(1)/views/$(VARIANT)/views.sdc
 	for corner in slow typ fast; do \
 	    $(call backend_orfs,$(1)) run RUN_SCRIPT=$(PROJECT_HOME)/flow/lib/write_views.tcl \
 	        RUN_LOG_NAME_STEM=views_$$$$corner VIEW_CORNER=$$$$corner \
@@ -131,7 +132,7 @@ $(call stamps,$(1))/views.done: $(call stamps,$(1))/final.done $(call stamps,$(1
 placed-views-$(1): $(call stamps,$(1))/place.done flow/lib/write_views.tcl
 	rm -rf $(call results,$(1))/placed_views
 	mkdir -p $(call results,$(1))/placed_views build/$(1)/views/$(VARIANT)
-	grep -v '^set_driving_cell' flow/$(1)/func.sdc > build/$(1)/views/$(VARIANT)/views.sdc
+	grep -v -e '^set_driving_cell' -e '^set_case_analysis' flow/$(1)/func.sdc > build/$(1)/views/$(VARIANT)/views.sdc
 	for corner in slow typ fast; do \
 	    $(call backend_orfs,$(1)) run RUN_SCRIPT=$(PROJECT_HOME)/flow/lib/write_views.tcl \
 	        RUN_LOG_NAME_STEM=placed_views_$$$$corner VIEW_CORNER=$$$$corner \

@@ -7,12 +7,16 @@ export PRE_CTS_TCL = $(FLOW_LIB)/clock_tree.tcl
 export POST_CTS_TCL = $(FLOW_LIB)/post_cts.tcl
 export BACKEND_SDC = $(SDC_FILE)
 export MACRO_CLOCK_LEAD_PS = 40
+export HELD_CLOCK_MASTERS = fake*
 
 # ROUTING
 export MIN_CLK_ROUTING_LAYER = M4
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/post_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# FINISHING
+export PRE_FINAL_REPORT_TCL = $(FLOW_LIB)/final_layer_rc.tcl
 
 # VIEWS
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

@@ -49,5 +49,8 @@ export SPARE_BUFFERS = 1150
 export SPARE_CELL = BUFx4_ASAP7_75t_R
 export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_R
 
+# CLOCK TREE
+export CLOCK_BALANCE_TCL = $(BLOCK_DIR)/clock_balance.tcl
+
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl

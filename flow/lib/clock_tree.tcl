@@ -3,12 +3,21 @@
 # is sized and timed with M5's values, which are nearly three times lower.
 set_wire_rc -clock -layer M5
 
+# CLOCK SLEW
+# Sign-off allows 60 ps of clock-pin slew at the typical corner. The flow builds and repairs the
+# tree at the slow corner, where slews run about 15% above typical (69.1 against 60.2 ps at the
+# worst flow_slice pin after the first tree), so the flow holds clock nets to 60 ps there.
+set_max_transition 60 -clock_path [all_clocks]
+
 # MACRO CLOCK PINS
 # The tree builder puts macros on a tree of their own, which can arrive far from the registers.
-# Their clock pins leave the clock net here and are hung on the register tree once it is built.
+# The memories' clock pins leave the clock net here and are hung on the register tree once it
+# is built. Hardened partitions stay on the tree, which balances them by their views' insertion
+# delay.
 set ::macro_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if { ![[$inst getMaster] isBlock] } {
+  set master [$inst getMaster]
+  if { ![$master isBlock] || ![string match $::env(HELD_CLOCK_MASTERS) [$master getName]] } {
     continue
   }
   foreach iterm [$inst getITerms] {

@@ -274,6 +274,11 @@ hang_macros
 hang_macros
 hang_macros
 
+# LEVEL BALANCE
+if { [info exists ::env(CLOCK_BALANCE_TCL)] } {
+  source $::env(CLOCK_BALANCE_TCL)
+}
+
 # CONSTRAINTS
 # Port delays count from the registers' mean clock arrival, so the SDC is read again now that the
 # tree is built. Scan enable stays free and untimed, as it is from the floorplan on.
