@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Hold a placed partition and the flow's settings to the floorplan and scan targets."""
+"""Hold a placed level and the flow's settings to the floorplan and scan targets."""
 import argparse
+import itertools
 import os
 import re
 import subprocess
@@ -13,6 +14,12 @@ MAX_CHAIN = 500
 FLUSH_UM = 0.3
 PIN_ROOM_UM = 4.0
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+
+# TOP LEVEL
+TOP = "fdr_top"
+PARTITIONS = {"flow_slice": 4, "reseq": 1}  # instances of each at the top
+MAX_CHANNEL_UM = 10.0
+MIN_EDGE_UM = 5.0
 
 # Edge of every port, by interface. The first pattern that matches a port binds.
 PIN_SIDES = {
@@ -85,6 +92,69 @@ class Checker:
             if label == "start" and abs(value - TARGET_UTILIZATION) > UTILIZATION_TOLERANCE:
                 self.miss(f"starting utilization {100 * value:.1f}%, target "
                           f"{100 * TARGET_UTILIZATION:.0f}% +- {100 * UTILIZATION_TOLERANCE:.0f}")
+
+    # DIE SHAPE
+    def shape(self):
+        for label, block in (("floorplan", self.floorplan), ("placed", self.block)):
+            points = [(point.getX(), point.getY()) for point in block.getDieAreaPolygon().getPoints()]
+            area = abs(sum(x1 * y2 - x2 * y1 for (x1, y1), (x2, y2) in zip(points, points[1:] + points[:1]))) / 2
+            die = block.getDieArea()
+            if die.dx() * die.dy() == 0 or area != die.dx() * die.dy():
+                self.miss(f"{label}: die is not a rectangle ({len(set(points))} corners, "
+                          f"{self.um(self.um(area)):.1f} of {self.um(self.um(die.dx() * die.dy())):.1f} um2)")
+
+    # PARTITIONS AT THE TOP
+    @staticmethod
+    def facing(first, second, axis):
+        """Gap and channel between two boxes that face each other in x (axis 0) or y (axis 1)."""
+        def turn(box):
+            return box if axis == 0 else (box[1], box[0], box[3], box[2])
+        first, second = sorted((turn(first), turn(second)))
+        start = max(first[1], second[1])
+        end = min(first[3], second[3])
+        if end <= start or second[0] < first[2]:
+            return None, None
+        return second[0] - first[2], turn((first[2], start, second[0], end))
+
+    def partitions(self):
+        for label, block in (("floorplan", self.floorplan), ("placed", self.block)):
+            found = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() in PARTITIONS),
+                           key=lambda inst: inst.getName())
+            for master, count in PARTITIONS.items():
+                have = sum(1 for inst in found if inst.getMaster().getName() == master)
+                if have != count:
+                    self.miss(f"{label}: {have} instances of {master}, expected {count}")
+            unplaced = [inst.getName() for inst in found if not inst.isPlaced()]
+            for name in unplaced:
+                self.miss(f"{label}: partition {name} is not placed")
+            boxes = [(inst.getName(), inst.getBBox()) for inst in found if inst.getName() not in unplaced]
+            boxes = [(name, (box.xMin(), box.yMin(), box.xMax(), box.yMax())) for name, box in boxes]
+
+            # margin to the die edge
+            die = block.getDieArea()
+            for name, box in boxes:
+                margin = min(box[0] - die.xMin(), die.xMax() - box[2], box[1] - die.yMin(), die.yMax() - box[3])
+                if label == "floorplan":
+                    self.notes.append(f"{name} {self.um(margin):.3f} um from the die edge")
+                if margin < round(MIN_EDGE_UM * self.dbu):
+                    self.miss(f"{label}: {name} is {self.um(margin):.3f} um from the die edge, "
+                              f"less than {MIN_EDGE_UM:g}")
+
+            # channels between facing neighbours, with no partition in between
+            for (name, box), (other_name, other_box) in itertools.combinations(boxes, 2):
+                for axis in (0, 1):
+                    gap, channel = self.facing(box, other_box, axis)
+                    if gap is None:
+                        continue
+                    if any(channel[0] < third[2] and third[0] < channel[2] and
+                           channel[1] < third[3] and third[1] < channel[3]
+                           for third_name, third in boxes if third_name not in (name, other_name)):
+                        continue
+                    if label == "floorplan":
+                        self.notes.append(f"channel {name} / {other_name} {self.um(gap):.3f} um")
+                    if gap > round(MAX_CHANNEL_UM * self.dbu):
+                        self.miss(f"{label}: channel {name} / {other_name} is {self.um(gap):.3f} um wide, "
+                                  f"more than {MAX_CHANNEL_UM:g}")
 
     # MACROS
     def pin_edge(self, inst):
@@ -169,7 +239,7 @@ class Checker:
         return min(distances, key=distances.get), layer
 
     def pins(self, top_layer):
-        rules = PIN_SIDES[self.name]
+        rules = PIN_SIDES.get(self.name)
         for bterm in self.block.getBTerms():
             name = bterm.getName()
             side, layer = self.pin_side(bterm)
@@ -178,11 +248,12 @@ class Checker:
                 continue
             if bterm.getSigType() in ("POWER", "GROUND"):
                 continue
-            wanted = next((edge for pattern, edge in rules if re.match(pattern, name)), None)
-            if wanted is None:
-                self.miss(f"port {name} has no side in the pin plan")
-            elif side != wanted:
-                self.miss(f"port {name} is on the {side} edge, not the {wanted}")
+            if rules is not None:
+                wanted = next((edge for pattern, edge in rules if re.match(pattern, name)), None)
+                if wanted is None:
+                    self.miss(f"port {name} has no side in the pin plan")
+                elif side != wanted:
+                    self.miss(f"port {name} is on the {side} edge, not the {wanted}")
             if LAYERS.index(layer) > LAYERS.index(top_layer):
                 self.miss(f"port {name} is on {layer}, above {top_layer}")
 
@@ -312,35 +383,46 @@ def main():
     import odb
 
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--block", required=True, choices=sorted(PIN_SIDES))
+    parser.add_argument("--block", required=True, choices=sorted(list(PIN_SIDES) + [TOP]))
     parser.add_argument("--db", required=True, help="placed database")
     parser.add_argument("--floorplan", help="floorplan database (default: 2_floorplan.odb beside --db)")
+    parser.add_argument("--config", help="level settings (default: flow/BLOCK/config.mk)")
     args = parser.parse_args()
 
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     floorplan_path = args.floorplan or os.path.join(os.path.dirname(args.db), "2_floorplan.odb")
     settings = [os.path.join(root, f"flow/common/{name}.mk")
                 for name in ("platform", "synth", "floorplan", "place")]
-    settings.append(os.path.join(root, f"flow/{args.block}/config.mk"))
-    for path in [args.db, floorplan_path] + settings:
+    settings.append(args.config or os.path.join(root, f"flow/{args.block}/config.mk"))
+    limits_path = os.path.join(root, f"signoff/{args.block}.limits.toml")
+    for path in [args.db, floorplan_path, limits_path] + settings:
         if not os.path.isfile(path):
             print(f"MISS {args.block}: {path} not found")
             sys.exit(1)
-    with open(os.path.join(root, f"signoff/{args.block}.limits.toml"), "rb") as handle:
+    with open(limits_path, "rb") as handle:
         limits = tomllib.load(handle)
 
     blocks = []
     for path in (args.db, floorplan_path):
         database = odb.dbDatabase.create()
         odb.read_db(database, path)
-        blocks.append(database.getChip().getBlock())
+        chip = database.getChip()
+        if chip is None or chip.getBlock() is None:
+            print(f"MISS {args.block}: {path} holds no block")
+            sys.exit(1)
+        blocks.append(chip.getBlock())
 
     checker = Checker(args.block, *blocks)
-    checker.utilization()
-    checker.macro_rules()
+    checker.shape()
+    if args.block == TOP:
+        checker.partitions()
+    else:
+        checker.utilization()
+        checker.macro_rules()
     top_layer = checker.layers(settings, limits)
     checker.pins(top_layer)
-    checker.scan()
+    if args.block != TOP:
+        checker.scan()
 
     for note in checker.notes:
         print(f"  {note}")

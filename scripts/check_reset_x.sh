@@ -10,8 +10,9 @@ kit_cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p
 test -f "$kit_cells" || { echo "reset_x: FAIL, kit cell model $kit_cells missing"; exit 1; }
 command -v iverilog >/dev/null || { echo "reset_x: FAIL, iverilog not found"; exit 1; }
 
-# Icarus rejects the kit model's timing checks, so a run-time copy drops its specify blocks
-sed '/^\s*specify/,/^\s*endspecify/d' "$kit_cells" > "$out/kit_cells.v"
+# The kit model is read whole. Its flops and clock gate sample their inputs through the
+# delayed_* nets of the timing checks, and without the specify blocks QN and GCLK stay unknown.
+cp "$kit_cells" "$out/kit_cells.v"
 
 iverilog -g2012 -o "$out/reset_x.vvp" -s reset_x_tb \
   rtl/fdr_pkg.sv rtl/models/mem_inject_pkg.sv rtl/models/*_model.sv rtl/models/fake*.sv \

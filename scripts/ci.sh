@@ -68,6 +68,8 @@ reseq_job=$!
 
 scripts/check_reset_x.sh >build/ci/reset-x.log 2>&1
 record reset-x $?
+make -s check-tests >build/ci/check-tests.log 2>&1
+record check-tests $?
 wait $top_job
 record function-fdr_top $?
 wait $slice_job

@@ -1,0 +1,89 @@
+#!/usr/bin/env bash
+# Usage: tests/run_check_tests.sh [ir] [floorplan]   (both when none is named)
+# Generated databases go to CHECK_TESTS_DIR, by default build/check_tests.
+set -u
+cd "$(dirname "$0")/.."
+
+groups=${*:-ir floorplan}
+out=${CHECK_TESTS_DIR:-build/check_tests}
+cases=tests/cases
+passed=0
+failed=0
+
+# Run one case and look for its expected last word and line in the output.
+expect() {
+  local name=$1 outcome=$2 line=$3
+  shift 3
+  local output status
+  output=$("$@" 2>&1)
+  status=$?
+  if { [ "$outcome" = pass ] && [ $status -eq 0 ]; } || { [ "$outcome" = fail ] && [ $status -ne 0 ]; }; then
+    if grep -qF -- "$line" <<<"$output"; then
+      echo "ok      $name"
+      passed=$((passed + 1))
+      return
+    fi
+  fi
+  echo "FAILED  $name: expected $outcome with '$line', got exit $status"
+  sed 's/^/        /' <<<"$output" | tail -n 15
+  failed=$((failed + 1))
+}
+
+# IR SPLIT
+if [[ " $groups " == *" ir "* ]]; then
+  split="python3 scripts/check_ir_split.py"
+  expect ir/good pass "check_ir_split: pass" \
+    $split $cases/ir_fdr_top.json $cases/ir_flow_slice.json $cases/ir_reseq.json
+  expect ir/top_over fail "fdr_top: static IR drop 2.300% is over its share of 2%" \
+    $split $cases/ir_fdr_top_over.json $cases/ir_flow_slice.json $cases/ir_reseq.json
+  expect ir/partition_over fail "flow_slice: static IR drop 1.200% is over its share of 1%" \
+    $split $cases/ir_fdr_top.json $cases/ir_flow_slice_over.json $cases/ir_reseq.json
+  expect ir/not_run fail "reseq: the ir check was not run" \
+    $split $cases/ir_fdr_top.json $cases/ir_flow_slice.json $cases/ir_reseq_not_run.json
+  expect ir/check_error fail "fdr_top: the ir check ended 'error'" \
+    $split $cases/ir_fdr_top_error.json $cases/ir_flow_slice.json $cases/ir_reseq.json
+  expect ir/no_figure fail "flow_slice: the ir check gave no ir_drop_pct figure" \
+    $split $cases/ir_fdr_top.json $cases/ir_flow_slice_no_figure.json $cases/ir_reseq.json
+  expect ir/missing_report fail "No such file or directory" \
+    $split $cases/ir_fdr_top.json $cases/ir_flow_slice.json $out/absent/report.json
+  expect ir/missing_level fail "reseq: no report given" \
+    $split $cases/ir_fdr_top.json $cases/ir_flow_slice.json
+  expect ir/twice fail "flow_slice: more than one report given" \
+    $split $cases/ir_fdr_top.json $cases/ir_flow_slice.json $cases/ir_flow_slice.json $cases/ir_reseq.json
+fi
+
+# FLOORPLAN
+if [[ " $groups " == *" floorplan "* ]]; then
+  floorplan="python3 scripts/check_floorplan.py"
+  databases=$out/floorplan
+  slice=build/flow_slice/results/asap7/flow_slice/base
+  reseq=build/reseq/results/asap7/reseq/base
+  expect floorplan/make_cases pass "top_good_placed.odb" \
+    python3 tests/floorplan/make_cases.py --out $databases
+
+  expect floorplan/flow_slice pass "check_floorplan flow_slice: pass" \
+    $floorplan --block flow_slice --db $slice/3_place.odb --floorplan $slice/2_floorplan.odb
+  expect floorplan/reseq pass "check_floorplan reseq: pass" \
+    $floorplan --block reseq --db $reseq/3_place.odb --floorplan $reseq/2_floorplan.odb
+  expect floorplan/top pass "check_floorplan fdr_top: pass" \
+    $floorplan --block fdr_top --db $databases/top_good_placed.odb --floorplan $databases/top_good_floorplan.odb
+
+  expect floorplan/flow_slice_narrow_core fail "MISS flow_slice: starting utilization" \
+    $floorplan --block flow_slice --db $slice/3_place.odb --floorplan $databases/flow_slice_narrow_core_floorplan.odb
+  expect floorplan/reseq_tall_core fail "MISS reseq: starting utilization" \
+    $floorplan --block reseq --db $reseq/3_place.odb --floorplan $databases/reseq_tall_core_floorplan.odb
+  expect floorplan/top_channel_12um fail "channel u_slice0 / u_slice1 is 12.000 um wide" \
+    $floorplan --block fdr_top --db $databases/top_good_placed.odb --floorplan $databases/top_channel_12um_floorplan.odb
+  expect floorplan/top_edge_4um fail "u_slice0 is 4.000 um from the die edge" \
+    $floorplan --block fdr_top --db $databases/top_good_placed.odb --floorplan $databases/top_edge_4um_floorplan.odb
+  expect floorplan/top_notched_die fail "floorplan: die is not a rectangle" \
+    $floorplan --block fdr_top --db $databases/top_good_placed.odb --floorplan $databases/top_notched_die_floorplan.odb
+  expect floorplan/top_routing_m8 fail "MAX_ROUTING_LAYER M8 is above M7" \
+    $floorplan --block fdr_top --db $databases/top_good_placed.odb --floorplan $databases/top_good_floorplan.odb \
+    --config $cases/fdr_top_routing_m8.mk
+  expect floorplan/missing_database fail "not found" \
+    $floorplan --block fdr_top --db $databases/absent.odb --floorplan $databases/top_good_floorplan.odb
+fi
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ] && [ $passed -gt 0 ]
