@@ -15,7 +15,7 @@ backend_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                WORK_HOME=$(PROJECT_HOME)/build/$(1) FLOW_VARIANT=$(VARIANT) \
                PROJECT_HOME=$(PROJECT_HOME) NUM_CORES=$(NUM_CORES) \
                DONT_USE_CELLS='$(FLOW_DONT_USE)' \
-               $(if $(BLOCK_RTL),BLOCK_RTL='$(abspath $(BLOCK_RTL))')
+               $(if $(BLOCK_RTL),BLOCK_RTL='$(abspath $(BLOCK_RTL))') $$(BACKEND_OVERRIDES_$(1))
 
 stage_reports = build/$(1)/reports/$(VARIANT)/$(2)
 
@@ -147,7 +147,7 @@ placed-views-$(1): $(call stamps,$(1))/place.done flow/lib/write_views.tcl
 
 endef
 
-$(foreach level,$(PARTITIONS),$(eval $(call backend_rules,$(level))))
+$(foreach level,$(PARTITIONS) fdr_top,$(eval $(call backend_rules,$(level))))
 
 # AGGREGATES
 .PHONY: cts route final views

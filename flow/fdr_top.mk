@@ -2,9 +2,10 @@
 # The stages of fdr_top come from level_rules in flow.mk. This file adds the
 # partitions' abstracts and timing views to them, and the ECO route trial.
 
-# The top reads the views written from the placed partitions (make placed-views-<block>)
-# until the routed partitions' views exist; TOP_VIEWS_FROM=routed selects those.
-TOP_VIEWS_FROM ?= placed
+# The top reads the routed partitions' views (make views-<block>). TOP_VIEWS_FROM=placed selects
+# the views written from the placed partitions instead, so that the top can be floorplanned and
+# placed before the partitions are routed.
+TOP_VIEWS_FROM ?= routed
 ifeq ($(TOP_VIEWS_FROM),placed)
 FLOW_SLICE_VIEWS ?= $(PROJECT_HOME)/build/flow_slice/results/asap7/flow_slice/base/placed_views
 RESEQ_VIEWS ?= $(PROJECT_HOME)/build/reseq/results/asap7/reseq/base/placed_views
@@ -14,6 +15,11 @@ RESEQ_VIEWS ?= $(PROJECT_HOME)/build/reseq/results/asap7/reseq/base
 endif
 export FLOW_SLICE_VIEWS RESEQ_VIEWS
 
+# The partitions' typical views replace the slow ones that the back-end settings would give
+# the top's typical-corner reports.
+BACKEND_OVERRIDES_fdr_top = TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(QUEUE_LIB) \
+    $(FLOW_SLICE_VIEWS)/flow_slice_typ.lib $(RESEQ_VIEWS)/reseq_typ.lib'
+
 TOP_VIEWS = $(FLOW_SLICE_VIEWS)/flow_slice.lef $(FLOW_SLICE_VIEWS)/flow_slice_slow.lib \
             $(FLOW_SLICE_VIEWS)/flow_slice_fast.lib \
             $(RESEQ_VIEWS)/reseq.lef $(RESEQ_VIEWS)/reseq_slow.lib $(RESEQ_VIEWS)/reseq_fast.lib
@@ -21,11 +27,15 @@ TOP_VIEWS = $(FLOW_SLICE_VIEWS)/flow_slice.lef $(FLOW_SLICE_VIEWS)/flow_slice_sl
 # PARTITION VIEWS
 # Synthesis needs the views to exist, the floorplan reruns when their content
 # changes. A missing view stops the build.
-$(call stamps,fdr_top)/views.hash: FORCE
+ifeq ($(TOP_VIEWS_FROM),placed)
+$(call stamps,fdr_top)/partition_views.hash: FORCE
+else
+$(call stamps,fdr_top)/partition_views.hash: FORCE $(call stamps,flow_slice)/views.done $(call stamps,reseq)/views.done
+endif
 	@$(PYTHON) flow/lib/stamp.py $@ $(TOP_VIEWS) -- $(VARIANT)
 
-$(call stamps,fdr_top)/synth.done: | $(call stamps,fdr_top)/views.hash
-$(call stamps,fdr_top)/floorplan.done: $(call stamps,fdr_top)/views.hash
+$(call stamps,fdr_top)/synth.done: | $(call stamps,fdr_top)/partition_views.hash
+$(call stamps,fdr_top)/floorplan.done: $(call stamps,fdr_top)/partition_views.hash
 
 # ECO ROUTE TRIAL
 # Global route of the ECO revision's completion nets on the placed base, with

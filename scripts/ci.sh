@@ -7,7 +7,7 @@ mkdir -p build/ci
 passed=0
 failed=0
 levels="flow_slice reseq fdr_top"
-function_checks=${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}
+function_checks=${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
 
 verdict_ok() {
   tail -n 1 "$1" | grep -Eq "SIGNOFF (PASS|PARTIAL|OPEN)"

@@ -35,6 +35,12 @@ reason = "scan flops are swapped in and stitched by location after synthesis"
 # HARDENED PARTITIONS
 [[macro]]
 name = "flow_slice"
+lef = "build/flow_slice/results/asap7/flow_slice/base/flow_slice.lef"
+gds = "build/flow_slice/results/asap7/flow_slice/base/6_final.gds"
+lib = { slow = "build/flow_slice/results/asap7/flow_slice/base/flow_slice_slow.lib", typical = "build/flow_slice/results/asap7/flow_slice/base/flow_slice_typ.lib", fast = "build/flow_slice/results/asap7/flow_slice/base/flow_slice_fast.lib" }
 
 [[macro]]
 name = "reseq"
+lef = "build/reseq/results/asap7/reseq/base/reseq.lef"
+gds = "build/reseq/results/asap7/reseq/base/6_final.gds"
+lib = { slow = "build/reseq/results/asap7/reseq/base/reseq_slow.lib", typical = "build/reseq/results/asap7/reseq/base/reseq_typ.lib", fast = "build/reseq/results/asap7/reseq/base/reseq_fast.lib" }
