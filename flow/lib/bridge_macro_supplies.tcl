@@ -3,6 +3,10 @@
 # cell rail to land on, so they form an island joined only by the top's grid. Each M4 supply pin
 # of such a macro is extended on M4 across the halo on the pin side to the first core strap of its
 # net, and joined to it by a via, so that every supply net is one piece inside the partition.
+# Only every eighth supply stripe of a pin is bridged, about one every 6 um. With every stripe
+# bridged, the M4 bridges filled the macros' pin access area and detailed routing of flow_slice
+# still had about 1,600 M4 shorts and spacing faults after five iterations.
+set bridge_step 8
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set m4 [$tech findLayer M4]
@@ -51,9 +55,13 @@ foreach inst [$block getInsts] {
     set swire [$strap getSWire]
     set strap_x [expr { ([$strap xMin] + [$strap xMax]) / 2 }]
 
+    set stripe 0
     foreach mpin [[$iterm getMTerm] getMPins] {
       foreach geometry [$mpin getGeometry] {
         if { [$geometry getTechLayer] != $m4 } {
+          continue
+        }
+        if { [incr stripe] % $bridge_step != $bridge_step / 2 } {
           continue
         }
         if { $orient in {MY R180} } {

@@ -279,6 +279,41 @@ if { [info exists ::env(CLOCK_BALANCE_TCL)] } {
   source $::env(CLOCK_BALANCE_TCL)
 }
 
+# CLOCK PIN SLEW
+# The tree builder left single registers far from their leaf buffer: one register of flow_slice
+# had 69.1 ps of clock slew at the slow corner and 60.2 ps at typical, against sign-off's 60 ps
+# there. A leaf buffer with a clock pin above 60 ps at the slow corner is sized up, up to three
+# rounds.
+set larger [dict create BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L \
+              BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L]
+for { set round 0 } { $round < 3 } { incr round } {
+  set drivers {}
+  foreach pin [all_registers -clock_pins] {
+    if { [get_property $pin slew_max] <= 60.0 } {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    foreach driver [get_pins -of_objects $net -filter "direction==output"] {
+      lappend drivers [get_full_name [get_cells -of_objects $driver]]
+    }
+  }
+  set sized 0
+  foreach name [lsort -unique $drivers] {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if { ![dict exists $larger $master] } {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
+    incr sized
+  }
+  utl::info FLW 976 "clock pin slew above 60 ps: $sized leaf buffers sized up"
+  if { $sized == 0 } {
+    break
+  }
+  estimate_parasitics -placement
+}
+
 # CONSTRAINTS
 # Port delays count from the registers' mean clock arrival, so the SDC is read again now that the
 # tree is built. Scan enable stays free and untimed, as it is from the floorplan on.

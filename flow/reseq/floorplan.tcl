@@ -25,21 +25,21 @@ if { $channel < 6.0 } {
 }
 utl::info FLW 934 [format "reseq floorplan: %d window pairs with %.2f um channels" $pairs $channel]
 
-# The channels carry the macros' wires up to the logic and hold only the hold buffers at the
-# pins. Logic placed deeper in them had its wires cross the macro row, where no horizontal
-# track is free, so the middle of each channel is blocked outright.
-set pin_room 4.0
+# The channels carry the macros' wires up to the logic above the row and hold the buffers of
+# the macro pins. A soft blockage over each whole channel keeps the global placer out, and the
+# few cells that it still leaves there are moved out before legal placement. Read multiplexers
+# pulled in beside the read pins had their wires cross the macro row, where no horizontal
+# track is free, and global routing did not converge. A hard blockage would leave a hold
+# buffer deep in a channel too far from a legal site.
 set x $core_x1
 foreach {west east} $windows {
   place_on_grid $west $x $core_y1 MY
   place_on_grid $east [expr { $x + $window_width + $channel }] $core_y1 R0
-  keep_pin_room $west $pin_room
-  keep_pin_room $east $pin_room
   set west_box [$west getBBox]
   set east_box [$east getBBox]
-  set reach [expr { round($pin_room * $dbu) }]
-  odb::dbBlockage_create $block [expr { [$west_box xMax] + $reach }] [$west_box yMin] \
-    [expr { [$east_box xMin] - $reach }] [$west_box yMax]
+  set channel_blockage [odb::dbBlockage_create $block [$west_box xMax] [$west_box yMin] \
+    [$east_box xMin] [$west_box yMax]]
+  $channel_blockage setSoft
   set x [expr { $x + 2 * $window_width + $channel }]
 }
 
