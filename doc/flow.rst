@@ -98,6 +98,22 @@ face the channel between them, and neighbouring pairs stand back to back. The
 width of 125.01 um, set by the completion pins, leaves channels of
 (125.01 - 8 x 8.36) / 4 = 14.53 um.
 
+Above the macro row only M2 and M4 run east and west, and over the macros no
+horizontal track is free at all, so the resequencer is limited by horizontal
+routing. Two rules keep its demand down.
+
+- The completion pins are bit-sliced: bit k of all 16 cores stands side by
+  side, so each window's 16-to-1 write multiplexer for bit k draws its inputs
+  from about 2 um of the edge. In core order every multiplexer spanned the
+  whole width.
+- The channels carry only the macros' wires and the buffers at the macro
+  pins. A soft blockage covers each whole channel, and the cells that the
+  global placer still leaves in a channel are moved above the macro row
+  before the scan chains are stitched (``flow/reseq/global_place.tcl``).
+  Read multiplexers placed beside the read pins had their wires cross the
+  macro row. A hard blockage was tried and left cells too far from a legal
+  site for the legalizer.
+
 Macros
 ~~~~~~
 
@@ -105,9 +121,10 @@ The scripts find macros by master name and order them by instance name, so
 no instance is named in them. Each macro is placed on the site grid of the
 core, and ``place_macro`` then moves a mirrored macro by up to half a track
 so that its M4 pins stay on track. A macro therefore sits within 0.3 um of
-its core edges. Rows are cut 1.08 um around every macro. A soft placement
-blockage 4 um deep along each macro's pin edge keeps the global placer away,
-so that the hold buffers that the macro inputs will need find room there.
+its core edges. Rows are cut 1.08 um around every macro. In ``flow_slice`` a
+soft placement blockage 4 um deep along each macro's pin edge keeps the
+global placer away, so that the hold buffers that the macro inputs will need
+find room there. In ``reseq`` the whole channel is kept so.
 
 Pins
 ~~~~
@@ -122,8 +139,9 @@ partition       ports                                                           
                 ``flush``, ``rst_n`` and ``clk``, west of the age macro
 ``flow_slice``  ``res_*``, ``slice_busy``, ``ev_*``, then the scan ports,       north   M5
                 east of the age macro
-``reseq``       ``cpl_valid``, ``cpl_ready`` and ``cpl_data`` of cores 0 to     north   M5
-                15 in turn, two tracks apart
+``reseq``       ``cpl_data`` bit by bit, bit k of cores 0 to 15 side by side,   north   M5
+                with ``cpl_valid`` and ``cpl_ready`` of every core in the
+                middle, two tracks apart
 ``reseq``       ``eg_valid``, ``eg_ready``, ``eg_data``                         east    M4
 ``reseq``       ``issue_*`` and ``drop_*``, then ``clk``, then ``rst_n``,       west    M4
                 ``rel_*``, ``ev_*`` and the scan ports
@@ -141,11 +159,14 @@ partition's supply pins, and the top joins them from its own straps above.
 The way macros of the slice fill the west and east edges from bottom to top,
 so the straps above them meet no cell rail. Without more, each column of
 macros would be a separate island of the supply net, joined only by the
-top's grid, and ``check_power_grid`` fails. After the grid is built, each M4
-supply pin of a macro is therefore extended on M4 across the halo on its pin
-side to the nearest core strap of its net, and joined to it by a via (964
-bridges in the slice). Every supply net is then one piece inside the
-partition.
+top's grid, and ``check_power_grid`` fails. After the grid is built, every
+eighth M4 supply stripe of a macro is therefore extended on M4 across the
+halo on its pin side to the nearest core strap of its net, and joined to it
+by a via, about one bridge every 6 um of macro edge. Every supply net is then
+one piece inside the partition. With every stripe bridged (964 bridges in
+the slice), the bridges filled the M4 tracks where the router reaches the
+macro pins, and detailed routing kept about 1,600 M4 shorts and spacing
+faults after five iterations.
 
 New cells from port buffering and repair have no supply connections, so the
 placement stage ends with ``global_connect``. The static drop has not been
@@ -371,9 +392,10 @@ follow the tree builder in ``flow/lib/post_cts.tcl``.
   branch that arrives more than 18 ps before the latest gets a ``BUFx8``
   behind its gate, and an ungated branch that arrives last loses a delay
   buffer instead, for up to four rounds.
-- Macro clocks. The tree builder would also give the macros a tree of their
-  own, so their clock pins are taken off the clock net before the tree is
-  built. Each macro then gets a ``BUFx12`` beside its clock pins and a
+- Macro clocks. The tree builder would also give the memories a tree of
+  their own, so their clock pins are taken off the clock net before the tree
+  is built (``HELD_CLOCK_MASTERS``). Hardened partitions stay on the top's
+  tree, which balances them by the insertion delay in their views. Each macro then gets a ``BUFx12`` beside its clock pins and a
   ``BUFx4`` feed at a net of the ungated tree, chosen so that the macro is
   clocked 40 ps before the registers' mean at the slow corner
   (``MACRO_CLOCK_LEAD_PS``). The early clock gives the macro inputs part of
@@ -381,6 +403,14 @@ follow the tree builder in ``flow/lib/post_cts.tcl``.
   the same time for setup. The driver keeps the 25 fF of each clock pin off
   the tree, and the feed keeps the long wire to the macro off it. The tap
   is chosen on an estimate and corrected twice by the measured arrival.
+- Clock pin slew. A leaf buffer that drives a register clock pin above 60 ps
+  at the slow corner is sized up, for up to three rounds. Sign-off allows
+  60 ps at the typical corner, which runs about 13% below the slow one. The
+  tree builder itself ignored a clock slew limit set for it.
+- At the top, delay buffers go in at the root of ``axi_clk`` until its
+  registers' mean arrival is within 10 ps of ``clk``'s
+  (``flow/fdr_top/clock_balance.tcl``), because the two exchange data every
+  cycle.
 - Constraints. The mode file is read again once the tree is built, so that
   port delays count from the registers' mean arrival. ``scan_en`` stays free
   and untimed in the flow, as it is from the floorplan on, so that shift
@@ -401,6 +431,11 @@ antenna repair. The technology LEF of ASAP7 has no antenna rules, so
 64 iterations, and filler cells close the rows. The final stage writes the
 database, netlist, DEF and SPEF, and merges the GDS, where the fake macros
 have no layout of their own (``GDS_ALLOW_EMPTY``). There is no metal fill.
+Before the netlist is written, a net named like an instance gets the suffix
+``_net``. The tree scripts name a buffer and its output net alike, which a
+Verilog netlist can't hold and which OpenSTA's SPEF reader takes for a pin of
+the instance. M8 and M9 get a resistance, without which the drop analysis of
+the final report stops (PSM-0021).
 
 Views
 ~~~~~
@@ -408,7 +443,9 @@ Views
 The LEF abstract is written with ``write_abstract_lef
 -bloat_occupied_layers``. Each corner's Liberty view is written in an
 OpenROAD session of its own with only that corner loaded, from the final
-SPEF and from a copy of ``func.sdc`` without ``set_driving_cell``. With
+SPEF and from a copy of ``func.sdc`` without ``set_driving_cell`` and
+without the case analysis on ``scan_en``, so that the views keep the scan
+arcs for the top's shift mode. With
 several corners loaded, every view gets the slow corner's clock-to-output,
 and with the driving cell every arc carries the clock port's driver, which
 hides about 25 ps of hold at the top. The views are
@@ -460,3 +497,50 @@ Insertion delay is the mean arrival at the register clock pins.
 
 Not run yet with the present scripts: routing, extraction, GDS and views of
 either partition, and the static drop on the routed layout.
+
+Sign-off and own checks
+-----------------------
+
+The machine's ``signoff`` command is the project's sign-off, and only its
+``SIGNOFF PASS`` signs a level off. ``make signoff`` builds every level from
+the sources to GDS, runs ``signoff run`` on each level's configuration (the
+partitions first, because the top reads their views and their verdicts), and
+then the project's own checks of the targets that ``signoff`` does not
+measure. A failure does not stop the later steps, and the last lines give
+one verdict for each level and each check. Logs are in
+``build/signoff/logs/``. It takes hours and runs outside CI.
+
+=============================  ===========================================================
+check                          what it holds
+=============================  ===========================================================
+``scripts/check_targets.py``   SLVT share at most 28% of cells, hold buffers under 10% of
+                               cell area, partition skew at most 50 ps, from the final
+                               stage reports
+``scripts/check_floorplan.py`` starting utilization of 56% in each partition, macros,
+                               keep-outs, pin sides, scan chains and routing layers, and at
+                               the top a rectangular die, 5 um from each partition to the
+                               die edge and channels of at most 10 um
+``scripts/check_ir_split.py``  each level's static drop from its sign-off report against
+                               its share, 2% at the top and 1% in each partition
+``scripts/scan_shift.py``      every chain of a level flushed in Icarus on its final
+                               netlist: length, polarity and clock of each chain, and the
+                               top's pass-through chains with partition stubs
+``scripts/flat_timing.sh``     slack across the hierarchy at the slow and fast corners, in
+                               one sta session with every level's final netlist and SPEF
+                               (``read_spef -path`` for each partition instance), and the
+                               spread of clock arrival over every register of the
+                               hierarchy, at most 100 ps
+``make eco-trial-fdr_top``     global route of the ECO revision's completion nets on the
+                               base floorplan, with its overflow and track use
+=============================  ===========================================================
+
+Each check fails when it can't run (a missing file, tool or report section, a
+line it can't read, a time-out), and each was seen to fail on the bad inputs
+in ``tests/cases/`` and ``tests/scan_shift/``. ``make check-tests`` runs
+those cases and is part of CI. A miss of an own check goes into
+``signoff/pending`` under a key without a colon, with its figure and cause.
+
+The flat timing reads the top's ``func.sdc`` in plain sta. There the port
+delays hang on the mean arrival of every register of the hierarchy, where
+the top's own runs take its own registers only, so port paths in the flat
+run differ from the top's by that difference.
