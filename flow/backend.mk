@@ -4,8 +4,9 @@
 
 BACKEND_SETTINGS = flow/common/backend.mk
 CTS_INPUTS = $(LEVEL_INPUTS) flow/common/place.mk $(BACKEND_SETTINGS) \
-             flow/lib/clock_tree.tcl flow/lib/post_cts.tcl
-ROUTE_INPUTS = $(LEVEL_INPUTS) flow/common/place.mk $(BACKEND_SETTINGS) flow/lib/post_global_route.tcl
+             flow/lib/clock_tree.tcl flow/lib/post_cts.tcl $(wildcard flow/$(1)/clock_balance.tcl)
+ROUTE_INPUTS = $(LEVEL_INPUTS) flow/common/place.mk $(BACKEND_SETTINGS) flow/lib/post_global_route.tcl \
+               $(wildcard flow/$(1)/global_route.tcl)
 FINAL_INPUTS = $(LEVEL_INPUTS) $(BACKEND_SETTINGS) flow/lib/final_layer_rc.tcl flow/lib/final_names.tcl
 VIEWS_INPUTS = $(LEVEL_INPUTS) $(BACKEND_SETTINGS) flow/lib/write_views.tcl
 
@@ -15,7 +16,8 @@ backend_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                WORK_HOME=$(PROJECT_HOME)/build/$(1) FLOW_VARIANT=$(VARIANT) \
                PROJECT_HOME=$(PROJECT_HOME) NUM_CORES=$(NUM_CORES) \
                DONT_USE_CELLS='$(FLOW_DONT_USE)' \
-               $(if $(BLOCK_RTL),BLOCK_RTL='$(abspath $(BLOCK_RTL))') $$(BACKEND_OVERRIDES_$(1))
+               $(if $(BLOCK_RTL),BLOCK_RTL='$(abspath $(BLOCK_RTL))') $$(BACKEND_OVERRIDES_$(1)) \
+               $(if $(wildcard flow/$(1)/global_route.tcl),PRE_GLOBAL_ROUTE_TCL=$(PROJECT_HOME)/flow/$(1)/global_route.tcl)
 
 stage_reports = build/$(1)/reports/$(VARIANT)/$(2)
 

@@ -20,10 +20,13 @@ LEVEL_INPUTS = flow/common/platform.mk flow/common/settings.mk \
 SYNTH_INPUTS = $(LEVEL_INPUTS) flow/common/synth.mk \
                rtl/fdr_pkg.sv $(sort $(wildcard rtl/common/*.sv)) \
                $(if $(BLOCK_RTL),$(BLOCK_RTL),$(sort $(wildcard $(RTL_DIR_$(1))/*.sv)))
-FLOORPLAN_INPUTS = $(LEVEL_INPUTS) flow/common/floorplan.mk $(sort $(wildcard flow/$(1)/*.tcl)) \
+# A level's own hook scripts count from the floorplan on, except those of later stages.
+LATER_HOOKS = %/clock_balance.tcl %/global_route.tcl %/eco_trial.tcl
+LEVEL_HOOKS = $(filter-out $(LATER_HOOKS),$(sort $(wildcard flow/$(1)/*.tcl)))
+FLOORPLAN_INPUTS = $(LEVEL_INPUTS) flow/common/floorplan.mk $(LEVEL_HOOKS) \
                    flow/lib/prepare_floorplan.tcl flow/lib/replace_scan_flops.tcl \
                    flow/lib/floorplan_util.tcl flow/lib/bridge_macro_supplies.tcl
-PLACE_INPUTS = $(LEVEL_INPUTS) flow/common/place.mk $(sort $(wildcard flow/$(1)/*.tcl)) \
+PLACE_INPUTS = $(LEVEL_INPUTS) flow/common/place.mk $(LEVEL_HOOKS) \
                flow/lib/stitch_scan.tcl flow/lib/finish_place.tcl
 CHECK_INPUTS = flow/$(1)/func.sdc flow/$(1)/shift.sdc flow/lib/check_placed.tcl
 
