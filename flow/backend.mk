@@ -147,6 +147,29 @@ placed-views-$(1): $(call stamps,$(1))/place.done flow/lib/write_views.tcl
 	done
 	test -s $(call results,$(1))/placed_views/$(1).lef
 
+# VIEWS AFTER THE CLOCK TREE
+# Views of the partition with its clock tree and estimated wires, so that the top can be built
+# while the partitions are routed. Their insertion delay is that of the tree as estimated.
+.PHONY: cts-views-$(1)
+cts-views-$(1): $(call stamps,$(1))/cts_views.done
+
+$(call stamps,$(1))/cts_views.done: $(call stamps,$(1))/cts.done flow/lib/write_views.tcl
+	rm -rf $(call results,$(1))/cts_views
+	mkdir -p $(call results,$(1))/cts_views build/$(1)/views/$(VARIANT)
+	grep -v -e '^set_driving_cell' -e '^set_case_analysis' flow/$(1)/func.sdc > build/$(1)/views/$(VARIANT)/views.sdc
+	for corner in slow typ fast; do \
+	    $(call backend_orfs,$(1)) run RUN_SCRIPT=$(PROJECT_HOME)/flow/lib/write_views.tcl \
+	        RUN_LOG_NAME_STEM=cts_views_$$$$corner VIEW_CORNER=$$$$corner \
+	        VIEW_DB=$(PROJECT_HOME)/$(call results,$(1))/4_cts.odb VIEW_SPEF=placement \
+	        VIEW_SDC=$(PROJECT_HOME)/build/$(1)/views/$(VARIANT)/views.sdc \
+	        VIEW_DIR=$(PROJECT_HOME)/$(call results,$(1))/cts_views \
+	        $$$$(test $$$$corner = slow && echo VIEW_LEF=$(PROJECT_HOME)/$(call results,$(1))/cts_views/$(1).lef) \
+	        > /dev/null || exit 1; \
+	    test -s $(call results,$(1))/cts_views/$(1)_$$$$corner.lib || { echo "cts-views-$(1): no $$$$corner view"; exit 1; }; \
+	done
+	test -s $(call results,$(1))/cts_views/$(1).lef
+	touch $$@
+
 endef
 
 $(foreach level,$(PARTITIONS) fdr_top,$(eval $(call backend_rules,$(level))))

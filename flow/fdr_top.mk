@@ -2,13 +2,16 @@
 # The stages of fdr_top come from level_rules in flow.mk. This file adds the
 # partitions' abstracts and timing views to them, and the ECO route trial.
 
-# The top reads the routed partitions' views (make views-<block>). TOP_VIEWS_FROM=placed selects
-# the views written from the placed partitions instead, so that the top can be floorplanned and
-# placed before the partitions are routed.
+# The top reads the routed partitions' views (make views-<block>). TOP_VIEWS_FROM=cts selects the
+# views written after the partitions' clock trees, and TOP_VIEWS_FROM=placed those written from
+# the placed partitions, so that the top can be built before the partitions are routed.
 TOP_VIEWS_FROM ?= routed
 ifeq ($(TOP_VIEWS_FROM),placed)
 FLOW_SLICE_VIEWS ?= $(PROJECT_HOME)/build/flow_slice/results/asap7/flow_slice/base/placed_views
 RESEQ_VIEWS ?= $(PROJECT_HOME)/build/reseq/results/asap7/reseq/base/placed_views
+else ifeq ($(TOP_VIEWS_FROM),cts)
+FLOW_SLICE_VIEWS ?= $(PROJECT_HOME)/build/flow_slice/results/asap7/flow_slice/base/cts_views
+RESEQ_VIEWS ?= $(PROJECT_HOME)/build/reseq/results/asap7/reseq/base/cts_views
 else
 FLOW_SLICE_VIEWS ?= $(PROJECT_HOME)/build/flow_slice/results/asap7/flow_slice/base
 RESEQ_VIEWS ?= $(PROJECT_HOME)/build/reseq/results/asap7/reseq/base
@@ -29,10 +32,15 @@ TOP_VIEWS = $(FLOW_SLICE_VIEWS)/flow_slice.lef $(FLOW_SLICE_VIEWS)/flow_slice_sl
 # changes. A missing view stops the build.
 ifeq ($(TOP_VIEWS_FROM),placed)
 $(call stamps,fdr_top)/partition_views.hash: FORCE
+else ifeq ($(TOP_VIEWS_FROM),cts)
+$(call stamps,fdr_top)/partition_views.hash: FORCE $(call stamps,flow_slice)/cts_views.done $(call stamps,reseq)/cts_views.done
 else
 $(call stamps,fdr_top)/partition_views.hash: FORCE $(call stamps,flow_slice)/views.done $(call stamps,reseq)/views.done
 endif
 	@$(PYTHON) flow/lib/stamp.py $@ $(TOP_VIEWS) -- $(VARIANT)
+
+# The top's GDS takes in the routed partitions' layouts.
+$(call stamps,fdr_top)/final.done: $(call stamps,flow_slice)/final.done $(call stamps,reseq)/final.done
 
 $(call stamps,fdr_top)/synth.done: | $(call stamps,fdr_top)/partition_views.hash
 $(call stamps,fdr_top)/floorplan.done: $(call stamps,fdr_top)/partition_views.hash

@@ -17,7 +17,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(QUEUE_LIB) \
                         $(FLOW_SLICE_VIEWS)/flow_slice_slow.lib $(RESEQ_VIEWS)/reseq_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(QUEUE_LIB) \
                         $(FLOW_SLICE_VIEWS)/flow_slice_fast.lib $(RESEQ_VIEWS)/reseq_fast.lib
-export ADDITIONAL_GDS = $(FLOW_SLICE_VIEWS)/6_final.gds $(RESEQ_VIEWS)/6_final.gds
+export ADDITIONAL_GDS = $(PROJECT_HOME)/build/flow_slice/results/asap7/flow_slice/base/6_final.gds \
+                        $(PROJECT_HOME)/build/reseq/results/asap7/reseq/base/6_final.gds
 
 # CONSTRAINTS
 # The flow closes the dispatch outputs and completion inputs against the ECO
