@@ -282,10 +282,11 @@ if { [info exists ::env(CLOCK_BALANCE_TCL)] } {
 # CLOCK PIN SLEW
 # The tree builder left single registers far from their leaf buffer: one register of flow_slice
 # had 69.1 ps of clock slew at the slow corner and 60.2 ps at typical, against sign-off's 60 ps
-# there. A leaf buffer with a clock pin above 60 ps at the slow corner is sized up, up to three
-# rounds.
+# there. A leaf buffer or clock gate with a clock pin above 60 ps at the slow corner is sized
+# up, up to three rounds.
 set larger [dict create BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L \
-              BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L]
+              BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R \
+              ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R]
 for { set round 0 } { $round < 3 } { incr round } {
   set drivers {}
   foreach pin [all_registers -clock_pins] {
@@ -294,12 +295,11 @@ for { set round 0 } { $round < 3 } { incr round } {
     }
     set net [get_nets -of_objects $pin]
     foreach driver [get_pins -of_objects $net -filter "direction==output"] {
-      lappend drivers [get_full_name [get_cells -of_objects $driver]]
+      lappend drivers [sta::sta_to_db_inst [get_cells -of_objects $driver]]
     }
   }
   set sized 0
-  foreach name [lsort -unique $drivers] {
-    set inst [$block findInst $name]
+  foreach inst [lsort -unique $drivers] {
     set master [[$inst getMaster] getName]
     if { ![dict exists $larger $master] } {
       continue
@@ -307,7 +307,7 @@ for { set round 0 } { $round < 3 } { incr round } {
     $inst swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
     incr sized
   }
-  utl::info FLW 976 "clock pin slew above 60 ps: $sized leaf buffers sized up"
+  utl::info FLW 976 "clock pin slew above 60 ps: $sized leaf drivers sized up"
   if { $sized == 0 } {
     break
   }

@@ -3,5 +3,8 @@
 # at the stock adjustment of 25% the top of each channel overflowed with the 300 nets of its
 # two macros. M3 and M5 give up 10% of their tracks instead. A region adjustment over the
 # channels alone was tried and made the router count 20 times the real M3 and M5 capacity.
+# With that, 83 overflows were left after 30 iterations, 76 of them on M4 above the macro row,
+# so M4 gives up 20%.
 set_global_routing_layer_adjustment M3 0.10
+set_global_routing_layer_adjustment M4 0.20
 set_global_routing_layer_adjustment M5 0.10
