@@ -1,7 +1,7 @@
 Top-level floorplan
 ===================
 
-``fdr_top`` is a rectangle of 556.25 x 218.80 um routed on M1 to M7. The four
+``fdr_top`` is a rectangle of 541.84 x 218.80 um routed on M1 to M7. The four
 ``flow_slice`` partitions stand in a row along the south edge, the ``reseq``
 stands in the north-east corner, and the top's own logic fills a band along
 the north edge and a control region in the south-east corner. The partitions
@@ -15,10 +15,10 @@ Outline
 The die follows from the partitions' outlines and is derived again at the
 start of every floorplan run (``flow/fdr_top/prepare_floorplan.tcl``), so a
 partition that grows moves the die with it. The outlines come from the
-partitions' own floorplans: the slice is 94.23 x 172.80 um and the ``reseq``
-129.33 x 82.62 um, each a core plus 2.16 um on every side.
+partitions' own floorplans: the slice is 94.34 x 172.80 um and the ``reseq``
+114.48 x 93.42 um, each a core plus 2.16 um on every side.
 
-- Width: 5 + 4 x 94.23 + 3 x 10 + 10 + 129.33 + 5 = 556.25 um.
+- Width: 5 + 4 x 94.34 + 3 x 10 + 10 + 114.48 + 5 = 541.84 um.
 - Height: 5 + 172.80 + 5 + 36 = 218.80 um.
 
 The 5 um terms are the margins that every partition keeps to the die edge for
@@ -30,15 +30,18 @@ the partitions and the pins.
 ==============================  ========================  ===================
 object                          lower-left corner (um)    orientation
 ==============================  ========================  ===================
-``u_slice0`` to ``u_slice3``    (5.04 + 104.21 k, 5.13)   R0
-``u_reseq``                     (421.92, 120.96)          R0
+``u_slice0`` to ``u_slice3``    (5.04, 109.30, 213.60,    R0
+                                317.86; all at y = 5.13)
+``u_reseq``                     (422.16, 110.16)          R0
 core queue macros 0 and 1       north band, y = 182.83    MY (pins east)
 core queue macros 2 and 3       north band, y = 182.83    R0 (pins west)
 ==============================  ========================  ===================
 
-Placements are snapped to the site grid and then onto the routing tracks of
-the macro pins, so the channels come out at 9.98 um between slices and 9.93 um
-between ``u_slice3`` and the ``reseq``. Partitions and macros are found by
+Each partition after the first is placed a channel less 0.05 um east of the
+last one's placed edge, snapped down to the site grid and then onto the
+routing tracks of its pins, so the channels come out at 9.918 to 9.966 um
+(``scripts/check_floorplan.py`` on the run 18 floorplan). Placing each slice a
+rounded channel east of the last had given 10.014 and 10.062 um. Partitions and macros are found by
 their master names and ordered by instance name.
 
 Regions

@@ -8,3 +8,8 @@
 set_global_routing_layer_adjustment M3 0.10
 set_global_routing_layer_adjustment M4 0.20
 set_global_routing_layer_adjustment M5 0.10
+
+# ITERATIONS
+# The overflow was still falling after the stock 30 rounds (111, 39, 17 and 10 after 10, 15,
+# 20 and 30), so the router gets 100.
+set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 100 -congestion_report_iter_step 10 -verbose"
