@@ -23,7 +23,8 @@ set die [$block getDieArea]
 puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 foreach inst [$block getInsts] {{
   set master [$inst getMaster]
-  if {{ [string match TAPCELL* [$master getName]] }} {{ continue }}
+  if {{ [string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]
+        || [string match DECAP* [$master getName]] }} {{ continue }}
   set box [$inst getBBox]
   set kind cell
   if {{ [$master isBlock] }} {{ set kind macro }}
@@ -36,6 +37,8 @@ close $out
 def group_of(name):
     # first hierarchy level of a flattened name, without escapes and indices
     clean = name.replace("\\", "")
+    if clean.startswith(("clkbuf_", "clkload", "delaybuf_", "clock_", "macro_clock", "axi_clk_delay")):
+        return "clock tree"
     head = clean.split(".")[0].split("/")[0]
     return head if "." in clean or "/" in clean else "top"
 
