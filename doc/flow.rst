@@ -69,13 +69,14 @@ pin access.
 ==============  ==============  ==============  =============  ===============  ===============
 partition       cells (um2)     macros (um2)    core (um2)     fixed side (um)  core (um)
 ==============  ==============  ==============  =============  ===============  ===============
-``flow_slice``  2,582           5,899           15,144         168.48 high      89.91 x 168.48
-``reseq``       3,210           2,247           9,744          125.01 wide      125.01 x 78.03
+``flow_slice``  2,592           5,899           15,166         168.48 high      90.02 x 168.48
+``reseq``       3,241           2,247           9,815          110.16 wide      110.16 x 89.10
 ==============  ==============  ==============  =============  ===============  ===============
 
 The figures are those of the present RTL and change with it. The ``reseq``
-is 13 um taller than planned because its logic came out 40% larger than the
-estimate.
+is 24 um taller and 15 um narrower than planned, because its logic came out
+40% larger than the estimate and because its width is now the least that
+the completion pins allow (see Resequencer).
 
 Flow slice
 ~~~~~~~~~~
@@ -95,8 +96,10 @@ Resequencer
 The eight window macros stand in one row flush with the south edge, in four
 facing pairs. The west macro of a pair is MY and the east one R0, so both
 face the channel between them, and neighbouring pairs stand back to back. The
-width of 125.01 um, set by the completion pins, leaves channels of
-(125.01 - 8 x 8.36) / 4 = 14.53 um.
+width of 110.16 um, the least that gives each of the 1,120 completion pins
+two M5 tracks, leaves channels of (110.16 - 8 x 8.36) / 4 = 10.82 um. At
+125.01 um, with 14.53 um channels, the logic above the macro row stood at
+68% density and global routing did not converge.
 
 Above the macro row only M2 and M4 run east and west, and over the macros no
 horizontal track is free at all, so the resequencer is limited by horizontal
@@ -311,9 +314,10 @@ miss prints one line, and the script exits non-zero.
 Results
 -------
 
-The figures below are from the RTL as of the last run, at the slow corner in
-``func`` with derates and uncertainty, after placement with ideal clocks and
-estimated wires. They rest on the macros' typical views and are estimates.
+The figures below are from the placement runs 2 and 3, before the edge
+registers and the present ``reseq`` floorplan, at the slow corner in
+``func`` with derates and uncertainty, with ideal clocks and estimated
+wires. They rest on the macros' typical views and are estimates.
 
 ==============================  ==================  ==================
 figure                          ``flow_slice``      ``reseq``
@@ -426,7 +430,10 @@ Routing and finishing
 
 Signal nets route on M2 to M5 and clock nets on M4 and M5. Global route
 repairs slew, setup and hold once more on its own parasitics and runs the
-antenna repair. The technology LEF of ASAP7 has no antenna rules, so
+antenna repair. In ``reseq`` that repair is skipped, because each of its
+hold buffers at the window macros reroutes its nets and ten took ten
+minutes. The ``reseq`` also gives its router more of M3, M4 and M5 and 100
+rounds (``flow/reseq/global_route.tcl``). The technology LEF of ASAP7 has no antenna rules, so
 ``check_antennas`` finds nothing by construction. Detailed routing runs up to
 64 iterations, and filler cells close the rows. The final stage writes the
 database, netlist, DEF and SPEF, and merges the GDS, where the fake macros
@@ -456,47 +463,32 @@ Results
 ~~~~~~~
 
 The figures below are from each stage's own report, at the slow corner
-unless a corner is named, in ``func`` with derates and uncertainty. After the
-clock tree the wires are estimated from placement, and after global route
-from its routes. The macros have typical views only, so every figure is an
-estimate. The ``flow_slice`` column is from before the HB delay cells were
-freed for hold repair (see below), and the ``reseq`` column from after.
+unless a corner is named, in ``func`` with derates and uncertainty, and for
+``flow_slice`` from its sign-off run. After the clock tree the wires are
+estimated from placement, and after global route from its routes. The macros
+have typical views only, so every figure is an estimate.
 
-===================================  ==================  ==================
-figure                               ``flow_slice``      ``reseq``
-===================================  ==================  ==================
-setup WNS after the tree (ps)        +15.5               +8.7
-hold WNS after the tree, slow/fast   +23.1 / +9.6        +10.5 / +7.5
-skew, slow / typ / fast (ps)         38 / 32 / 29        30 / 23 / 24
-insertion delay, slow / typ / fast   320 / 230 / 180     320 / 230 / 181
-clock pin slew, typ (ps)             60.2                49.9
-macro lead, slow (ps)                37 to 60            15 to 41
-cells after the tree                 18,853              25,929
-hold buffers (share of cell area)    1,568 (4.0%)        1,584 (4.5%)
-SLVT share                           18.1%               15.7%
-global route overflow                0                   not run
-setup / hold WNS at global route     +3.5 / +9.2 (fast)  not run
-===================================  ==================  ==================
+===================================  ====================  ==================
+figure                               ``flow_slice`` (20)   ``reseq`` (21)
+===================================  ====================  ==================
+setup WNS after the tree (ps)        +15.6                 +28.7
+hold WNS after the tree, slow/fast   +10.4 / +9.7 (GR)     +12.7 / +7.7
+skew after the tree, slow (ps)       30.9                  23.0
+insertion delay, slow (ps)           320                   299
+global route overflow                0 (33.8%)             0 (51.4%)
+setup / hold at global route         +22.5 / +9.7 (fast)   +22.6 / -100.9 (fast)
+detailed route violations            117 after 65 its.     31,393 after 1
+setup / hold at sign-off             +2.6 / +8.1 (fast)    not run
+skew, clock-pin slew at sign-off     29.5 ps, 63.5 ps typ  not run
+hold buffers (share of cell area)    1,548 (5.3%)          1,453 (4.2%)
+SLVT share                           18.2%                 15.9%
+static drop at sign-off              0.40%                 not run
+===================================  ====================  ==================
 
-Insertion delay is the mean arrival at the register clock pins.
-
-- The worst setup paths of both partitions run from an input to the enable
-  of a clock gate (``req_valid`` in ``flow_slice``, ``cpl_valid`` in
-  ``reseq``). The gates are clocked about 150 ps before the registers, so
-  those inputs keep less than their budget. In ``reseq`` a hold cell on the
-  input's shared wire adds 120 ps to the path.
-- One register of ``flow_slice`` (``macro_enable[3]``) has a clock slew of
-  60.2 ps at the typical corner after the tree, just over the limit. It
-  must be checked again on the extracted layout.
-- With ``BUFx2`` as the only hold cell, ``reseq`` took 3,849 hold buffers
-  (7.6% of its cell area), most of them in chains of three or four behind
-  the 1,100 completion inputs. They packed the band along the north edge to
-  85%, and global routing still overflowed in about 10,000 cells of its
-  grid after 30 iterations and 10 more without the clock rule. With the HB
-  delay cells free, the same repair took 1,584.
-
-Not run yet with the present scripts: routing, extraction, GDS and views of
-either partition, and the static drop on the routed layout.
+Insertion delay is the mean arrival at the register clock pins. The
+``reseq`` hold at global route is without the repair that normally follows
+it (see Routing and finishing). ``runs/r06_partition_routing.rst`` gives the
+runs that led here and the sign-off excerpt.
 
 Sign-off and own checks
 -----------------------

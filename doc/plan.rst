@@ -218,8 +218,10 @@ level           cells (um2)   macros (um2)   core (um2)    outline (um)
 
 The flow derives each outline again from the synthesized netlist with scan
 flip-flops in (see `Flow <flow.html>`__). With the present RTL this gives
-89.86 x 168.48 um for the slice and 125.01 x 78.30 um for the ``reseq``,
-whose logic came out at 3,217 um\ :sup:`2`, 40% above the estimate.
+90.02 x 168.48 um for the slice and 110.16 x 89.10 um for the ``reseq``,
+whose logic came out at 3,241 um\ :sup:`2`, 40% above the estimate. The
+``reseq`` core is as narrow as its completion pins allow, so that its logic
+has room above the window macros (see `Flow <flow.html>`__).
 
 Flow slice
 ~~~~~~~~~~

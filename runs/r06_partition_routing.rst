@@ -72,7 +72,89 @@ channel from above crossed the macros. The logic above the row held 3,548
 um2 of cells in about 5,250 um2, 68% before routing, because the channels
 count in the 56% starting utilization but hold no logic.
 
-Run 15 narrows the core to 110.16 um, the least that gives each completion
-pin two M5 tracks, and lets the height follow from 56%. The channels become
-10.82 um, still about 380 vertical tracks for the 300 nets of a pair of
-macros, and the logic gets about 5,830 um2.
+Run 15 narrowed the core to 110.16 um, the least that gives each completion
+pin two M5 tracks, and let the height follow from 56% (89.10 um). The logic
+got about 5,830 um2, and the horizontal overflow above the macro row went
+away, but the 10.82 um channels overflowed at their top instead (2,003,
+1,353 and 1,467 after 5, 10 and 15 iterations), in gcells of 21 vertical
+tracks, each crossed by the wires of a macro pair.
+
+The channels hold no logic, so the router may fill them. Run 16 tried a
+region adjustment over the channels alone; the router then counted 20 times
+the real M3 and M5 capacity (8,079,843 for 388,002 tracks) and overflowed
+worse, so it was dropped. Runs 17 to 19 set M3 and M5 to give up 10% of their
+tracks in the whole partition and M4 20% (``flow/reseq/global_route.tcl``):
+83 and then 94 overflows were left after the stock 30 rounds, most of them on
+M4, and with 100 rounds the global route converged::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              215720        123204           57.11%             0 /  0 /  0
+    M3              338468        204868           60.53%             0 /  0 /  0
+    M4              224215        118967           53.06%             0 /  0 /  0
+    M5              239704         76626           31.97%             0 /  0 /  0
+
+The repair after global routing then found 134 window macro inputs below
+their hold requirement (-78 ps at FF) and placed ten buffers in ten minutes,
+each buffer rerouting its nets, so run 21 skips it. Hold at those inputs is
+-100.9 ps at FF on the global route's wires and is open. Run 21's detailed
+route had 31,393 violations after its first iteration (7,594 M2 end-of-line
+keep-outs, 3,450 M2 shorts), against 8,048 in ``flow_slice``, and was still
+running when this record was written.
+
+flow_slice to GDS and sign-off (run 20)
+---------------------------------------
+
+With one stripe in eight bridged, the detailed route went 8,048, 2,013, 1,667,
+246 and 193 in its first five iterations and ended at 117 after 65, all on
+M4 beside the way macros' pin edges. ``signoff run signoff/flow_slice.toml``
+on the result::
+
+    PASS  slack        36 of 36 items passed
+    FAIL  electrical   10 of 13 items passed
+            fail slew/func/SS: 5 pins over; worst _23171_/B 0.3599 ns (at most 0.32)
+            fail port_buffers: 4 ports meet logic with no buffer or pad between
+    FAIL  clocks       8 of 10 items passed
+            fail slew/func/TT: 63.494 ps (at most 60), macro_enable[3]$_SDFF_PP0_/CLK
+    FAIL  routing      4 of 7 items passed
+            fail rules/Short/M4: 48 ... VDD and age_read_data[19] at 42.972 139.680 um
+    FAIL  lvs          6 of 7 items passed
+            fail shorts: 1 shorts: VDD to VSS to age_read_data[16] to age_read_data[19]
+    FAIL  drc          3 of 6 items passed
+    PASS  ir           2 of 2 items passed
+    SIGNOFF FAIL flow_slice (not signed off): 22 passed; failed: routing, drc, lvs, clocks, electrical
+
+Setup is +2.6 ps at SS and hold +8.1 ps at FF, skew 29.5 ps, static drop
+0.40% of the supply, power 24.3 mW (21.2 mW of it the macros' own figure).
+The five failures are rows in ``signoff/pending``. The shorts and spacing
+faults lie where the signal wires reach the macro pins past the remaining
+bridges: the fakeram pins stand every 0.288 um and the supply stripes every
+0.384 um, so every stripe passes within 0.084 um of a pin. The next pass
+bridges only stripes clear of the pins (the top and bottom ends of each
+macro have no pins). The clock-pin slew of 63.5 ps is on the same register
+as in run 7; the step after the tree sized leaves to 60 ps at the slow corner
+on placement wires, and the routed wires give 72.9 ps there.
+
+The top on post-tree views (run 22)
+-----------------------------------
+
+To build the top while the partitions route, ``make cts-views-PARTITION``
+writes each partition's views from its database after the tree, and the top
+was built on them (``TOP_VIEWS_FROM=cts``). The partitions stay on the top's
+tree and are balanced by their insertion delay (302.8 ps in the slice's slow
+view). The tree builder met that by delaying the top's registers, which came
+out at 693 to 887 ps (mean 812 ps), 194 ps apart. The queue macros were hung
+on that tree 33 ps late to 130 ps early of their 40 ps target, and clock-pin
+slew reached 237.7 ps. After the tree setup was -47.7 ps (50 endpoints, a
+``clk`` to ``axi_clk`` register read path through four balancing buffers) and
+hold -69.5 ps at FF on 31 scan paths. Global routing had no overflow. The
+first detailed route ran with 3 threads and was at half of its first
+iteration after 33 minutes, so it was stopped and the route stage run again
+by hand from the global route with 8 threads.
+
+Not run in these runs: the whole sign-off of ``reseq`` and ``fdr_top``, flat
+timing and skew across the hierarchy, the IR split, the scan shift of the
+final netlists of ``reseq`` and the top, and the ECO route trial on this
+floorplan. The clock-pin slew step changed after the partitions' trees were
+built (drivers found by object, clock gates sized too); in both partitions
+that step found no clock pin above 60 ps and did nothing, so their trees were
+kept.

@@ -125,6 +125,141 @@ repository that the run read; a run on a scratch copy says what it changed.
      - 26,428 with 1,150 spare buffers
      - 3,524
 
+  * - 10
+    - flow_slice
+    - 7941ed9
+    - detailed route, stopped after four iterations
+    - +15.5 after the tree, +2.2 at global route
+    - 0
+    - +9.8 at FF at global route
+    - 0
+    - 9,453, 3,572, 3,366, 2,161 in iterations 0 to 3, most on M4
+    - 18,557 after the tree
+    - 2,885
+  * - 11
+    - reseq, two trial floorplans (bit-sliced pins; with soft-blocked channels)
+    - working tree of 2523285, floorplans in a scratch folder
+    - placement and a global-route trial of 15 iterations without repair
+    - not read
+    - not read
+    - not run
+    - 1,798 and 702
+    - not run
+    - about 23,300
+    - 3,791 (bit-sliced pins)
+  * - 12
+    - reseq, bit-sliced pins, channel middles hard-blocked
+    - 7941ed9
+    - global route, stopped
+    - +26.5 after the tree
+    - 0
+    - +27.9 at SS after the tree
+    - 1,817 after 25 iterations
+    - not run
+    - 25,475 after the tree
+    - 3,548
+  * - 13
+    - reseq, whole channels hard-blocked
+    - working tree of dc165c3
+    - legal placement failed (DPL-0036, 52 cells)
+    - not run
+    - not run
+    - not run
+    - not run
+    - not run
+    - not read
+    - not read
+  * - 14
+    - reseq, channels soft-blocked, cells moved out
+    - 577883f
+    - global route, stopped
+    - not read
+    - not read
+    - not read
+    - 4,065 after 5 iterations, 2,282 after 15
+    - not run
+    - not read
+    - not read
+  * - 15
+    - reseq, core 110.16 um wide
+    - working tree of 577883f
+    - global route, stopped
+    - +28.7 after the tree
+    - 0
+    - +12.7 at SS after the tree
+    - 2,003, 1,353, 1,467 after 5, 10, 15 iterations
+    - not run
+    - 25,469 after the tree
+    - 3,543
+  * - 16
+    - reseq, region adjustment over the channels
+    - 807a01f
+    - global route, stopped
+    - as run 15
+    - as run 15
+    - as run 15
+    - 5,458 after 5 iterations (M3 and M5 counted 20 times too large)
+    - not run
+    - as run 15
+    - as run 15
+  * - 17, 18
+    - reseq, M3 and M5 at 10%, then M4 at 20%
+    - 064f983, 4cfa5ce
+    - global route failed (GRT-0116)
+    - as run 15
+    - as run 15
+    - as run 15
+    - 83 and 94 after 30 iterations, most on M4
+    - not run
+    - as run 15
+    - as run 15
+
+  * - 19
+    - reseq, 100 global-route iterations
+    - dfdae77
+    - global route with no overflow; repair after it stopped (10 buffers in ten minutes)
+    - as run 15
+    - as run 15
+    - -78 at FF at global route, before repair
+    - 0 (M2 57%, M3 61%, M4 53%, M5 32%)
+    - not run
+    - as run 15
+    - as run 15
+  * - 20
+    - flow_slice, every eighth supply stripe bridged
+    - 577883f (route), 4cfa5ce (final, views)
+    - GDS, views and a whole ``signoff run``: SIGNOFF FAIL
+    - +2.6 (sign-off)
+    - 0
+    - +8.1 at FF (sign-off)
+    - 0 (33.8% of the tracks)
+    - 117 router markers after 65 iterations; sign-off 118 router, 38 drc
+    - 18,855
+    - 2,910
+  * - 21
+    - reseq, no repair after global route
+    - 782ba81
+    - detailed route, first iteration
+    - +22.6 at global route
+    - 0
+    - -100.9 at FF at global route (no repair)
+    - 0
+    - 31,393 after the first iteration
+    - 25,469 after the tree
+    - 3,543
+  * - 22
+    - fdr_top on the partitions' post-tree views (``TOP_VIEWS_FROM=cts``)
+    - 4cfa5ce
+    - detailed route, first iteration; its detailed route was restarted by hand from the global
+      route with 8 threads in place of 3
+    - -47.7 after the tree, -46.8 at global route
+    - -885 after the tree
+    - -69.5 at FF after the tree, +10.0 at global route
+    - 0
+    - running
+    - 30,306 after the tree
+    - 4,021
+
 Records of the runs that decided something:
 
 - `First synthesis and the number of ways <r01_first_synthesis.rst>`__ (run 1)
@@ -132,3 +267,8 @@ Records of the runs that decided something:
 - `Top-level floorplan and placement <r03_top_placement.rst>`__ (runs 6 and 9)
 - `Function sign-off and the testbench faults <r04_function_signoff.rst>`__
 - `Partition clock trees and the reseq routing <r05_partition_back_end.rst>`__ (runs 7 and 8)
+- `Partition routing: supply bridges, the reseq crossbar and its channels <r06_partition_routing.rst>`__
+  (runs 10 to 22)
+
+``runs/signoff.csv`` holds the figures of each whole sign-off run, written by
+``signoff run --record`` (``make signoff``).

@@ -7,83 +7,122 @@ owns the flow, and puts the cores' completions back into ingress order per port
 on the egress. It is built on the ASAP7 kit as a top level, `fdr_top`, with two
 hardened partitions: `flow_slice`, placed four times, and `reseq`.
 
-![fdr_top placed](doc/pictures/fdr_top_placed.png)
+![flow_slice after routing](doc/pictures/flow_slice_final.png)
 
-`fdr_top` after global placement: the four slices along the south, the
-resequencer in the north-east corner, the core queue macros and dispatch
-logic in the north band, and the spare buffers along the east edge (drawn by
-`scripts/layout_picture.py`).
+`flow_slice` after routing and fill (run 20): the four way macros at the west
+and east edges, the age macro at the north end of the centre column, and the
+slice's logic between them, coloured by unit (drawn by
+`scripts/layout_picture.py`, filler cells left out). The `reseq` and the top
+after global routing are in `doc/pictures/`.
 
 The specification is in `doc/`: the plan (`doc/plan.rst`), the ports and
 registers (`doc/interface.rst`), the unit chapters, the review table
-(`doc/design_review.rst`) and the integration notes (`doc/integration.rst`).
+(`doc/design_review.rst`), the integration notes (`doc/integration.rst`), and
+the flow and floorplan notes (`doc/flow.rst`, `doc/floorplan_top.rst`).
+
+## Status
+
+The design is **not signed off**. The first full pass has taken `flow_slice`
+to GDS and through a whole `signoff run` (SIGNOFF FAIL, five checks failing,
+each listed in `signoff/pending`). The `reseq` and the top are routed
+globally with no overflow, and their detailed routes had not finished when
+these figures were taken. Figures come from commit 782ba81 and name their
+runs in `runs/runs.rst`. The macros have typical views only, so every slack
+is an estimate.
+
+### RTL freeze
+
+The RTL is frozen at its state in commit b4212e8: every level at full size
+with four ways, and no RTL change since. Later RTL changes need a reason from
+a report, a review or a failing test, named in their commit.
+
+| outline | size (um) | area |
+|---|---|---|
+| `flow_slice` partition | 94.34 x 172.80 (core 90.02 x 168.48, 56.4% starting utilization) | 16,302 um2 |
+| `reseq` partition | 114.48 x 93.42 (core 110.16 x 89.10, 56.7% starting utilization) | 10,695 um2 |
+| `fdr_top` die | 541.84 x 218.80 | 118,554 um2 (0.119 mm2) |
+
+The partitions' cores follow from 56% of their cells and macros; the top's
+die follows from the partitions, the 10 um channels, the 5 um edge margins,
+the 36 um north band and the 15 um ECO margin above the `reseq`
+(`doc/floorplan_top.rst`).
 
 ## Targets and results
 
-Figures name their runs, and `runs/runs.rst` gives the commit of each run;
-the function figures are from commit b4212e8. Slack at placement uses estimated wires and ideal clocks, and
-the macros have typical views only, so placed slacks are estimates. The design
-is **not signed off**: no level has been routed to GDS and no whole
-`signoff run` has been made.
-
 | target | specification | measured | source |
 |---|---|---|---|
-| throughput | 1 descriptor a cycle (1,000 per kcycle) | 1,000 per kcycle | bench `+test=workload`, signoff bench |
-| latency, ingress to dispatch | at most 11 cycles | 9 | bench `+test=latency` |
-| main clock, setup at SS | 1.176 ns, slack >= 0 | flow_slice +145.0 ps, reseq +75.3 ps (placed); +15.5 and +8.7 ps after the clock tree; fdr_top +46.8 ps (placed) | runs 4, 5, 7, 8, 9 |
-| hold at FF, partitions | slack >= 0 | flow_slice +9.6 ps, reseq +7.5 ps after the clock tree | runs 7, 8 |
-| hold at FF, top | slack >= 0 | not run (no clock tree at the top yet) | |
-| clock skew across the hierarchy | at most 100 ps | not run; partitions' own skew 38 and 30 ps | runs 7, 8 |
-| SLVT share | at most 28% of cells | flow_slice 18.1%, reseq 15.7% (clock tree), fdr_top 7.0% (placed) | runs 7, 8, 9 |
-| hold buffers | under 10% of cell area | flow_slice 4.0%, reseq 4.5% (clock tree) | runs 7, 8 |
-| partition start utilization | 56% | flow_slice 56.4%, reseq 56.7% | run 4, `make check-flow_slice` |
-| channels between partitions | at most 10 um | 9.93 to 9.98 um | run 6 |
-| static IR drop | 3% per rail (2% top, 1% partitions) | not run | |
-| cells | 53,000 unique, about 116,000 placed | 60,389 unique synthesized, 116,203 placed | runs 1, 4, 5, 6 |
-| coverage (lines, branches) | 90%, 90% | fdr_top 99.7%, 99.6%; flow_slice 100%, 100%; reseq 98.9%, 98.1% | signoff coverage at b4212e8 |
-| mutants (all, control) | 85%, 70% | fdr_top 93.3%, 95%; flow_slice 96.7%, 95%; reseq 90%, 80% | signoff mutants at b4212e8 |
+| throughput | 1 descriptor a cycle (1,000 per kcycle) | 1,000 per kcycle | signoff bench, run 20 |
+| latency, ingress to dispatch | at most 11 cycles | 9 | signoff bench, run 20 |
+| main clock, setup at SS | 1.176 ns, slack >= 0 | flow_slice +2.6 ps (sign-off, routed); reseq +22.6 ps at global route; fdr_top -46.8 ps at global route on the partitions' post-tree views | runs 20, 21, 22 |
+| hold at FF | slack >= 0 | flow_slice +8.1 ps (sign-off); reseq -100.9 ps at global route without repair; fdr_top +10.0 ps at global route | runs 20, 21, 22 |
+| clock skew across the hierarchy | at most 100 ps | not measured: flat timing needs every level's final netlist; the top's own registers spread 194 ps after its tree | run 22 |
+| partition skew | at most 50 ps each (our budget) | flow_slice 29.5 ps (sign-off); reseq 23.0 ps after the tree | runs 20, 21 |
+| clock-pin slew | at most 60 ps at typical | flow_slice 63.5 ps (fails) | run 20 |
+| SLVT share | at most 28% of cells | flow_slice 18.2%, reseq 15.9%, fdr_top 6.8% | runs 20, 21, 22 |
+| hold buffers | under 10% of cell area | flow_slice 5.3%, reseq 4.2%, fdr_top 6.1% | runs 20, 21, 22 |
+| partition start utilization | 56% | flow_slice 56.4%, reseq 56.7% | `scripts/check_floorplan.py`, runs 20, 21 |
+| channels between partitions | at most 10 um | 9.918 to 9.966 um | `scripts/check_floorplan.py`, run 22 |
+| static IR drop | 2% top, 1% each partition | flow_slice 0.40% (sign-off); reseq and top not run | run 20 |
+| cells | 53,000 unique, about 116,000 placed | 60,389 unique synthesized; 18,855 + 25,469 (after the tree) and 30,306 at the top | runs 1, 20, 21, 22 |
+| coverage (lines, branches) | 90%, 90% | flow_slice 100%, 100% (sign-off, run 20); fdr_top 99.7%, 99.6%; reseq 98.9%, 98.1% | run 20, signoff coverage at b4212e8 |
+| mutants (all, control) | 85%, 70% | flow_slice 100%, 95% (run 20); fdr_top 93.3%, 95%; reseq 90%, 80% | run 20, signoff mutants at b4212e8 |
 
 ## Closed and open
 
 Closed:
 
-- RTL of all three levels at full size with four ways, hand-written and
-  pipelined, with SRAMs and clock gates behind wrappers.
-- The specification, the review table, two Murphi models (`make model`) and
-  the Python reference model.
-- The self-checking testbench: eight runs pass on the RTL, with `lock`,
-  `design`, `bench`, `coverage` and `mutants` passing at every level.
-- The Icarus four-state reset check (`scripts/check_reset_x.sh`).
-- Synthesis, scan-flop replacement, floorplan, grid and global placement of
-  every level from make; `signoff run --early` passes at every level.
-- Clock trees of both partitions (skew 38 and 30 ps, hold buffers 4.0% and
-  4.5% of cell area, runs 7 and 8).
+- RTL of all three levels, frozen at b4212e8.
+- The specification, the review table, two Murphi models (`make model`), the
+  Python reference model and the self-checking testbench.
+- The flow from make for every level, from synthesis through scan, clock
+  tree, routing, finishing and views, with content-hash stamps.
+- `flow_slice` at GDS with its LEF and one Liberty view per corner, each
+  written in a session of its own from an SDC without a driving cell.
+- The `reseq` routing problem of the last pass: bit-sliced completion pins, a
+  narrower core at the same 56%, channels kept free of logic and more
+  vertical tracks in them; its global route converges with no overflow.
+- Project checks of the targets that `signoff` does not measure, written and
+  each seen to fail on bad inputs (`make check-tests`, in CI): floorplan and
+  channels, scan shift of every chain, IR split, flat timing and skew across
+  the hierarchy, SLVT, hold-buffer area and partition skew. On the design,
+  the floorplan checks pass at every level and the target check passes on
+  `flow_slice`; the others wait for the final netlists.
+- `make signoff` is written: it builds every level from a clean checkout and
+  runs `signoff` and the project checks. It has not been run whole yet; its
+  steps were run one by one for `flow_slice`.
 
-Open (see `signoff/pending` and `doc/design_review.rst`):
+Open (rows in `signoff/pending`, and `runs/r06_partition_routing.rst`):
 
-- Routing, GDS, final abstracts and timing views of every level, and a whole
-  `signoff run` of each. The `reseq` does not converge in global routing
-  (about 20,000 overflows in its macro row, run 8), which needs a floorplan
-  change; `flow_slice` global-routes clean but its detailed route was not run
-  to the end. The top is placed on views written from the placed partitions
-  (run 9).
-- `flow_slice`'s clock-pin slew is 60.2 ps at the typical corner, over the
-  sign-off limit of 60 ps (run 7).
-- The ECO revision and its route trial on the final floorplan.
+- `flow_slice` fails routing, drc and lvs at the M4 supply bridges beside
+  its macros' pin edges, clocks (63.5 ps clock-pin slew) and electrical
+  (five slow pins, four scan ports without a buffer). The fixes are a
+  pin-aware choice of bridged stripes and a post-route ECO stage.
+- The `reseq` detailed route was at 31,393 violations after its first
+  iteration when these figures were taken, and its hold at the window macro
+  inputs is -100.9 ps at FF without the repair after global routing.
+- The top is built on the partitions' post-tree views and its detailed route
+  is running. Its tree is 812 ps deep with 194 ps of skew among its own
+  registers and 237.7 ps of clock-pin slew; the queue macros are clocked
+  -33 to +130 ps from their 40 ps target. The tree needs its own plan.
+- Not run yet: `signoff run` of `reseq` and `fdr_top`, flat timing and skew
+  across the hierarchy, the IR split, the scan shift on the final netlists
+  of `reseq` and the top, and the ECO route trial on this floorplan.
 - The cell counts are 14% over the unique estimate; the locked planned cell
   figures are twice the specification's estimates (`signoff/pending`).
 - Three mutant survivors (listed in `doc/verification.rst`).
 
 ## Build and test
 
-    bash .ci/run                 # the test command: function checks, flow to placement, early sign-off
-    make place                   # partitions through global placement
-    make placed-views-flow_slice placed-views-reseq place-fdr_top
-                                 # the top, on views of the placed partitions
-    make cts-flow_slice route-flow_slice final-flow_slice views-flow_slice
-                                 # a partition's back end (the same for reseq)
+    bash .ci/run                 # the test command: function checks with coverage and mutants,
+                                 # the flow_slice flow to placement, early sign-off, check tests
+    make signoff                 # every level to GDS, signoff run of each, the project checks
+    make route-flow_slice final-flow_slice views-flow_slice
+                                 # a partition's back end, one stage at a time (the same for reseq)
+    make cts-views-flow_slice cts-views-reseq
+    make route-fdr_top TOP_VIEWS_FROM=cts
+                                 # the top on the partitions' post-tree views
+    make check-tests             # the project checks on their bad and good inputs
     make model                   # the Murphi models (outside CI; needs rumur)
-    make pictures                # layout pictures of the placed levels
 
 `build/` is a scratch folder (a link to a cache folder on the build machine);
 everything in it is rebuilt from committed files.
