@@ -4,10 +4,10 @@ Verification
 The top-level testbench ``fdr_tb`` drives ``fdr_top`` as the cluster does:
 an ingress source, 16 packet cores that complete their descriptors out of
 order, an egress sink and an AXI4-Lite master. It is written from
-`Interface <interface.html>`__ and the plan, not from the RTL, and it reaches
-into the design only through ``mem_inject_pkg`` to inject ECC errors. Each run
-ends with ``BENCH PASS`` or ``BENCH FAIL`` and prints its figures as
-``FIGURE`` lines.
+`Interface <interface.html>`__, the unit chapters and the plan, not from the
+RTL, and it reaches into the design only through ``mem_inject_pkg`` to inject
+ECC errors. Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and prints its
+figures as ``FIGURE`` lines.
 
 Bench
 -----
@@ -18,7 +18,9 @@ file                        contents
 ``tb/fdr_tb_pkg.sv``        register addresses, record types, the Toeplitz hash and the
                             timeout rule
 ``tb/bench_core.sv``        one packet core: dispatch ready (always, random or held),
-                            random completion delay, out-of-order completion, injection
+                            random completion delay, out-of-order completion, and
+                            injected completions, which go out even while the core
+                            holds its own
 ``tb/fdr_tb.sv``            clocks, resets, scoreboard, AXI master and the eight runs
 ``model/fdr_model.py``      transaction-level reference model
 ``model/make_vectors.py``   writes the vector files in ``tests/cases``
@@ -29,11 +31,14 @@ with rising edges on every other ``clk`` edge. The bench drives its inputs on
 the falling edge of ``clk`` and samples everything on rising edges. Both
 resets change just after an ``axi_clk`` edge, as the integration notes
 require. The first reset lasts 16 cycles, and nothing is judged before it.
+A descriptor can ask for idle ingress cycles ahead of it, which is how the
+expiry run places single gaps in otherwise back-to-back traffic.
 
-Every run has a watchdog in cycles (30,000, or 40,000 for the workload and
-60,000 for the ``flow_table`` and ``expiry`` runs) and bounds every wait on a
-handshake or a drain. Three runs have a second part that starts from a fresh
-``rst_n`` with the bench's defaults, which keeps the run count at eight.
+Every run has a watchdog in cycles (30,000, or 40,000 for the ``workload``
+and ``completions`` runs, 60,000 for ``flow_table`` and 90,000 for
+``expiry``) and bounds every wait on a handshake or a drain. The ``queues``,
+``completions`` and ``expiry`` runs go on after a fresh ``rst_n`` with the
+bench's defaults, ``expiry`` twice, which keeps the run count at eight.
 
 Scoreboard
 ----------
@@ -47,7 +52,8 @@ These checks apply in every run and every cycle.
   descriptors in ingress order.
 - A completion is counted as accepted only if it matches a dispatched,
   uncompleted descriptor from the same core. Every other completion is
-  expected to be discarded.
+  expected to be discarded. The second part of ``completions`` is the
+  exception, described below.
 - The egress releases each port's descriptors in ingress order, each exactly
   once. A completed descriptor leaves with status 00 and the verdict and core
   of its completion. A drop leaves with verdict 0, core 0 for status 01 and
@@ -74,6 +80,15 @@ flow can expire. The runs that break this (held or random dispatch ready,
 short timeouts) use an invariant instead: a flow whose descriptors are closer
 than ``TIMEOUT`` x (``PRESCALE`` + 1) cycles, less a margin for holds, must go
 to the same core and must not miss.
+
+In the second part of ``completions`` the bench is the only source of
+completions from ``rst_n`` on, and nothing is dropped. It then models the
+round-robin arbiter of each window macro as the resequencer chapter gives
+it: a completion competes from the cycle after its transfer, one is granted
+per cycle, and the grant goes to the first waiting core after the last
+winner. Completions from any core are judged in grant order, so of two
+completions for one slot the first granted is kept, and its verdict and core
+must appear at the egress.
 
 Reference model and vectors
 ---------------------------
@@ -161,20 +176,35 @@ Each run is one plusargs entry, ``+test=NAME``.
        held core at ``THRESHOLD`` 4; completions held with all traffic on
        port 0. Second part: 2,400 descriptors on all ports at
        ``THRESHOLD`` 0, half of them new flows, with completions out of order;
-       then 2 and 8 stale completions in one cycle, one per window macro
+       then 2 and 8 stale completions in one cycle, one per window macro.
+       Then, on every port at once, the oldest descriptor held in its core
+       while the next 238 are dropped (rows with an even number of ones) or
+       completed (the other rows), a second completion for each of the 238,
+       and the heads released. A second pass starts its heads 129 numbers
+       later and swaps drops and completions
      - exact status and core while installs still wait in the write buffer;
        the ingress held while the write buffer is full; 16 queued and 4 drops
        with status 11 on the chosen core; no new flow on a core at its
        threshold; ``in_ready`` low for every port at the credit limit, port 0
        at 240 or more and never above 256. Second part: every drop and
        completion released in order with its own data, and all ten stale
-       completions counted
+       completions counted. Behind the held heads: nothing released, every
+       second completion discarded, and while all four windows are full no
+       port released twice before each other port with more than four
+       descriptors left has been released once
    * - ``completions``
      - random dispatch ready and egress ready; a late duplicate of a released
        descriptor, a number never issued, a second completion into a filled
-       slot with another verdict
+       slot with another verdict. Second part: 64 descriptors per port held
+       in their cores, then 160 rounds in which two to four cores complete
+       one slot of one window macro within two cycles (some of them a second
+       slot or a number never issued), then the held completions. Then every
+       number of every port, one per cycle, while all windows are empty at
+       issue numbers 0x155 and 0x2AA
      - exactly three discarded completions, the original verdict released,
-       stable egress under back-pressure, flow invariant
+       stable egress under back-pressure, flow invariant. Second part: the
+       kept completion of every slot by the arbiter model, its verdict and
+       core at the egress, and all 8,192 numbers discarded and counted
    * - ``expiry``
      - the largest legal ``TIMEOUT`` at the smallest legal ``PRESCALE`` (1 and
        130 at ``WAYS`` 4); one flow per slice installed with a double-bit
@@ -184,13 +214,15 @@ Each run is one plusargs entry, ``+test=NAME``.
        timeout falls, each hit again 40 cycles later. Second part at
        ``TIMEOUT`` 1: two full sets per slice hit every 60 cycles for 36
        ticks; then, per slice, one idle flow while eight flows of the same
-       slice are looked up in every cycle
+       slice are looked up in every cycle. Third part at ``TIMEOUT`` 1: the
+       expiry experiment below, 64 times
      - no expiry before ``TIMEOUT`` x (``PRESCALE`` + 1) cycles, all by
        (``TIMEOUT`` + T\ :sub:`s` + 1) ticks plus 83 cycles, each counted
        once, also for the corrupt way and after a hit, no ingress hold while
        idle, 48 new installs, a flow hit at the race keeps its core. Second
        part: exact cores and no expiry while flows are hit, and the idle flow
-       expired within the same bound under steady lookups
+       expired within the same bound under steady lookups. Third part: see
+       below
    * - ``registers``
      - every register and counter after reset, field widths, read-only
        writes, byte strobes, all three write orders, the timeout rule at both
@@ -202,6 +234,47 @@ Each run is one plusargs entry, ``+test=NAME``.
        second flush after the first sweep (512 cycles or more) and with the
        key written after its request
 
+Expiry beside lookups in flight
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow slice chapter allows an expiry to be pushed only at an edge with no
+lookup in E5. If one slice gets a lookup in every cycle except single idle
+ingress cycles, the push can therefore happen only at the edge where the
+lookup right after an idle cycle is in E4, and the lookup after that one
+reads the write buffer in the next cycle. Each idle cycle also drains exactly
+one buffer entry. The experiment uses that to put a lookup on both sides of
+the push while the idle flow's own install is still in the buffer:
+
+- 16 to 31 flows in rows of their own and a neighbour set filled up to the
+  chosen way are installed and written to the ways. The number of flows sets
+  the buffer entry in which the idle flow's install will land, counted as
+  installs plus expiries since ``rst_n``.
+- Back to back: six new flows, then a full set whose way ``w`` is the idle
+  flow, then hits of every flow but the idle one. That leaves ten entries,
+  with six or more ahead of the idle flow's install.
+- From one tick after the install, every 57 cycles: one idle cycle, a hit of
+  the neighbour (way ``w`` of another set) and a new key of the idle flow's
+  set (the probe). The slice's expiry counter is read between idle cycles.
+
+With six older entries the install is still in the buffer at the sixth idle
+cycle, and the expiry must be pushed by then. The flow becomes eligible
+within two ticks (262 cycles) of its install, and its row is visited within
+128 cycles while no other row waits. A push also needs eight free entries,
+which the second idle cycle gives. The 57-cycle spacing keeps a row that was
+refused at one idle cycle under the scanner's 64-cycle wait, so the ingress
+is never held. The experiment checks that
+
+- exactly one expiry is counted, at one of the first six idle cycles,
+- the probe is dropped as set full before that idle cycle, installed on the
+  next round-robin core at it, and a hit after it,
+- the neighbour hits its own core, installs are counted exactly and
+  ``in_ready`` stays high,
+- every flow left idle has expired by the slice's next experiment.
+
+The 64 experiments put the idle flow's install in every buffer entry of
+every slice and the idle flow in every way of every slice. In our runs the
+push came at the second to the sixth idle cycle.
+
 Design review findings
 ----------------------
 
@@ -211,7 +284,8 @@ no.   covered by
 1     ``workload`` (throughput with new flows and expiries) and ``queues``
       (write buffer filled by installs into one slice)
 2     ``expiry`` (each idle flow counted once, no hold while idle)
-3     ``expiry`` (hits racing the scan); the slice's Murphi model
+3     ``expiry`` (hits racing the scan, and lookups beside the push); the
+      slice's Murphi model
 4     ``expiry`` (largest legal timeout at the smallest prescaler), ``registers``
       (SLVERR at both ends of the rule)
 5     ``expiry`` at ``WAYS`` 3, 4 and 5. The bench and vectors cover all three,
@@ -228,89 +302,152 @@ no.   covered by
 Results
 -------
 
-The bench was built with Verilator 5.046 (``--binary --timing``, 4 threads)
-against the RTL as it stands and run once per entry at 1.176 ns. All eight
-runs take about 5 s together, the longest being ``flow_table`` with 25,089
-cycles.
+The figures below come from the working tree of 364c593 with the bench
+changes described here, not yet committed. We ran the function checks at each
+level::
 
-===============  ======  ============================================================
-run              result  note
-===============  ======  ============================================================
-``workload``     pass    1,000 descriptors per 1,000 cycles
-``latency``      pass    9 cycles
-``resets``       pass
-``flow_table``   pass    1,872 single-bit and 16 double-bit injections
-``queues``       pass
-``completions``  fail    port 2 accepted a descriptor with 256 already outstanding
-                         (cycle 2,348)
-``expiry``       pass
-``registers``    pass
-===============  ======  ============================================================
+    signoff run signoff/<level>.toml --only bench,coverage,mutants \
+        --out build/signoff/mut-<level> -j 2
 
-The ``completions`` failure came with the revised resequencer. Its egress can
-now hold a third word at the macro output, and the top's credit margin of
-four does not count it, so under egress back-pressure a port reaches 257
-descriptors accepted and not yet on the egress. With the resequencer as it
-was before the revision, all eight runs pass.
+for ``fdr_top``, ``flow_slice`` and ``reseq``. The bench is the same at all
+three levels. All eight runs pass at 1.176 ns and take about 5 s together.
 
-Only the package's ``WAYS`` was run. The new parts of ``flow_table``,
-``queues`` and ``expiry`` are written for any ``WAYS`` but have not been run
-at 3 or 5.
+===============  ======  ======  ====================================================
+run              result  cycles  note
+===============  ======  ======  ====================================================
+``workload``     pass    13,693  1,000 descriptors per 1,000 cycles
+``latency``      pass    1,123   9 cycles
+``resets``       pass    4,893
+``flow_table``   pass    25,089  1,872 single-bit and 16 double-bit injections
+``queues``       pass    14,889
+``completions``  pass    18,705
+``expiry``       pass    51,639  64 expiry experiments
+``registers``    pass    4,337
+===============  ======  ======  ====================================================
+
+Only the package's ``WAYS`` was run. The ``WAYS`` 3 and 5 builds of the
+review finding 5 predate the new parts of ``queues``, ``completions`` and
+``expiry``, which are written for any ``WAYS`` but have not been run at 3 or
+5.
 
 Mutants and coverage
 --------------------
 
-The sign-off mutant check needs every run to pass on the clean RTL, which the
-``completions`` failure prevents. The figures below come from a copy of the
-tree with the resequencer before its revision, so the resequencer's own draw
-is that of the old RTL.
+The draw is the sign-off's default one, which depends only on the RTL, so the
+same mutants were drawn before and after the new tests.
 
-==============  =============  ================  ======================
-level           all, caught    control, caught   bar
-==============  =============  ================  ======================
-``fdr_top``     27 of 30       20 of 20          26 of 30, 14 of 20
-``flow_slice``  29 of 30       19 of 20          26 of 30, 14 of 20
-==============  =============  ================  ======================
+==============  ======================  ======================  ===================
+level           before, all / control   after, all / control    bar
+==============  ======================  ======================  ===================
+``fdr_top``     28 of 30 / 19 of 20     29 of 30 / 20 of 20     26 of 30, 14 of 20
+``flow_slice``  29 of 30 / 19 of 20     30 of 30 / 19 of 20     26 of 30, 14 of 20
+``reseq``       27 of 30 / 16 of 20     30 of 30 / 20 of 20     26 of 30, 14 of 20
+==============  ======================  ======================  ===================
 
-Before these tests the figures were 24 and 17 of 30 and 20 at the top, and 25
-and 15 at the slice. The survivors are:
+At each level the sign-off proved one drawn mutant equivalent and replaced
+it, and at ``fdr_top`` it also set one aside (a clock gate's test pin).
+Coverage over the eight runs did not change:
 
-- ``core_queues``, read enable with one grant bit stuck at 1. The macro then
-  reads in cycles without a grant, but ``disp_reg`` loads the read data only
-  in the cycle after a granted read, so the extra read never reaches a port.
-- ``flow_slice``, ``!clear`` stuck at 1 in the age write enable. This adds an
-  age write only in the cycle of a flush or reset, and the sweep that
-  follows writes every age row with zeros before the scanner starts, so no
-  port can see it.
-- ``round_robin`` in the resequencer, one mask bit of the window arbiter of
-  port 2. It changes only the order in which completions for one window
-  macro are written. That order shows at the ports only for two completions
-  into one slot, and the bench does not model the arbiter's state to
-  predict which one is kept.
-- ``slice_write_buffer``, the superseded mask, and ``slice_compare``, the set
-  compare of the expiry merge (slice 2 at the top level). Both are
-  reachable. They need a lookup of the expiring flow's set exactly one or
-  two cycles after the scanner pushes the expiry, with the flow's own
-  install still in the write buffer. The bench cannot place that cycle
-  without knowing the scanner's row phase, and a test that probes after
-  regular ingress gaps while polling the expiry counter has not been
-  written yet.
+==============  ======================  =====================
+level           lines                   branches
+==============  ======================  =====================
+``fdr_top``     99.7 % (683 of 685)     99.6 % (253 of 254)
+``flow_slice``  100 % (241 of 241)      100 % (101 of 101)
+``reseq``       98.9 % (180 of 182)     98.1 % (53 of 54)
+==============  ======================  =====================
+
+The only code not reached is the saturation of a resequencer event backlog
+at 2,047, which needs stale completions to outrun the backlog's drain of one
+a cycle by more than 2,047.
+
+Mutants answered by the new tests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 16 28
+
+   * - mutant
+     - level
+     - caught by
+   * - ``slice_compare``, set compare of the expiry merge inverted for way 3
+       of slice 2
+     - ``fdr_top``
+     - ``expiry``, third part
+   * - ``slice_write_buffer``, ``!superseded`` stuck at 1 for entry 0
+     - ``flow_slice``
+     - ``expiry``, third part
+   * - ``reseq_bank``, an equal term of the ``below_issue`` window check stuck
+       at 1 (four mutants, banks 1 and 5)
+     - ``fdr_top``, ``reseq``
+     - ``completions``, number sweep
+   * - ``reseq_bank``, ``cpl_select`` of row 73 in bank 4 stuck at 0
+     - ``reseq``
+     - ``queues``, held heads
+   * - ``reseq_bank``, bit 4 of the drop row inverted in the decode of row 21
+       in bank 7
+     - ``reseq``
+     - ``queues``, held heads
+   * - ``reseq``, ``release_fire`` stuck at 0
+     - ``reseq``
+     - ``queues``, release order
+   * - ``round_robin`` of bank 3, mask always loaded from the lowest requester
+     - ``reseq``
+     - ``completions``, rounds
 
 Each check was seen to fail once on a bad input: an expected core changed in
 the program, a corrupted hash vector, missing vector files, and a model self
-test with one key bit flipped. The checks added for the mutants were each
+test with one key bit flipped. The checks added for earlier mutants were each
 seen to fail on the mutant they answer: the ECC sweep on lost corrections of
 single bits, the bursts on a write-buffer entry that is never visible, the
-flush bound on a doubled write pulse, the second flush on a flush that
-starts during a sweep, the expiry parts on the pending kill mask and the age
-write enable and data, the steady lookups on a scanner that never waits out
-its limit, and the drop traffic on a drop that does not block its window
-macro and on wrong window rows.
+flush bound on a doubled write pulse, the second flush on a flush that starts
+during a sweep, the expiry parts on the pending kill mask and the age write
+enable and data, the steady lookups on a scanner that never waits out its
+limit, and the drop traffic on a drop that does not block its window macro
+and on wrong window rows.
 
-Coverage over all eight runs, on the same copy, is 99.7 % of lines (651 of
-653) and 99.6 % of branches (241 of 242). The only code not reached is the
-saturation of the resequencer's event backlog at 511, which needs a flood of
-more than 511 stale completions.
+Each new check was also seen to fail on the mutant it answers in a scratch
+copy of the RTL with the mutant applied by hand, and to pass on the clean
+RTL, with the bench built by Verilator outside the sign-off. The bench
+before these changes passed on all of them, the two expiry mutants even when
+applied to every way and every entry, except the drop row, which the old
+``queues`` traffic caught in our build but not in the sign-off's.
+
+An earlier form of the expiry experiment, with the idle flow always in way
+0, passed on the sign-off's own ``slice_compare`` mutant, which touches way 3
+only. The ``slice_write_buffer`` mutant likewise touches entry 0 only, so
+the experiment now goes through every way and every entry. A first form of
+the held-head part, with every slot behind the heads dropped, missed the
+drop-row mutant in the sign-off. A drop into the row that wrongly sets the
+valid bit hides the missing bit as long as both rows are dropped before the
+head moves, so the rows are now filled in two different ways.
+
+Survivors
+~~~~~~~~~
+
+Two survivors are left, one in the full draw at ``fdr_top`` and one in the
+control draw at ``flow_slice``, and neither can change a port.
+
+``core_queues`` (``fdr_top``), read enable of the queue macro of cores 4 to 7
+with grant bit 3 stuck at 1. The macro then reads in every cycle, also
+without a grant. A read has no effect but to load the macro's read data. The
+dispatch register of core c loads ``read_word`` only when ``refill[c]`` is
+set, which is the grant of core c registered at the edge of the granted
+read, so what it loads is always the data of that read. The read address
+comes from the grant and the head pointers, which the mutant does not touch,
+and a bypass load takes ``deliver_word``, never ``read_word``. The extra
+reads therefore change ``read_word`` only in cycles in which nothing loads
+it. We checked this against ``core_queues``, ``top_dispatch`` and the
+register-file model.
+
+``flow_slice`` (``flow_slice``), ``!clear`` stuck at 1 in the age write
+enable. This adds age writes only in cycles with ``clear`` (a flush or
+``rst_n``). Every such cycle sets ``sweep_active`` and restarts ``sweep_set``
+at 0, and the sweep that follows writes all 128 age rows with zeros and the
+full mask before it ends. The scanner is held by ``clear`` or
+``sweep_active`` all that time, so the age macro is not read before every
+row has been rewritten, and nothing else uses the write port. We checked this
+against ``flow_slice`` and ``slice_scanner``.
 
 Tests from the model-checking traces
 ------------------------------------
@@ -334,6 +471,7 @@ The table gives the run that makes each one.
      - ``+test=queues``: the ingress is held and no install is lost
    * - install, expiry and install again of one way with lookups in flight,
        and an expiry pushed while a lookup of that flow is in flight
-     - open: no run places a lookup of the expiring flow's set one or two
-       cycles after the scanner pushes its expiry, which is also why the
-       expiry-merge compare in ``slice_compare`` survives as a mutant
+     - ``+test=expiry``, third part: install, expiry and install again of one
+       way with lookups of its set on both sides of the push. A lookup of the
+       expiring flow itself at the push edge is not placed, because any
+       earlier lookup of it would renew the flow

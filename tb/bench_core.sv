@@ -21,6 +21,7 @@ module bench_core (
   typedef struct {
     logic [67:0] word;
     longint      due;
+    bit          forced;   // injected, presented even while completions are held
   } job_t;
 
   job_t jobs[$];
@@ -50,10 +51,11 @@ module bench_core (
         presenting = 1'b0;
       end
       if (disp_valid && disp_ready) begin
-        jobs.push_back('{word: {verdict_of(disp_data), disp_data}, due: now + longint'($urandom_range(delay_max)) + 1});
+        jobs.push_back('{word: {verdict_of(disp_data), disp_data}, due: now + longint'($urandom_range(delay_max)) + 1,
+                         forced: 1'b0});
       end
       if (inject_valid) begin
-        jobs.push_front('{word: inject_word, due: now});
+        jobs.push_front('{word: inject_word, due: now, forced: 1'b1});
       end
     end
     held = jobs.size() + int'(presenting);
@@ -72,10 +74,10 @@ module bench_core (
         default: disp_ready = 1'b0;
       endcase
 
-      if (!presenting && !cpl_hold) begin
+      if (!presenting) begin
         automatic int due[$];
         for (int i = 0; i < jobs.size(); i++) begin
-          if (jobs[i].due <= now) begin
+          if (jobs[i].due <= now && (jobs[i].forced || !cpl_hold)) begin
             due.push_back(i);
           end
         end

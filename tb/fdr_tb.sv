@@ -158,6 +158,10 @@ module fdr_tb;
   // flows that may not move between cores within this many cycles
   longint      safe_gap = 64'h7FFF_FFFF_FFFF;
 
+  // egress results of descriptors that a run judges itself, by handle
+  int          watch_status [logic [37:0]];
+  int          watch_core [logic [37:0]];
+
   // traffic source
   descriptor_t ingress_queue[$];
   descriptor_t presented;
@@ -172,6 +176,7 @@ module fdr_tb;
   longint      forbid_from = 64'h7FFF_FFFF_FFFF;
   logic [103:0] pool_key [512];
   logic [1:0]  pool_port [512];
+  int          idle_run = 0;
   bit          pool_used [512];
   longint      handle_serial = 0;
 
@@ -211,6 +216,7 @@ module fdr_tb;
       next_core[s] = 0;
     end
     inexact_seen = 1'b0;
+    model_reset();
     ecc_injected = 1'b0;
     ecc_exact = 1'b0;
     live_key = RESET_HASH_KEY;
@@ -315,7 +321,7 @@ module fdr_tb;
     record.completed = 1'b0;
     record.verdict = '0;
     record.cpl_core = ANY;
-    if (exact_mode && record.expect_status == ANY) begin
+    if (exact_mode && record.expect_status == ANY && !presented.unpredicted) begin
       predict(record);
     end
     else begin
@@ -389,6 +395,69 @@ module fdr_tb;
     end
   endfunction
 
+  // WINDOW ARBITER MODEL
+  // Used only while the bench alone presents completions and nothing is dropped: each window macro serves
+  // its waiting completions round-robin, one per cycle from the cycle after the transfer, and the first
+  // written of two for one slot is kept. Completions from any core are then judged in that order.
+  localparam int MACROS = 2 * PORTS;
+
+  bit          arbiter_model = 1'b0;
+  logic [CORES-1:0] model_mask [MACROS];
+  bit          model_waiting [CORES];
+  logic [67:0] model_word [CORES];
+  int          model_macro [CORES];
+
+  function automatic void model_reset();
+    for (int m = 0; m < MACROS; m++) begin
+      model_mask[m] = '0;
+    end
+    for (int c = 0; c < CORES; c++) begin
+      model_waiting[c] = 1'b0;
+    end
+  endfunction
+
+  function automatic void judge_completion(input int c, input logic [67:0] word);
+    int p = int'(word[53:52]);
+    int s = int'(word[63:54]);
+    if (records[p][s].live && records[p][s].dispatched && !records[p][s].completed
+        && word[51:0] == {records[p][s].length, records[p][s].handle}) begin
+      records[p][s].completed = 1'b1;
+      records[p][s].verdict = word[67:64];
+      records[p][s].cpl_core = c;
+      cpl_good++;
+    end
+    else begin
+      cpl_bad++;
+    end
+  endfunction
+
+  function automatic void model_grants();
+    for (int m = 0; m < MACROS; m++) begin
+      logic [CORES-1:0] request = '0;
+      int winner = ANY;
+      for (int c = 0; c < CORES; c++) begin
+        request[c] = model_waiting[c] && model_macro[c] == m;
+      end
+      for (int c = CORES - 1; c >= 0; c--) begin
+        if (request[c] && (model_mask[m][c] || (request & model_mask[m]) == '0)) begin
+          winner = c;
+        end
+      end
+      if (winner != ANY) begin
+        model_mask[m] = {CORES{1'b1}} << (winner + 1);
+        model_waiting[winner] = 1'b0;
+        judge_completion(winner, model_word[winner]);
+      end
+    end
+  endfunction
+
+  function automatic void model_take(input int c);
+    logic [67:0] word = cpl_data[68*c +: 68];
+    model_waiting[c] = 1'b1;
+    model_word[c] = word;
+    model_macro[c] = 2 * int'(word[53:52]) + int'(word[54]);
+  endfunction
+
   // EGRESS MONITOR
   function automatic void check_egress();
     logic [63:0] word = eg_data;
@@ -440,10 +509,15 @@ module fdr_tb;
       fail($sformatf("egress port %0d sequence %0d status %0d, expected %0d", p, s, status, record.expect_status));
     end
     if (record.expect_core != ANY && core != record.expect_core
-        && (status == int'(STATUS_DONE) || status == int'(STATUS_DROP_QUEUE_FULL))) begin
+        && ((status == int'(STATUS_DONE) && record.cpl_core == record.disp_core)
+            || status == int'(STATUS_DROP_QUEUE_FULL))) begin
       fail($sformatf("egress port %0d sequence %0d core %0d, expected %0d", p, s, core, record.expect_core));
     end
     check_flow(record, status, core);
+    if (watch_status.exists(word[37:0])) begin
+      watch_status[word[37:0]] = status;
+      watch_core[word[37:0]] = core;
+    end
 
     records[p][s].live = 1'b0;
     head_seq[p] = (s + 1) % SEQ_MODULO;
@@ -537,12 +611,20 @@ module fdr_tb;
       if (in_valid && in_ready) begin
         accept_ingress();
       end
+      if (arbiter_model) begin
+        model_grants();
+      end
       for (int c = 0; c < CORES; c++) begin
         if (disp_valid[c] && disp_ready[c]) begin
           check_dispatch(c);
         end
         if (cpl_valid[c] && cpl_ready[c]) begin
-          check_completion(c);
+          if (arbiter_model) begin
+            model_take(c);
+          end
+          else begin
+            check_completion(c);
+          end
         end
       end
       if (eg_valid && eg_ready) begin
@@ -577,6 +659,8 @@ module fdr_tb;
     descriptor.length = 14'($urandom);
     descriptor.expect_status = ANY;
     descriptor.expect_core = ANY;
+    descriptor.unpredicted = 1'b0;
+    descriptor.idle_before = 0;
     return descriptor;
   endfunction
 
@@ -611,9 +695,15 @@ module fdr_tb;
       ingress_queue.push_back(next_descriptor());
     end
     if (!in_valid && ingress_enable && ingress_queue.size() > 0) begin
-      presented = ingress_queue.pop_front();
-      in_data = {2'b00, presented.port, presented.length, presented.handle, presented.key};
-      in_valid = 1'b1;
+      if (idle_run < ingress_queue[0].idle_before) begin
+        idle_run++;
+      end
+      else begin
+        idle_run = 0;
+        presented = ingress_queue.pop_front();
+        in_data = {2'b00, presented.port, presented.length, presented.handle, presented.key};
+        in_valid = 1'b1;
+      end
     end
   end
 
@@ -1562,6 +1652,195 @@ module fdr_tb;
     end
   endtask
 
+  // TEST: WINDOW WRITES
+  // Injections go out one per cycle from the cores in turn, which keeps the discard backlog short.
+  task automatic inject_spread(input logic [67:0] words [$]);
+    int core = 0;
+    foreach (words[i]) begin
+      @(negedge clk);
+      for (int c = 0; c < CORES; c++) begin
+        core_inject_valid[c] = 1'b0;
+      end
+      core_inject_word[core] = words[i];
+      core_inject_valid[core] = 1'b1;
+      core = (core + 1) % CORES;
+    end
+    @(negedge clk);
+    for (int c = 0; c < CORES; c++) begin
+      core_inject_valid[c] = 1'b0;
+    end
+  endtask
+
+  function automatic logic [67:0] completion_of(input int port, input int seq, input logic [3:0] verdict);
+    return {verdict, 10'(seq), 2'(port), records[port][seq].length, records[port][seq].handle};
+  endfunction
+
+  // Every port is brought to the same issue number with hits, and drained.
+  task automatic issue_to(input int target, input logic [103:0] keys [$]);
+    int count [PORTS];
+    int most = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      count[p] = (target - issue_seq[p] + SEQ_MODULO) % SEQ_MODULO;
+      most = count[p] > most ? count[p] : most;
+    end
+    for (int i = 0; i < most; i++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (i < count[p]) begin
+          send(make_descriptor(keys[(i + p) % keys.size()], p));
+        end
+        while (ingress_queue.size() > 4) begin
+          @(negedge clk);
+        end
+      end
+    end
+    drain();
+  endtask
+
+  // Every number of every port is sent once while each window is empty, and all must be discarded.
+  task automatic sweep_numbers();
+    logic [67:0] words [$];
+    for (int s = 0; s < SEQ_MODULO; s++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        words.push_back({4'(s + p), 10'(s), 2'(p), 14'(s), 38'(handle_serial + s)});
+      end
+    end
+    inject_spread(words);
+    wait_cycles(60);
+  endtask
+
+  task automatic test_windows();
+    localparam int PER_PORT = 64;
+    localparam int ROUNDS = 160;
+    logic [103:0] keys [$];
+    int           free_slot [MACROS][$];
+    int           cores [$];
+    int           offset [CORES];
+    logic [67:0]  word [CORES];
+    int           macro;
+    int           port;
+    int           slot;
+    int           second;
+    bit           second_used;
+    int           target;
+    int           count;
+    int           core;
+    bit           taken;
+    int           last;
+    longint       bad_before;
+
+    // The arbiters start from their reset state, so the model must see every completion from here on.
+    arbiter_model = 1'b1;
+    set_cores(2'd0, 1'b0, 4);
+    for (int i = 0; i < 16; i++) begin
+      keys.push_back(random_key(ANY));
+      send(make_descriptor(keys[i], i % PORTS));
+    end
+    drain();
+
+    // descriptors held in their cores
+    for (int c = 0; c < CORES; c++) begin
+      core_cpl_hold[c] = 1'b1;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < PER_PORT; i++) begin
+        slot = (issue_seq[p] + i) % SEQ_MODULO;
+        free_slot[2 * p + slot % 2].push_back(slot);
+      end
+    end
+    for (int i = 0; i < PER_PORT; i++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        send(make_descriptor(keys[(i + p) % keys.size()], p));
+      end
+    end
+    wait_ingress_empty();
+    wait_cycles(60);
+    bad_before = cpl_bad;
+
+    // Rounds of two to four cores on one window macro, at most two cycles apart. At least two of them
+    // complete the same slot with different verdicts, and the arbiter's order decides which is kept.
+    for (int round = 0; round < ROUNDS; round++) begin
+      count = 0;
+      for (int m = 0; m < MACROS; m++) begin
+        count += int'(free_slot[m].size() >= 2);
+      end
+      if (count == 0) begin
+        break;
+      end
+      do begin
+        macro = $urandom_range(MACROS - 1);
+      end while (free_slot[macro].size() < 2);
+      port = macro / 2;
+      slot = free_slot[macro].pop_front();
+      second = $urandom_range(1) ? free_slot[macro].pop_front() : ANY;
+      second_used = 1'b0;
+      count = 2 + $urandom_range(2);
+      cores.delete();
+      while (cores.size() < count) begin
+        core = $urandom_range(CORES - 1);
+        taken = 1'b0;
+        foreach (cores[i]) begin
+          taken |= cores[i] == core;
+        end
+        if (!taken) begin
+          cores.push_back(core);
+        end
+      end
+      last = 0;
+      foreach (cores[i]) begin
+        target = i < 2 || second == ANY || $urandom_range(1) ? slot : second;
+        if (i >= 2 && $urandom_range(3) == 0) begin
+          // a number of this macro that is never issued
+          target = ((issue_seq[port] + 400 + 2 * $urandom_range(60)) & ~1 | macro % 2) % SEQ_MODULO;
+          word[cores[i]] = {4'($urandom), 10'(target), 2'(port), 14'd0, 38'h3F_0000_0000};
+        end
+        else begin
+          second_used |= target == second;
+          word[cores[i]] = completion_of(port, target, 4'($urandom));
+        end
+        offset[cores[i]] = $urandom_range(2);
+        last = offset[cores[i]] > last ? offset[cores[i]] : last;
+      end
+      if (second != ANY && !second_used) begin
+        free_slot[macro].push_front(second);
+      end
+      for (int t = 0; t <= last; t++) begin
+        @(negedge clk);
+        for (int c = 0; c < CORES; c++) begin
+          core_inject_valid[c] = 1'b0;
+        end
+        foreach (cores[i]) begin
+          if (offset[cores[i]] == t) begin
+            core_inject_word[cores[i]] = word[cores[i]];
+            core_inject_valid[cores[i]] = 1'b1;
+          end
+        end
+      end
+      @(negedge clk);
+      for (int c = 0; c < CORES; c++) begin
+        core_inject_valid[c] = 1'b0;
+      end
+      wait_cycles(6 + $urandom_range(4));
+    end
+
+    // the held completions go out last and find their slots filled or released
+    for (int c = 0; c < CORES; c++) begin
+      core_cpl_hold[c] = 1'b0;
+    end
+    drain();
+    wait_cycles(200);
+    arbiter_model = 1'b0;
+    $display("windows: %0d completions discarded in the rounds", cpl_bad - bad_before);
+    check_counters(1'b0);
+
+    // stale numbers all round two issue numbers of alternating bits
+    issue_to(32'h155, keys);
+    sweep_numbers();
+    check_counters(1'b0);
+    issue_to(32'h2AA, keys);
+    sweep_numbers();
+    check_counters(1'b0);
+  endtask
+
   // TEST: EXPIRY
   // Every poll is checked against the earliest and latest expiry of each flow.
   task automatic await_expiries(input longint touched [$], input longint base, input longint timeout,
@@ -1949,6 +2228,240 @@ module fdr_tb;
     check_counters(1'b1);
   endtask
 
+  // TEST: EXPIRY BESIDE LOOKUPS IN FLIGHT
+  // One slice gets a lookup in every cycle but single idle cycles, so an expiry can be pushed only at the edge
+  // where the lookup after an idle cycle is in E4. That lookup hits a flow in the same way of another set, and
+  // the probe behind it, a new key of the idle flow's full set, reads the buffer in the next cycle. The idle
+  // flow's install waits in the buffer behind MERGE_OLDER installs and every idle cycle drains one entry, so
+  // the install is still there when its expiry is pushed. Each experiment places the idle flow in a chosen way
+  // and its install in a chosen buffer entry, counting pushes as installs plus expiries since rst_n.
+  localparam int MERGE_OLDER = 6;
+  localparam int MERGE_POOL = 16;
+  localparam int MERGE_GAPS = 8;
+  localparam int MERGE_PERIOD = 56;    // a row refused at one idle cycle still waits under 64 cycles
+
+  int     merge_left [SLICES];         // flows the last experiment left idle in each slice
+  longint merge_mark [SLICES];         // expiry count of the slice when it ended
+
+  function automatic int merge_bucket(input int s, input int count, inout bit used [SETS/2]);
+    int index;
+    do begin
+      index = take_bucket(s, count);
+    end while (used[(index % SETS) / 2]);
+    used[(index % SETS) / 2] = 1'b1;
+    return index;
+  endfunction
+
+  task automatic merge_idle_check(input int s);
+    logic [31:0] count;
+    reg_read(slice_counter(s, EVENT_EXPIRIES), count);
+    if (longint'(count) - merge_mark[s] != longint'(merge_left[s])) begin
+      fail($sformatf("slice %0d: %0d expiries for %0d flows left idle", s, longint'(count) - merge_mark[s],
+                     merge_left[s]));
+    end
+    merge_mark[s] = longint'(count);
+    merge_left[s] = 0;
+    for (int set = 0; set < SETS; set++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        table_valid[s][set][w] = 1'b0;
+      end
+    end
+  endtask
+
+  task automatic merge_slice(input int s, input longint tick, input int way, input int entry);
+    logic [103:0] hits [$];
+    logic [103:0] older [$];
+    logic [103:0] probe;
+    logic [103:0] neighbour;
+    logic [103:0] key;
+    bit           used [SETS/2];
+    int           set_index;
+    int           near_index;
+    int           pool_count;
+    int           probe_core;
+    int           first_gap;
+    int           push_gap;
+    int           gaps_run;
+    int           gap_position [MERGE_GAPS];
+    logic [37:0]  probe_handle [MERGE_GAPS];
+    logic [31:0]  seen [MERGE_GAPS];
+    logic [31:0]  base;
+    logic [31:0]  count;
+    logic [31:0]  installs_before;
+    logic [31:0]  installs_after;
+    longint       accept_base;
+    longint       low_before;
+    descriptor_t  descriptor;
+    descriptor_t  stream [$];
+
+    merge_idle_check(s);
+    for (int r = 0; r < SETS / 2; r++) begin
+      used[r] = 1'b0;
+    end
+    set_index = merge_bucket(s, WAYS + 1, used);
+    near_index = merge_bucket(s, way + 1, used);
+    probe = bucket_key[set_index][WAYS];
+    neighbour = bucket_key[near_index][way];
+
+    // The pool is sized so that the idle flow's install lands in the chosen entry.
+    read_counter_pair(s, installs_before, base);
+    pool_count = MERGE_POOL + (entry - int'((installs_before + base) % WBUF_ENTRIES) - (way + 1) - MERGE_OLDER - way
+                               + 4 * WBUF_ENTRIES) % WBUF_ENTRIES;
+
+    // flows in sets of their own and the neighbour's set, installed and written to the ways
+    for (int w = 0; w <= way; w++) begin
+      hits.push_back(bucket_key[near_index][w]);
+      send(make_descriptor(bucket_key[near_index][w], w % PORTS));
+    end
+    while (hits.size() < way + 1 + pool_count) begin
+      key = random_key(s);
+      if (!used[set_of(key, live_key) / 2]) begin
+        used[set_of(key, live_key) / 2] = 1'b1;
+        hits.push_back(key);
+        send(make_descriptor(key, hits.size() % PORTS));
+      end
+    end
+    drain();
+    wait_cycles(40);
+    while (older.size() < MERGE_OLDER) begin
+      key = random_key(s);
+      if (!used[set_of(key, live_key) / 2]) begin
+        used[set_of(key, live_key) / 2] = 1'b1;
+        older.push_back(key);
+      end
+    end
+
+    // installs: older flows, then the idle flow's set in way order
+    probe_core = (next_core[s] + MERGE_OLDER + WAYS) % CORES;
+    foreach (older[i]) begin
+      stream.push_back(make_descriptor(older[i], i % PORTS));
+      hits.push_back(older[i]);
+    end
+    for (int w = 0; w < WAYS; w++) begin
+      stream.push_back(make_descriptor(bucket_key[set_index][w], w % PORTS));
+      if (w != way) begin
+        hits.push_back(bucket_key[set_index][w]);
+      end
+    end
+
+    // hits, and from one tick on an idle cycle, the neighbour and the probe in every period
+    first_gap = MERGE_OLDER + way + int'(tick) + 8;
+    for (int j = 0; j < MERGE_GAPS; j++) begin
+      while (stream.size() < first_gap + j * MERGE_PERIOD) begin
+        stream.push_back(make_descriptor(hits[stream.size() % hits.size()], stream.size() % PORTS));
+      end
+      gap_position[j] = stream.size();
+      descriptor = make_descriptor(neighbour, 0);
+      descriptor.idle_before = 1;
+      stream.push_back(descriptor);
+      descriptor = make_descriptor(probe, 1);
+      descriptor.unpredicted = 1'b1;
+      probe_handle[j] = descriptor.handle;
+      watch_status[descriptor.handle] = ANY;
+      stream.push_back(descriptor);
+    end
+    while (stream.size() < first_gap + MERGE_GAPS * MERGE_PERIOD) begin
+      stream.push_back(make_descriptor(hits[stream.size() % hits.size()], stream.size() % PORTS));
+    end
+
+    reg_read(slice_counter(s, EVENT_EXPIRIES), base);
+    reg_read(slice_counter(s, EVENT_INSTALLS), installs_before);
+    wait_ingress_empty();
+    accept_base = accepted;
+    low_before = in_ready_low_cycles;
+    foreach (stream[i]) begin
+      send(stream[i]);
+    end
+
+    // Expiry count between idle cycles. The rest of the stream is dropped unsent once the idle cycle after
+    // the push has shown the probe's hit.
+    push_gap = ANY;
+    gaps_run = MERGE_GAPS;
+    for (int j = 0; j < MERGE_GAPS; j++) begin
+      while (accepted < accept_base + gap_position[j] + 2) begin
+        @(negedge clk);
+      end
+      wait_cycles(12);
+      reg_read(slice_counter(s, EVENT_EXPIRIES), seen[j]);
+      if (push_gap == ANY && seen[j] != base) begin
+        push_gap = j;
+      end
+      if (push_gap != ANY && j == push_gap + 1) begin
+        @(posedge clk);
+        ingress_queue.delete();
+        gaps_run = j + 1;
+        break;
+      end
+    end
+    wait_ingress_empty();
+    if (in_ready_low_cycles != low_before) begin
+      fail($sformatf("slice %0d: ingress held %0d cycles during steady lookups", s, in_ready_low_cycles - low_before));
+    end
+    drain();
+    wait_cycles(24);
+
+    reg_read(slice_counter(s, EVENT_EXPIRIES), count);
+    reg_read(slice_counter(s, EVENT_INSTALLS), installs_after);
+    $display("expiry merge: slice %0d way %0d entry %0d, expiry pushed at idle cycle %0d", s, way, entry, push_gap);
+    if (count != base + 1) begin
+      fail($sformatf("slice %0d: %0d expiries for one idle flow", s, count - base));
+    end
+    if (installs_after - installs_before != 32'(MERGE_OLDER + WAYS + 1)) begin
+      fail($sformatf("slice %0d: %0d installs, expected %0d", s, installs_after - installs_before,
+                     MERGE_OLDER + WAYS + 1));
+    end
+    if (push_gap == ANY || push_gap > MERGE_OLDER - 1) begin
+      fail($sformatf("slice %0d: expiry pushed at idle cycle %0d, not by %0d", s, push_gap, MERGE_OLDER - 1));
+    end
+    for (int j = 0; j < gaps_run; j++) begin
+      int status = watch_status[probe_handle[j]];
+      int core = watch_core[probe_handle[j]];
+      if (j < push_gap && status != int'(STATUS_DROP_SET_FULL)) begin
+        fail($sformatf("slice %0d: probe %0d before the expiry gave status %0d, expected set full", s, j, status));
+      end
+      if (j >= push_gap && (status != int'(STATUS_DONE) || core != probe_core)) begin
+        fail($sformatf("slice %0d: probe %0d %s the expiry gave status %0d core %0d, expected core %0d", s, j,
+                       j == push_gap ? "at" : "after", status, core, probe_core));
+      end
+    end
+    for (int j = 0; j < MERGE_GAPS; j++) begin
+      watch_status.delete(probe_handle[j]);
+      watch_core.delete(probe_handle[j]);
+    end
+    next_core[s] = (probe_core + 1) % CORES;
+    merge_left[s] = hits.size() + 1;
+    merge_mark[s] = longint'(count);
+  endtask
+
+  task automatic read_counter_pair(input int s, output logic [31:0] installs, output logic [31:0] expiries);
+    reg_read(slice_counter(s, EVENT_INSTALLS), installs);
+    reg_read(slice_counter(s, EVENT_EXPIRIES), expiries);
+  endtask
+
+  // Every slice has an experiment for every buffer entry, which also puts the idle flow in every way.
+  task automatic test_expiry_merge();
+    longint prescale = smallest_legal_prescale(1);
+
+    reg_write(ADDR_TIMEOUT, 32'd1);
+    reg_write(ADDR_PRESCALE, 32'(prescale));
+    set_cores(2'd0, 1'b0, 4);
+    fill_buckets(5000);
+    for (int s = 0; s < SLICES; s++) begin
+      merge_left[s] = 0;
+      merge_mark[s] = 0;
+    end
+    for (int entry = 0; entry < WBUF_ENTRIES; entry++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        merge_slice(s, prescale + 1, (entry + s) % WAYS, entry);
+      end
+    end
+    wait_cycles(int'(2 * (prescale + 1)) + 400);
+    for (int s = 0; s < SLICES; s++) begin
+      merge_idle_check(s);
+    end
+    check_counters(1'b1);
+  endtask
+
   // TEST: DROPS
   task automatic inject_stale_completions(input int count);
     int port;
@@ -2002,6 +2515,127 @@ module fdr_tb;
     if (cpl_bad != 2 + 2 * PORTS) begin
       fail($sformatf("%0d completions discarded, expected %0d", cpl_bad, 2 + 2 * PORTS));
     end
+  endtask
+
+  // TEST: DROPS BEHIND A HELD HEAD
+  // Each port's oldest descriptor waits in a held core while the rest of its window fills. A slot whose row
+  // (sequence bits [7:1]) has an even number of ones takes a drop notice and the others a completion, so
+  // any two rows one bit apart are filled in different ways, and the second pass swaps the two. Its heads
+  // start 129 numbers after the first pass's, which reaches every row of every window macro. A second
+  // completion for every slot must find it filled, and once the heads complete, the four full windows
+  // must be released in turn.
+  localparam int BEHIND_HEAD = 238;
+
+  bit     rotation_check = 1'b0;
+  longint egress_count = 0;
+  longint last_egress [PORTS];
+
+  always @(posedge clk) begin
+    if (rotation_check && eg_valid && eg_ready && rst_n) begin
+      automatic int p = int'(eg_data[53:52]);
+      egress_count++;
+      for (int q = 0; q < PORTS; q++) begin
+        if (q != p && last_egress[p] >= 0 && outstanding[q] > 4 && last_egress[q] < last_egress[p]) begin
+          fail($sformatf("port %0d released again while port %0d waited with a full window", p, q));
+        end
+      end
+      last_egress[p] = egress_count;
+    end
+  end
+
+  task automatic test_drop_rows();
+    logic [103:0] head_key;
+    logic [103:0] key;
+    logic [103:0] workers [$];
+    logic [67:0]  words [$];
+    int           head_core;
+    int           head_seq_of [PORTS];
+    int           filler;
+    int           seq;
+    longint       heads_done;
+
+    set_cores(2'd0, 1'b0, 4);
+    head_key = random_key(ANY);
+    send(make_descriptor(head_key, 0));
+    drain();
+    head_core = flows[head_key].core;
+    for (int i = 0; i < CORES; i++) begin
+      key = random_key(ANY);
+      send(make_descriptor(key, i % PORTS));
+      drain();
+      if (flows[key].core != head_core) begin
+        workers.push_back(key);
+      end
+    end
+
+    for (int pass = 0; pass < 2; pass++) begin
+      // the second pass starts its heads 129 numbers after the first
+      reg_write(ADDR_THRESHOLD, 32'd0);
+      for (int p = 0; p < PORTS; p++) begin
+        filler = pass == 0 ? 0 : (head_seq_of[p] + 129 - issue_seq[p] + 2 * SEQ_MODULO) % 256;
+        for (int i = 0; i < filler; i++) begin
+          send(make_descriptor(random_key(ANY), p));
+        end
+      end
+      drain();
+      reg_write(ADDR_THRESHOLD, 32'd16);
+
+      core_cpl_hold[head_core] = 1'b1;
+      for (int p = 0; p < PORTS; p++) begin
+        head_seq_of[p] = issue_seq[p];
+        send(make_descriptor(head_key, p));
+      end
+      wait_ingress_empty();
+      wait_cycles(30);
+      reg_write(ADDR_THRESHOLD, 32'd0);
+      for (int i = 1; i <= BEHIND_HEAD; i++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          seq = (head_seq_of[p] + i) % SEQ_MODULO;
+          if ($countones(seq / 2 % 128) % 2 == pass) begin
+            send(make_descriptor(random_key(ANY), p));
+          end
+          else begin
+            send(make_descriptor(workers[(i + p) % workers.size()], p));
+          end
+        end
+        while (ingress_queue.size() > 4) begin
+          @(negedge clk);
+        end
+      end
+      wait_ingress_empty();
+      wait_cycles(40);
+
+      words.delete();
+      for (int i = 1; i <= BEHIND_HEAD; i++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          seq = (head_seq_of[p] + i) % SEQ_MODULO;
+          words.push_back(completion_of(p, seq, 4'(i)));
+        end
+      end
+      inject_spread(words);
+      wait_cycles(40);
+      for (int p = 0; p < PORTS; p++) begin
+        if (outstanding[p] != BEHIND_HEAD + 1) begin
+          fail($sformatf("port %0d released %0d descriptors behind its held head", p,
+                         BEHIND_HEAD + 1 - outstanding[p]));
+        end
+      end
+
+      reg_write(ADDR_THRESHOLD, 32'd16);
+      core_cpl_hold[head_core] = 1'b0;
+      heads_done = cpl_good + PORTS;
+      while (cpl_good < heads_done) begin
+        @(negedge clk);
+      end
+      wait_cycles(16);
+      for (int p = 0; p < PORTS; p++) begin
+        last_egress[p] = -1;
+      end
+      rotation_check = 1'b1;
+      drain();
+      rotation_check = 1'b0;
+    end
+    check_counters(1'b0);
   endtask
 
   // TEST: ECC
@@ -2092,7 +2726,8 @@ module fdr_tb;
 
     case (test_name)
       "workload": watchdog_cycles = 40000;
-      "expiry": watchdog_cycles = 60000;
+      "completions": watchdog_cycles = 40000;
+      "expiry": watchdog_cycles = 90000;
       "flow_table": watchdog_cycles = 60000;
       default: watchdog_cycles = 30000;
     endcase
@@ -2111,12 +2746,19 @@ module fdr_tb;
         test_queues();
         restart_bench();
         test_drops();
+        test_drop_rows();
       end
-      "completions": test_completions();
+      "completions": begin
+        test_completions();
+        restart_bench();
+        test_windows();
+      end
       "expiry": begin
         test_expiry();
         restart_bench();
         test_scan();
+        restart_bench();
+        test_expiry_merge();
       end
       "registers": test_registers();
       default: fail($sformatf("unknown test %s", test_name));

@@ -55,6 +55,8 @@ package fdr_tb_pkg;
     logic [1:0]   port;
     int           expect_status;
     int           expect_core;
+    bit           unpredicted;    // no exact prediction, the run checks the result itself
+    int           idle_before;    // ingress cycles left idle before this descriptor
   } descriptor_t;
 
   typedef struct {
