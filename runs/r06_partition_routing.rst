@@ -123,7 +123,9 @@ on the result::
     PASS  ir           2 of 2 items passed
     SIGNOFF FAIL flow_slice (not signed off): 22 passed; failed: routing, drc, lvs, clocks, electrical
 
-Setup is +2.6 ps at SS and hold +8.1 ps at FF, skew 29.5 ps, static drop
+``make scan-shift-flow_slice`` on the final netlist flushed all eight chains
+(3,137 flip-flops, lengths 392 and 393) with no fault in 112 s. Setup is
++2.6 ps at SS and hold +8.1 ps at FF, skew 29.5 ps, static drop
 0.40% of the supply, power 24.3 mW (21.2 mW of it the macros' own figure).
 The five failures are rows in ``signoff/pending``. The shorts and spacing
 faults lie where the signal wires reach the macro pins past the remaining

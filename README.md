@@ -64,8 +64,8 @@ the 36 um north band and the 15 um ECO margin above the `reseq`
 | channels between partitions | at most 10 um | 9.918 to 9.966 um | `scripts/check_floorplan.py`, run 22 |
 | static IR drop | 2% top, 1% each partition | flow_slice 0.40% (sign-off); reseq and top not run | run 20 |
 | cells | 53,000 unique, about 116,000 placed | 60,389 unique synthesized; 18,855 + 25,469 (after the tree) and 30,306 at the top | runs 1, 20, 21, 22 |
-| coverage (lines, branches) | 90%, 90% | flow_slice 100%, 100% (sign-off, run 20); fdr_top 99.7%, 99.6%; reseq 98.9%, 98.1% | run 20, signoff coverage at b4212e8 |
-| mutants (all, control) | 85%, 70% | flow_slice 100%, 95% (run 20); fdr_top 93.3%, 95%; reseq 90%, 80% | run 20, signoff mutants at b4212e8 |
+| coverage (lines, branches) | 90%, 90% | flow_slice 100%, 100% (sign-off, run 20); fdr_top 99.7%, 99.6%; reseq 98.9%, 98.1% | run 20; signoff coverage on the bench of 774b405 |
+| mutants (all, control) | 85%, 70% | flow_slice 100%, 95% (run 20); fdr_top 96.7%, 100%; reseq 100%, 100% | run 20; signoff mutants on the bench of 774b405 |
 
 ## Closed and open
 
@@ -85,8 +85,9 @@ Closed:
   each seen to fail on bad inputs (`make check-tests`, in CI): floorplan and
   channels, scan shift of every chain, IR split, flat timing and skew across
   the hierarchy, SLVT, hold-buffer area and partition skew. On the design,
-  the floorplan checks pass at every level and the target check passes on
-  `flow_slice`; the others wait for the final netlists.
+  the floorplan checks pass at every level, and the target check and the
+  scan shift of the final netlist (8 chains, 3,137 flip-flops) pass on
+  `flow_slice` (run 20); the others wait for the final netlists.
 - `make signoff` is written: it builds every level from a clean checkout and
   runs `signoff` and the project checks. It has not been run whole yet; its
   steps were run one by one for `flow_slice`.
@@ -109,7 +110,8 @@ Open (rows in `signoff/pending`, and `runs/r06_partition_routing.rst`):
   of `reseq` and the top, and the ECO route trial on this floorplan.
 - The cell counts are 14% over the unique estimate; the locked planned cell
   figures are twice the specification's estimates (`signoff/pending`).
-- Three mutant survivors (listed in `doc/verification.rst`).
+- Two mutant survivors, argued unreachable at the ports in
+  `doc/verification.rst` (an argument, not a proof).
 
 ## Build and test
 
