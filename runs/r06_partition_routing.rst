@@ -127,7 +127,10 @@ on the result::
 (3,137 flip-flops, lengths 392 and 393) with no fault in 112 s. Setup is
 +2.6 ps at SS and hold +8.1 ps at FF, skew 29.5 ps, static drop
 0.40% of the supply, power 24.3 mW (21.2 mW of it the macros' own figure).
-The five failures are rows in ``signoff/pending``. The shorts and spacing
+The five failures are rows in ``signoff/pending``. The run's function checks
+read the testbench while the directed tests of 774b405 were being added to
+it; the bench as committed gives the same ``flow_slice`` figures (mutants 30
+of 30 and 19 of 20, coverage 100% and 100%) in its own runs. The shorts and spacing
 faults lie where the signal wires reach the macro pins past the remaining
 bridges: the fakeram pins stand every 0.288 um and the supply stripes every
 0.384 um, so every stripe passes within 0.084 um of a pin. The next pass
