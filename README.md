@@ -126,6 +126,9 @@ Open (rows in `signoff/pending`, and `runs/r06_partition_routing.rst`):
     make check-tests             # the project checks on their bad and good inputs
     make model                   # the Murphi models (outside CI; needs rumur)
 
+CI (`.ci/run`) in a fresh clone of 774b405 with an empty HOME passed every
+step (9 passed, 0 failed) in 19 minutes.
+
 `build/` is a scratch folder (a link to a cache folder on the build machine);
 everything in it is rebuilt from committed files.
 
