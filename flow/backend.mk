@@ -45,6 +45,25 @@ define stage_report
 	    $(call stage_reports,$(1),$(2))/fast.txt
 endef
 
+# PARTITION VIEWS
+# $(1) partition, $(2) database, $(3) parasitics (a SPEF file or placement), $(4) output folder,
+# $(5) log name. One session a corner, each with only that corner loaded.
+define partition_views
+	mkdir -p $(4) build/$(1)/views/$(VARIANT)
+	grep -v -e '^set_driving_cell' -e '^set_case_analysis' flow/$(1)/func.sdc > build/$(1)/views/$(VARIANT)/views.sdc
+	for corner in slow typ fast; do \
+	    $(call backend_orfs,$(1)) run RUN_SCRIPT=$(PROJECT_HOME)/flow/lib/write_views.tcl \
+	        RUN_LOG_NAME_STEM=$(5)_$$$$corner VIEW_CORNER=$$$$corner \
+	        VIEW_DB=$(PROJECT_HOME)/$(2) VIEW_SPEF=$(3) \
+	        VIEW_SDC=$(PROJECT_HOME)/build/$(1)/views/$(VARIANT)/views.sdc \
+	        VIEW_DIR=$(PROJECT_HOME)/$(4) \
+	        $$$$(test $$$$corner = slow && echo VIEW_LEF=$(PROJECT_HOME)/$(4)/$(1).lef) \
+	        > /dev/null || exit 1; \
+	    test -s $(4)/$(1)_$$$$corner.lib || { echo "$(1): no $$$$corner view in $(4)"; exit 1; }; \
+	done
+	test -s $(4)/$(1).lef
+endef
+
 define backend_rules
 
 # CLOCK TREE
@@ -111,20 +130,7 @@ $(call stamps,$(1))/views.hash: FORCE
 
 $(call stamps,$(1))/views.done: $(call stamps,$(1))/final.done $(call stamps,$(1))/views.hash
 	rm -f $(call results,$(1))/$(1).lef $(call results,$(1))/$(1)_*.lib
-	mkdir -p build/$(1)/views/$(VARIANT)
-	grep -v -e '^set_driving_cell' -e '^set_case_analysis' flow/$(1)/func.sdc > build/$(1)/views/$(VARIANT)/views.sdc
-	for corner in slow typ fast; do \
-	    $(call backend_orfs,$(1)) run RUN_SCRIPT=$(PROJECT_HOME)/flow/lib/write_views.tcl \
-	        RUN_LOG_NAME_STEM=views_$$$$corner VIEW_CORNER=$$$$corner \
-	        VIEW_DB=$(PROJECT_HOME)/$(call results,$(1))/6_final.odb \
-	        VIEW_SPEF=$(PROJECT_HOME)/$(call results,$(1))/6_final.spef \
-	        VIEW_SDC=$(PROJECT_HOME)/build/$(1)/views/$(VARIANT)/views.sdc \
-	        VIEW_DIR=$(PROJECT_HOME)/$(call results,$(1)) \
-	        $$$$(test $$$$corner = slow && echo VIEW_LEF=$(PROJECT_HOME)/$(call results,$(1))/$(1).lef) \
-	        > /dev/null || exit 1; \
-	    test -s $(call results,$(1))/$(1)_$$$$corner.lib || { echo "views-$(1): no $$$$corner view"; exit 1; }; \
-	done
-	test -s $(call results,$(1))/$(1).lef
+	$(call partition_views,$(1),$(call results,$(1))/6_final.odb,$(PROJECT_HOME)/$(call results,$(1))/6_final.spef,$(call results,$(1)),views)
 	touch $$@
 
 # PLACED VIEWS
@@ -133,19 +139,7 @@ $(call stamps,$(1))/views.done: $(call stamps,$(1))/final.done $(call stamps,$(1
 .PHONY: placed-views-$(1)
 placed-views-$(1): $(call stamps,$(1))/place.done flow/lib/write_views.tcl
 	rm -rf $(call results,$(1))/placed_views
-	mkdir -p $(call results,$(1))/placed_views build/$(1)/views/$(VARIANT)
-	grep -v -e '^set_driving_cell' -e '^set_case_analysis' flow/$(1)/func.sdc > build/$(1)/views/$(VARIANT)/views.sdc
-	for corner in slow typ fast; do \
-	    $(call backend_orfs,$(1)) run RUN_SCRIPT=$(PROJECT_HOME)/flow/lib/write_views.tcl \
-	        RUN_LOG_NAME_STEM=placed_views_$$$$corner VIEW_CORNER=$$$$corner \
-	        VIEW_DB=$(PROJECT_HOME)/$(call results,$(1))/3_place.odb VIEW_SPEF=placement \
-	        VIEW_SDC=$(PROJECT_HOME)/build/$(1)/views/$(VARIANT)/views.sdc \
-	        VIEW_DIR=$(PROJECT_HOME)/$(call results,$(1))/placed_views \
-	        $$$$(test $$$$corner = slow && echo VIEW_LEF=$(PROJECT_HOME)/$(call results,$(1))/placed_views/$(1).lef) \
-	        > /dev/null || exit 1; \
-	    test -s $(call results,$(1))/placed_views/$(1)_$$$$corner.lib || { echo "placed-views-$(1): no $$$$corner view"; exit 1; }; \
-	done
-	test -s $(call results,$(1))/placed_views/$(1).lef
+	$(call partition_views,$(1),$(call results,$(1))/3_place.odb,placement,$(call results,$(1))/placed_views,placed_views)
 
 # VIEWS AFTER THE CLOCK TREE
 # Views of the partition with its clock tree and estimated wires, so that the top can be built
@@ -155,19 +149,7 @@ cts-views-$(1): $(call stamps,$(1))/cts_views.done
 
 $(call stamps,$(1))/cts_views.done: $(call stamps,$(1))/cts.done flow/lib/write_views.tcl
 	rm -rf $(call results,$(1))/cts_views
-	mkdir -p $(call results,$(1))/cts_views build/$(1)/views/$(VARIANT)
-	grep -v -e '^set_driving_cell' -e '^set_case_analysis' flow/$(1)/func.sdc > build/$(1)/views/$(VARIANT)/views.sdc
-	for corner in slow typ fast; do \
-	    $(call backend_orfs,$(1)) run RUN_SCRIPT=$(PROJECT_HOME)/flow/lib/write_views.tcl \
-	        RUN_LOG_NAME_STEM=cts_views_$$$$corner VIEW_CORNER=$$$$corner \
-	        VIEW_DB=$(PROJECT_HOME)/$(call results,$(1))/4_cts.odb VIEW_SPEF=placement \
-	        VIEW_SDC=$(PROJECT_HOME)/build/$(1)/views/$(VARIANT)/views.sdc \
-	        VIEW_DIR=$(PROJECT_HOME)/$(call results,$(1))/cts_views \
-	        $$$$(test $$$$corner = slow && echo VIEW_LEF=$(PROJECT_HOME)/$(call results,$(1))/cts_views/$(1).lef) \
-	        > /dev/null || exit 1; \
-	    test -s $(call results,$(1))/cts_views/$(1)_$$$$corner.lib || { echo "cts-views-$(1): no $$$$corner view"; exit 1; }; \
-	done
-	test -s $(call results,$(1))/cts_views/$(1).lef
+	$(call partition_views,$(1),$(call results,$(1))/4_cts.odb,placement,$(call results,$(1))/cts_views,cts_views)
 	touch $$@
 
 endef
