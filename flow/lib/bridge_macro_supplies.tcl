@@ -7,7 +7,12 @@
 # groups. Bridges beside the pins took the router's M4 access tracks: with every stripe bridged
 # flow_slice kept about 1,600 M4 faults after five iterations, and with every eighth stripe 118
 # M4 shorts and spacing faults, all at bridges next to signal pins.
+# Where a bridge lands on the strap beside the strap's own via stack to a cell rail, that stack
+# is taken out: the two VIA45 cuts stood 30 nm apart and their M4 pads formed a bend (V4.S.1-2-3
+# and M4.AUX.3 in flow_slice's sign-off run 26), and 22 of its 26 bridges lay within 0.2 um of
+# such a stack. The rail keeps its stacks on the other straps, 5.4 um apart.
 set pin_clearance 0.8
+set stack_clearance 0.2
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set m4 [$tech findLayer M4]
@@ -15,6 +20,7 @@ set m5 [$tech findLayer M5]
 set via45 [$tech findVia VIA45]
 
 set bridges 0
+set stacks_removed 0
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
     continue
@@ -108,6 +114,31 @@ foreach inst [$block getInsts] {
           set x1 $pin_x2
           set x2 [expr { $strap_x + 24 }]
         }
+        set stack_gap [expr { round($stack_clearance * [$block getDbUnitsPerMicron]) }]
+        set doomed {}
+        foreach other [$net getSWires] {
+          foreach shape [$other getWires] {
+            if { [$shape getWireShapeType] == "FOLLOWPIN" } {
+              continue
+            }
+            if { ![$shape isVia] && [$shape getWireShapeType] != "DRCFILL" } {
+              continue
+            }
+            if { [$shape isVia] && [$shape getTechVia] != "NULL" && [[$shape getTechVia] getName] == "VIA45" } {
+              continue
+            }
+            if { [$shape xMax] < [$strap xMin] || [$shape xMin] > [$strap xMax] } {
+              continue
+            }
+            if { [$shape yMin] - $y2 < $stack_gap && $y1 - [$shape yMax] < $stack_gap } {
+              lappend doomed $shape
+            }
+          }
+        }
+        foreach shape $doomed {
+          odb::dbSBox_destroy $shape
+        }
+        incr stacks_removed [llength $doomed]
         odb::dbSBox_create $swire $m4 $x1 $y1 $x2 $y2 STRIPE
         odb::dbSBox_create $swire $via45 $strap_x [expr { ($y1 + $y2) / 2 }] STRIPE
         incr bridges
@@ -119,4 +150,4 @@ foreach inst [$block getInsts] {
     }
   }
 }
-utl::info FLW 951 "macro supply bridges: $bridges"
+utl::info FLW 951 "macro supply bridges: $bridges, rail via shapes taken out beside them: $stacks_removed"
