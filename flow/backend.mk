@@ -4,9 +4,9 @@
 
 BACKEND_SETTINGS = flow/common/backend.mk
 CTS_INPUTS = $(LEVEL_INPUTS) flow/common/place.mk $(BACKEND_SETTINGS) \
-             flow/lib/clock_tree.tcl flow/lib/post_cts.tcl $(wildcard flow/$(1)/clock_balance.tcl) \
+             flow/lib/clock_tree.tcl flow/lib/post_cts.tcl flow/lib/pin_padding.tcl $(wildcard flow/$(1)/clock_balance.tcl) \
              $(wildcard flow/$(1).mk)
-ROUTE_INPUTS = $(LEVEL_INPUTS) flow/common/place.mk $(BACKEND_SETTINGS) flow/lib/post_global_route.tcl \
+ROUTE_INPUTS = $(LEVEL_INPUTS) flow/common/place.mk $(BACKEND_SETTINGS) flow/lib/post_global_route.tcl flow/lib/pin_padding.tcl \
                $(wildcard flow/$(1)/global_route.tcl)
 ECO_INPUTS = $(LEVEL_INPUTS) $(BACKEND_SETTINGS) flow/lib/eco_route.tcl
 FINAL_INPUTS = $(LEVEL_INPUTS) $(BACKEND_SETTINGS) flow/lib/final_layer_rc.tcl flow/lib/final_names.tcl

@@ -27,7 +27,8 @@ FLOORPLAN_INPUTS = $(LEVEL_INPUTS) flow/common/floorplan.mk $(LEVEL_HOOKS) \
                    flow/lib/prepare_floorplan.tcl flow/lib/replace_scan_flops.tcl \
                    flow/lib/floorplan_util.tcl flow/lib/bridge_macro_supplies.tcl
 PLACE_INPUTS = $(LEVEL_INPUTS) flow/common/place.mk $(LEVEL_HOOKS) \
-               flow/lib/stitch_scan.tcl flow/lib/finish_place.tcl
+               flow/lib/stitch_scan.tcl flow/lib/finish_place.tcl \
+               flow/lib/pin_padding.tcl
 CHECK_INPUTS = flow/$(1)/func.sdc flow/$(1)/shift.sdc flow/lib/check_placed.tcl
 
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

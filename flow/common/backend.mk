@@ -2,7 +2,8 @@ include $(BLOCK_CONFIG)
 
 # CLOCK TREE
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-                  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+                  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+                  $(CTS_NDR_ARGS)
 export PRE_CTS_TCL = $(FLOW_LIB)/clock_tree.tcl
 export POST_CTS_TCL = $(FLOW_LIB)/post_cts.tcl
 export BACKEND_SDC = $(SDC_FILE)

@@ -1,6 +1,7 @@
 # PLACEMENT
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/stitch_scan.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_LIB)/pin_padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/finish_place.tcl
 export SCAN_MAX_CHAIN = 500
 

@@ -1,3 +1,5 @@
+source $::env(FLOW_LIB)/pin_padding.tcl
+
 # CLOCK WIRE ESTIMATE
 # The platform estimates clock wires at 51 ohm/um, close to M2. The tree routes on M4 and M5, so it
 # is sized and timed with M5's values, which are nearly three times lower.

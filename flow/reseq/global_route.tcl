@@ -1,3 +1,5 @@
+source $::env(FLOW_LIB)/pin_padding.tcl
+
 # VERTICAL CAPACITY
 # The window channels hold no logic, only the macros' wires and the buffers at their pins, and
 # at the stock adjustment of 25% the top of each channel overflowed with the 300 nets of its
