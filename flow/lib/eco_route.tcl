@@ -40,16 +40,8 @@ define_process_corner -ext_model_index 0 X
 extract_routed
 report_slack "routed"
 
-# The detailed routes of the reseq and the top take 60 to 90 minutes, so a change there would cost
-# another. Their misses after routing are only reported, and are left to the repair after global
-# routing.
 proc keep_routed { } {
   file copy -force $::env(RESULTS_DIR)/5_2_route_drt.odb $::env(RESULTS_DIR)/5_2_route.odb
-}
-if { $::env(DESIGN_NAME) != "flow_slice" } {
-  utl::warn FLW 994 "eco: $::env(DESIGN_NAME) is reported only"
-  keep_routed
-  exit
 }
 
 # STATE BEFORE
@@ -65,6 +57,7 @@ repair_timing -hold -hold_margin 0
 
 # LEGALIZE
 # Only new and resized cells move: every other cell is locked around the legalizer.
+source $::env(FLOW_LIB)/pin_padding.tcl
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
