@@ -16,10 +16,10 @@ export CORE_WIDTH_UM = 110.16
 # Run 27's detailed route stalled at 429 markers, 80% of them at x 60 to 80 um, y 65 to 90 um:
 # the middle of the crossbar from the 16 input units to the windows (AND-OR trees of OA22x2,
 # AND4 and AND5 cells, 26 to 30 pins per square micron) around the two first buffers of clk's
-# tree, under the 16 gated input clocks' root nets. Cells with five or more pins there get a
-# site of padding on each side (flow/lib/pin_padding.tcl), and the clock nets take no
-# double-spacing rule, whose root nets spanned the block across that area.
-export PIN_PADDING_REGION = 58 63 82 92
+# tree. Cells with five or more pins there get a site of padding on each side
+# (flow/lib/pin_padding.tcl). The region stops below the completion inputs' band at the north
+# edge (y 82 um up), which is 90 to 100% full: padded there, and with the clock nets' spacing
+# rule taken off, run 30 kept 6,005 markers after five iterations, 3,500 of them in that band.
+export PIN_PADDING_REGION = 58 63 82 81
 export PIN_PADDING_MIN_PINS = 5
-export CTS_NDR_ARGS = -apply_ndr none
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/global_place.tcl
