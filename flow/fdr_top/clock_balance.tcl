@@ -326,11 +326,13 @@ for { set stage 0 } { $stage < 24 } { incr stage } {
 set grow [dict create BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L \
             BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R \
             ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R]
+set ::clock_pin_slew [expr { [info exists ::env(CLOCK_PIN_SLEW_PS)] ? $::env(CLOCK_PIN_SLEW_PS) : 45.0 }]
+set clock_pin_slew $::clock_pin_slew
 set clones 0
 for { set round 0 } { $round < 4 } { incr round } {
   set slow [dict create]
   foreach pin [all_registers -clock_pins] {
-    if { [get_property $pin slew_max] <= 45.0 } {
+    if { [get_property $pin slew_max] <= $clock_pin_slew } {
       continue
     }
     set load [sta::sta_to_db_pin $pin]
@@ -378,38 +380,142 @@ for { set round 0 } { $round < 4 } { incr round } {
     incr clones
     incr cloned
   }
-  utl::info FLW 969 "leaf slew above 45 ps: $sized drivers sized up, $cloned cloned"
+  utl::info FLW 969 "leaf slew above $clock_pin_slew ps: $sized drivers sized up, $cloned cloned"
   if { $sized + $cloned == 0 } {
     break
   }
   estimate_parasitics -placement
 }
 
-# MACRO TAPS, BEST OF FOUR
-# Over the top's long feed wires a tap's estimate missed its measured arrival by up to 74 ps, and
-# the last round of the shared step keeps whatever it chose (a queue macro 89 ps late of its
-# target in run 25). Each call now runs four rounds and keeps, for every macro, the tap whose
-# measured arrival came nearest the target.
-rename hang_macros hang_macros_round
+# MACRO TAPS BY MEASURE
+# Over the top's long feed wires a tap's estimate missed the measured arrival by up to 180 ps, and
+# correcting the estimate swung one queue macro between 180 ps early and 176 ps late (run 28).
+# Each feed now tries the tap it hangs on, the six taps whose estimate lies nearest the target
+# and the six nearest taps, and keeps the one whose measured arrival comes nearest without being
+# more than 10 ps late, with its clock pins' slew within the tree's aim (a far tap's long feed
+# wire gave the queue macros 105 ps at the slow corner). Delay buffers ahead of the feed then bring an early macro to within 8 ps of its target.
+# A later call takes the previous call's delay buffers out first. The feeds and the macros' clock
+# drivers are taken one size up, and the BUFx4 buffers that the clock pin slew step put in front
+# of the macros' clock pins are taken out again: driving a 25 fF macro pin, they left it at 64
+# to 75 ps (slow corner, placement wires) whatever the tap.
+set ::macro_delays [dict create]
+set ::macro_taps [dict create]
+set ::macro_delay_count 0
+
+proc macro_arrival { pin } {
+  estimate_parasitics -placement
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+proc macro_slew { pin } {
+  set net [get_nets -of_objects [get_pins $pin]]
+  set slew 0.0
+  foreach load [get_pins -of_objects $net -filter "direction==input"] {
+    set slew [expr { max($slew, [get_property $load slew_max]) }]
+  }
+  return $slew
+}
+
 proc hang_macros { } {
-  set best [dict create]
-  for { set round 0 } { $round < 4 } { incr round } {
-    hang_macros_round
-    foreach entry $::drivers {
-      lassign $entry feed pin
-      set error [expr { abs([get_property [get_pins $pin] arrival_max_rise] - $::target) }]
-      if { ![dict exists $best $feed] || $error < [lindex [dict get $best $feed] 1] } {
-        dict set best $feed [list [[$feed findITerm A] getNet] $error [$feed getLocation]]
+  global drivers taps target dbu
+  set block [ord::get_db_block]
+  set feed_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set driver_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+  foreach entry $drivers {
+    lassign $entry feed pin x y
+    $feed swapMaster $feed_master
+    foreach load [[[$feed findITerm Y] getNet] getITerms] {
+      if { ![$load isInputSignal] } {
+        continue
+      }
+      set driver [$load getInst]
+      $driver swapMaster $driver_master
+      set macro_net [[$driver findITerm Y] getNet]
+      foreach pin_load [$macro_net getITerms] {
+        set pin_buffer [$pin_load getInst]
+        if { ![string match clock_pin_buffer_* [$pin_buffer getName]] } {
+          continue
+        }
+        set buffered [[$pin_buffer findITerm Y] getNet]
+        set pins [lmap iterm [$buffered getITerms] {
+          if { ![$iterm isInputSignal] } { continue }
+          set iterm
+        }]
+        odb::dbInst_destroy $pin_buffer
+        odb::dbNet_destroy $buffered
+        foreach iterm $pins {
+          $iterm connect $macro_net
+        }
       }
     }
-  }
-  dict for {feed choice} $best {
-    lassign $choice net error location
     set input [$feed findITerm A]
+    if { [dict exists $::macro_taps [$feed getName]] } {
+      set current [dict get $::macro_taps [$feed getName]]
+    } else {
+      set current [list [$input getNet] [$feed getLocation]]
+    }
+    if { [dict exists $::macro_delays [$feed getName]] } {
+      foreach name [dict get $::macro_delays [$feed getName]] {
+        set buffer [$block findInst $name]
+        set driven [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $driven
+      }
+      dict unset ::macro_delays [$feed getName]
+    }
+
+    set by_estimate {}
+    set by_distance {}
+    foreach tap $taps {
+      lassign $tap net arrival tap_x tap_y
+      set distance [expr { abs($tap_x - $x) + abs($tap_y - $y) }]
+      lappend by_estimate [list [expr { abs($arrival + 50.0 + 0.3 * $distance - $target) }] $tap]
+      lappend by_distance [list $distance $tap]
+    }
+    set candidates [concat [lrange [lsort -real -index 0 $by_estimate] 0 5] \
+                      [lrange [lsort -real -index 0 $by_distance] 0 5]]
+
+    set places [list $current]
+    foreach candidate $candidates {
+      lassign [lindex $candidate 1] net arrival tap_x tap_y
+      lappend places [list $net [list [expr { round($tap_x * $dbu) }] [expr { round($tap_y * $dbu) }]]]
+    }
+    set best_cost 1e9
+    foreach place $places {
+      lassign $place net location
+      if { [$input getNet] != "NULL" } {
+        $input disconnect
+      }
+      $input connect $net
+      $feed setLocation {*}$location
+      set error [expr { [macro_arrival $pin] - $target }]
+      set cost [expr { $error > 10.0 ? 1000.0 + $error : abs($error) }]
+      set slew [macro_slew $pin]
+      if { $slew > $::clock_pin_slew } {
+        set cost [expr { $cost + 2000.0 + 10.0 * $slew }]
+      }
+      if { $cost < $best_cost } {
+        set best_cost $cost
+        set best [list $net [$feed getLocation]]
+      }
+    }
+    lassign $best net location
     $input disconnect
     $input connect $net
     $feed setLocation {*}$location
-    utl::info FLW 978 [format "%s on %s, %.1f ps from the target" [$feed getName] [$net getName] $error]
+
+    set added {}
+    set error [expr { [macro_arrival $pin] - $target }]
+    while { $error < -8.0 && [llength $added] < 12 } {
+      set name macro_delay_[incr ::macro_delay_count]
+      delay_ahead [list $input] $name
+      lappend added $name
+      set error [expr { [macro_arrival $pin] - $target }]
+    }
+    dict set ::macro_delays [$feed getName] $added
+    dict set ::macro_taps [$feed getName] [list $net $location]
+    utl::info FLW 978 [format "%s on %s with %d delay buffers, %.1f ps from the target, slew %.1f ps" \
+      [$feed getName] [$net getName] [llength $added] $error [macro_slew $pin]]
   }
   estimate_parasitics -placement
 }

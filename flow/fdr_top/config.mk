@@ -55,6 +55,9 @@ export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_R
 # The partitions stay off the tree builder's tree and are hung on the clock port by the balance
 # step, ahead of the top's registers by their insertion delay.
 export HELD_PARTITIONS = flow_slice reseq
+# Routed, the top's clock pins came out up to 65.4 ps at the typical corner where the tree aimed
+# at 45 ps slow on placement wires (run 28, 14 pins over 60 ps), so the top aims lower.
+export CLOCK_PIN_SLEW_PS = 36
 export CLOCK_BALANCE_TCL = $(BLOCK_DIR)/clock_balance.tcl
 
 # ROUTING

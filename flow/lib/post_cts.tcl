@@ -310,7 +310,7 @@ if { [info exists ::env(CLOCK_BALANCE_TCL)] } {
 # where 60 ps slow was the aim), so a leaf buffer or clock gate with a clock pin above 45 ps at
 # the slow corner is sized up, up to three rounds. Where the driver is already the largest, the
 # pin gets a BUFx4 of its own beside it (in run 23 one register on a BUFx16f leaf read 55.2 ps).
-set clock_pin_slew 45.0
+set clock_pin_slew [expr { [info exists ::env(CLOCK_PIN_SLEW_PS)] ? $::env(CLOCK_PIN_SLEW_PS) : 45.0 }]
 set larger [dict create BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L \
               BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R \
               ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R]
