@@ -94,7 +94,7 @@ on M6 and M7. The base keeps M7 over the ``reseq`` at most 20% used. We do
 this with a partial routing blockage: the global router's capacity of M7 over
 the ``reseq`` outline is reduced by 80% (``set_global_routing_region_adjustment``
 in the global-route hook), and the detailed router follows the guides. The
-power straps on M7 take 5% of the layer there. No obstruction is written into
+power straps on M7 take about 12% of the layer there. No obstruction is written into
 the database, so the ECO's own routing finds M7 open.
 
 Spare buffers
@@ -118,16 +118,25 @@ layer             direction    width (um)  pitch (um)      joins
 ================  ===========  ==========  ==============  ==================
 M1, M2            horizontal   0.018       0.54 (rails)    cells
 M5                vertical     0.12        5.4             M2, queue macros
-M6                horizontal   0.288       5.4             M5, partitions
-M7                vertical     0.544       21.6            M6
-M8                horizontal   1.6         8.0             M7
-M9                vertical     1.6         8.0             M8, bumps
+M5 over queues    vertical     0.12        2.16 (3 pairs)  queue macros, M6
+M6                horizontal   0.288       5.4             M5
+M6 over blocks    horizontal   0.288       2.7             partitions, M7
+M7                vertical     0.544       10.8            M6
+M8                horizontal   2.0         6.0             M7
+M9                vertical     2.0         8.0             M8, bumps
 ================  ===========  ==========  ==============  ==================
 
 Pitches are those of one VDD and VSS pair. The partitions' supply pins are
 their M5 straps, and the top's M6 straps cross them and join them by vias.
-The M5 straps of the top stop at the partitions, which obstruct M1 to M5. The
-core queue macros have M4 supply pins, which the top's M5 straps cross. The
+Over the partitions M6 runs at half the core pitch, with a pair centred on
+each partition's middle row. The static drop analysis draws a partition's
+whole current from the midpoints of its full-height M5 pins, which is that
+row. The M5 straps of the top stop at the partitions, which obstruct M1 to
+M5, 0.54 um short of their north and south edges and 1.08 um short of the
+others. With 1.08 um all round, the first cell row above the slices met M5
+only in the channels (10 via stacks on its VDD rail against 79 on the next)
+and read 105 mV of drop in run 28. The core queue macros have M4 supply
+pins, which the top's M5 straps and three pairs of their own cross. The
 vias between M6 and M7 use a cut pitch of 0.078 um and those between M8 and M9
 0.114 um, because the default cut arrays break the via spacing rules above M6.
 The M9 straps are the top's supply pins.
@@ -139,6 +148,13 @@ apart in both directions, and a VDD bump and a VSS bump 35 um apart, on a
 its 16 um pad, and the floorplan writes those feed points (four on each strap
 under a pad) to ``power_sources.toml`` in the results, for sign-off's
 ``[power]`` sources. The top's share of the IR drop limit is 2%.
+
+On run 28's routed top, with the grid redrawn and the sign-off run's
+instance powers, OpenROAD's own solver gave a worst drop of 12.2 mV on VDD
+and 12.7 mV on VSS (limit 14 mV), both at the ``reseq``'s middle row, against
+104.8 and 42.3 mV with the old grid. Each change helped by about as much as
+the next. M7 at 21.6 um, the straps over the partitions, and M8 and M9 at
+1.6 um each held a share of the drop.
 
 Pins
 ----

@@ -109,6 +109,16 @@ routing. Two rules keep its demand down.
   side, so each window's 16-to-1 write multiplexer for bit k draws its inputs
   from about 2 um of the edge. In core order every multiplexer spanned the
   whole width.
+- The middle of the crossbar from the input units to the windows, around
+  the first buffers of ``clk``'s tree, holds AND-OR trees of ``OA22x2``,
+  ``AND4`` and ``AND5`` cells at 26 to 30 pins per square micron. Run 27's
+  detailed route stalled there (80% of its 429 markers at x 60 to 80 um, y
+  65 to 90 um), so cells with five or more pins at x 58 to 82 um, y 63 to
+  81 um get a site of padding on each side in every session that legalizes
+  cells (``PIN_PADDING_REGION``, ``flow/lib/pin_padding.tcl``). The band of
+  the completion inputs along the north edge, 90 to 100% full, is left out:
+  padded as well, and with the clock nets' spacing rule taken off, run 30
+  kept 6,005 markers after five iterations, 3,500 of them in that band.
 - The channels carry only the macros' wires and the buffers at the macro
   pins. A soft blockage covers each whole channel, and the cells that the
   global placer still leaves in a channel are moved above the macro row
@@ -172,7 +182,12 @@ net is then one piece inside the partition. With every stripe bridged (964
 bridges in the slice) detailed routing kept about 1,600 M4 faults after five
 iterations, and with every eighth stripe (run 20) 118 M4 shorts and spacing
 faults were left at bridges beside signal pins, because the pins stand every
-0.288 um and the stripes every 0.384 um.
+0.288 um and the stripes every 0.384 um. Where a bridge lands on a strap
+within 0.2 um of the strap's own via stack to a cell rail, that stack is
+taken out: in run 26 a bridge's VIA45 stood 30 nm from such a stack, which
+the deck flagged as via spacing and an M4 bend, and 22 of the 26 bridges of
+the slice lay that close to one. The rail keeps its stacks on the other
+straps, 5.4 um apart.
 
 New cells from port buffering and repair have no supply connections, so the
 placement stage ends with ``global_connect``. The static drop has not been
@@ -468,9 +483,9 @@ over their limits there, legalizing only the new and resized cells (every
 other cell is locked). The router would not reroute a few nets beside the
 routed ones in a new session, so a database that changed is routed again
 whole from fresh guides. One that needs nothing is copied unchanged, because
-extraction drops the router's patches. Only ``flow_slice`` is routed again
-this way. The detailed routes of the ``reseq`` and the top take 60 to 90
-minutes, so there the stage only reports. Filler cells then close the rows. The final stage writes the
+extraction drops the router's patches. Every level is repaired this way;
+up to run 28 the ``reseq`` and the top only reported, and kept 103 and 13
+slow pins once routed. Filler cells then close the rows. The final stage writes the
 database, netlist, DEF and SPEF, and merges the GDS, where the fake macros
 have no layout of their own (``GDS_ALLOW_EMPTY``). There is no metal fill.
 Before the netlist is written, a net named like an instance gets the suffix
