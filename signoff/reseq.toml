@@ -1,10 +1,13 @@
 include = "signoff/reseq.limits.toml"
 design = "designs/reseq.json"
 
+[vars]
+variant = "base"
+
 [files]
-synth = "build/reseq/results/asap7/reseq/base/1_2_yosys.v"
-odb = "build/reseq/results/asap7/reseq/base/6_final.odb"
-gds = "build/reseq/results/asap7/reseq/base/6_final.gds"
+synth = "build/reseq/results/asap7/reseq/$variant/1_2_yosys.v"
+odb = "build/reseq/results/asap7/reseq/$variant/6_final.odb"
+gds = "build/reseq/results/asap7/reseq/$variant/6_final.gds"
 
 # PORT BUDGETS (derived in the flow notes from the top pipeline)
 [[timing.port]]

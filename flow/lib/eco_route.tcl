@@ -43,6 +43,14 @@ proc keep_routed { } {
   file copy -force $::env(RESULTS_DIR)/5_2_route_drt.odb $::env(RESULTS_DIR)/5_2_route.odb
 }
 
+# ECO_REPORT_ONLY keeps a route that did not converge: routed again whole, it would take as long
+# and leave as many markers.
+if { [info exists ::env(ECO_REPORT_ONLY)] && $::env(ECO_REPORT_ONLY) } {
+  utl::warn FLW 994 "eco: $::env(DESIGN_NAME) is reported only"
+  keep_routed
+  exit
+}
+
 # STATE BEFORE
 set before [dict create]
 foreach inst [$block getInsts] {
