@@ -15,6 +15,8 @@ read_sdc $::env(BACKEND_SDC)
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
+# A session of its own starts with every cell usable, so the flow's excluded cells are set again.
+set_dont_use $::env(DONT_USE_CELLS)
 
 proc extract_routed { } {
   set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
@@ -60,8 +62,8 @@ foreach inst [$block getInsts] {
 # REPAIR
 global_route -start_incremental
 repair_design -slew_margin 0 -cap_margin 0
-# The HB delay cells are freed for hold repair only. Freed before repair_design, they were taken
-# as wire buffers on the top's AXI read path, three of them for 615 ps (run 33: -267.9 ps).
+# The HB delay cells are freed for hold repair only. Left free, they were taken as wire buffers
+# on the top's AXI read path, three of them for 615 ps (run 33: -267.9 ps).
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin 0
 
