@@ -334,6 +334,65 @@ repository that the run read; a run on a scratch copy says what it changed.
     - 30,976 after the tree
     - 4,108
 
+  * - 29
+    - flow_slice, third pass (rail stacks out where bridges land)
+    - 0157e55 to 0b28139 (synthesis to views), fee7dae with its drc row removed as in 120e205
+      (sign-off)
+    - GDS, views and a whole ``signoff run``: SIGNOFF PASS
+    - +47.4 (sign-off)
+    - 0
+    - +5.7 at FF (sign-off)
+    - 0
+    - 0 router markers after 8 iterations; sign-off 0 router, 0 drc
+    - 18,619
+    - 2,897
+  * - 30
+    - reseq, padding up to the north edge, clock nets without their spacing rule
+    - 463dcb8
+    - detailed route, stopped after five iterations
+    - +23.9 after the tree, -13.0 at global route
+    - 0
+    - -28.7 at FF at global route after repair (905 endpoints before it, 944 hold buffers)
+    - 0 (51.2% of the tracks)
+    - 6,005 after five iterations (run 27: 1,750)
+    - 26,524 at global route
+    - not read
+  * - 31
+    - reseq, padding below the completion inputs' band, spacing rule kept
+    - df39972
+    - detailed route: uncapped copy stopped after iteration 13 (445 markers); copy capped at
+      14 iterations taken on
+    - +23.9 after the tree, +10.6 at global route
+    - 0
+    - +8.5 at FF after the tree, +10.0 at global route (66 hold buffers)
+    - 0 (51.4% of the tracks)
+    - RESEQ_DRC
+    - 25,527 after the tree
+    - 3,550 after the tree
+  * - 32
+    - fdr_top trial on the second pass's partition views (variant ``trial``), macro and slew
+      steps, new power grid
+    - fee7dae and the working tree before it (clock steps), b1869bd (grid)
+    - clock tree (four trials), global route; its detailed route was stopped for run 33
+    - -21.9 to -27.7 after the trees; -15.8 at global route
+    - -321.0 after the last tree
+    - -23.1 at FF after the last tree; +9.8 at global route
+    - 0
+    - not finished
+    - 30,672 after the tree
+    - 4,137 after the tree
+  * - 33
+    - fdr_top on run 29's flow_slice views and run 27's reseq views
+    - fee7dae (floorplan to route), TOP_COMMIT (ECO, final, sign-off)
+    - TOP_STAGE
+    - -14.2 after the tree, +0.1 at global route, +1.0 routed; TOP_WNS
+    - -23.7 after the tree
+    - -24.5 at FF after the tree, +10.0 at global route, -7.3 routed; TOP_HOLD
+    - 0 (8.6% of the tracks)
+    - 0 router markers after 7 iterations; TOP_DRC
+    - 30,536 after the tree
+    - 4,057 after the tree
+
 Records of the runs that decided something:
 
 - `First synthesis and the number of ways <r01_first_synthesis.rst>`__ (run 1)
@@ -345,6 +404,8 @@ Records of the runs that decided something:
   (runs 10 to 22)
 - `Second pass: bridges clear of the pins, macro clocks at the fast corner, the top's tree
   <r07_second_pass.rst>`__ (runs 23 to 28)
+- `Third pass: flow_slice signed off, the reseq's route, the top's macros and grid
+  <r08_third_pass.rst>`__ (runs 29 to 33)
 
 ``runs/signoff.csv`` holds the figures of each whole sign-off run, written by
 ``signoff run --record`` (``make signoff``).
