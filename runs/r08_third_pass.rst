@@ -75,7 +75,22 @@ stopped after iteration 13, because it had not ended by the time the top
 needed the machine, and a copy capped at 14 iterations was started from the
 same global route.
 
-RESULT_RESEQ
+The capped copy ended at 407 markers after 14 iterations. Its ECO stage
+only reported (``ECO_REPORT_ONLY``, since a whole new route would take as
+long and end as high): +17.6 ps setup at SS and +3.5 ps hold at FF on the
+extracted route, so the repair after global routing now covers what run 27
+missed. The final report then stopped on the supply's connectivity::
+
+    [WARNING PSM-0039] Unconnected instance FILLER_123_1773/VDD at location (98.496um, 35.370um)
+    ...
+    [ERROR PSM-0069] Check connectivity failed on VDD.
+
+A row segment just above the macro row at x 98 to 103 um has lost its VDD
+feed. Run 27's grid, drawn without the removal of rail via stacks beside
+the supply bridges, had no such island, so the removal is the first
+suspect; it needs a check that each rail keeps a stack. The ``reseq``'s
+sign-off therefore stays at run 27, whose rows stand in
+``signoff/pending``.
 
 The top's queue macros and leaf slew (runs 32 and 33)
 -----------------------------------------------------
@@ -126,4 +141,53 @@ Sign-off's resistances reproduce run 28's figures. M7 straps now take about
 The top (run 33)
 ----------------
 
-RESULT_TOP
+The top was built on run 29's ``flow_slice`` views and run 27's ``reseq``
+views (``TOP_VIEWS_FROM=placed`` with the view folders given), because the
+``reseq`` of this pass was still routing. Its clock tree, global route and
+detailed route::
+
+    after the tree     setup -14.2 ps (4 endpoints), hold -24.5 ps at FF (19)
+    global route       setup +0.1 ps, hold +10.0 ps at FF, no overflow (8.6% of the tracks)
+    detailed route     7,271  747  473  8  1  1  0   (iterations 0 to 6)
+
+The ECO stage read +1.0 ps setup and -7.3 ps hold at FF on the extracted
+route and changed 19 cells. In its first two forms the session had every
+cell usable, repair_design took ``HB1xp67`` delay cells as wire buffers on
+the AXI read path (three of them for 615 ps), and setup fell to -267.9 ps.
+With the flow's excluded cells set again the route after the ECO read +2.6
+ps setup and -3.6 ps hold. The final stage was run by hand, since make
+would have walked the ``reseq``'s stale stamps. ``signoff run
+signoff/fdr_top.toml`` (e0abd71)::
+
+    PASS  routing      0 violations, 0 shorts, 0 opens
+    PASS  clocks       clock-pin slew 40.6 ps TT; port skew 45.3 ps SS (at most 58.8)
+    PASS  macros       0 LEF differences for flow_slice, reseq, the queue macros
+    PASS  ir           1.7274% VDD, 1.7916% VSS (at most 2), 12.1 and 12.5 mV at u_reseq
+    OPEN  slack        setup -2.4 ps SS (u_registers.g_key_word[3].word[6] to u_axi.s_axi_rdata[6]);
+                       hold -7.1 ps FF (9 endpoints), -4.3 ps TT (4, AXI address inputs)
+    OPEN  electrical   8 pins over 320 ps at SS, worst _24213_/Y 348 ps
+    OPEN  lvs          1 short: VDD to VSS
+    OPEN  drc          2 M4 bends at (485.17, 198.46), 2 M4 spacing at (490.98, 189.90)
+    OPEN  levels       reseq: report says FAIL
+    SIGNOFF FAIL fdr_top: 21 passed
+
+The four checks that failed only on their stale pending rows (routing,
+clocks, macros, ir) lost their rows. The IR split passes (1.792% of 2%).
+Flat timing (``scripts/flat_timing.sh``, both netlists and SPEFs) at SS::
+
+    setup -23.2 ps   u_slice3/slice_busy through the top into u_slice3's write-buffer clock gate
+    setup  -2.4 ps   the top's AXI read path above
+    clock skew 131.0 ps over every register (run 28: 164.6); means: top 598.1,
+    slices 595.3 to 623.4, reseq 563.3 ps
+
+and at FF hold -10.6 ps (7 endpoints in the ``reseq`` of run 27, 9 in the
+top) and clock skew 110.3 ps (run 28: 118.7).
+
+The ECO route trial (``make eco-trial-fdr_top``) on run 33's placement was
+still in the global router's extra iterations after 40 minutes (34 of 50)
+and was stopped, so the ECO revision's routability on the new grid, whose
+M7 straps take twice the tracks, is not known.
+
+The scan shift of the top's final netlist passes (50 chains, 4,048
+flip-flops). Not run in this pass: ``make signoff`` as one command, and the
+scan shift of the ``reseq``'s run 31 netlist.

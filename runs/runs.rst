@@ -366,7 +366,8 @@ repository that the run read; a run on a scratch copy says what it changed.
     - 0
     - +8.5 at FF after the tree, +10.0 at global route (66 hold buffers)
     - 0 (51.4% of the tracks)
-    - RESEQ_DRC
+    - 445 after 13 iterations (uncapped, stopped); 407 after 14 (capped copy); its final
+      report found VDD cut off on one row segment
     - 25,527 after the tree
     - 3,550 after the tree
   * - 32
@@ -383,13 +384,13 @@ repository that the run read; a run on a scratch copy says what it changed.
     - 4,137 after the tree
   * - 33
     - fdr_top on run 29's flow_slice views and run 27's reseq views
-    - fee7dae (floorplan to route), TOP_COMMIT (ECO, final, sign-off)
-    - TOP_STAGE
-    - -14.2 after the tree, +0.1 at global route, +1.0 routed; TOP_WNS
+    - fee7dae (floorplan to route), e0abd71 (ECO, final, sign-off)
+    - GDS and a whole ``signoff run``: SIGNOFF FAIL (slack, electrical, lvs, drc, levels)
+    - -14.2 after the tree, +0.1 at global route, +1.0 routed; -2.4 (sign-off)
     - -23.7 after the tree
-    - -24.5 at FF after the tree, +10.0 at global route, -7.3 routed; TOP_HOLD
+    - -24.5 at FF after the tree, +10.0 at global route, -7.3 routed; -7.1 at FF (sign-off)
     - 0 (8.6% of the tracks)
-    - 0 router markers after 7 iterations; TOP_DRC
+    - 0 router markers after 7 iterations; sign-off 0 router, 4 drc
     - 30,536 after the tree
     - 4,057 after the tree
 
