@@ -519,25 +519,27 @@ estimated from placement, and after global route from its routes. The macros
 have typical views only, so every figure is an estimate.
 
 =====================================  ====================  ====================  =====================
-figure                                 ``flow_slice`` (26)   ``reseq`` (27)        ``fdr_top`` (28)
+figure                                 ``flow_slice`` (29)   ``reseq`` (31)        ``fdr_top`` (33)
 =====================================  ====================  ====================  =====================
-setup WNS after the tree (ps)          +31.1                 +15.5                 -30.3
-hold WNS after the tree, fast (ps)     +9.7                  +9.8                  -124.5
-skew after the tree, slow (ps)         28.8                  28.2                  169.1
-insertion delay, slow (ps)             337                   299                   726
-global route overflow                  0                     0 (51.6%)             0 (8.4%)
-setup / hold at global route (ps)      +30.2 / +9.8 (fast)   +11.4 / -6.3 (fast)   -22.6 / -72.3 (fast)
-detailed route violations              0 after 8 its.        856 after 8 (capped)  2 after 6 (capped)
-setup / hold at sign-off (ps)          +34.7 / +4.9          +10.9 / -11.1         -58.2 / -15.5
-skew, clock-pin slew at sign-off       33.6 ps, 45.6 ps      34.9 ps, 28.6 ps      144.8 ps, 65.4 ps
-hold buffers (share of cell area)      5.1%                  4.2%                  7.0%
-SLVT share                             20.3%                 15.8%                 6.4%
-static drop at sign-off                0.381%                0.333%                14.975%
+setup WNS after the tree (ps)          +31.1                 +23.9                 -14.2
+hold WNS after the tree, fast (ps)     +9.7                  +8.5                  -24.5
+skew after the tree, slow (ps)         28.8                  30.3                  156.6
+insertion delay, slow (ps)             337                   300                   688
+global route overflow                  0                     0 (51.4%)             0 (8.6%)
+setup / hold at global route (ps)      +30.2 / +4.2 (fast)   +10.6 / +10.0 (fast)  +0.1 / +10.0 (fast)
+detailed route violations              0 after 8 its.        407 after 14 (capped) 0 after 7 its.
+setup / hold at sign-off (ps)          +47.4 / +5.7          run 27: +10.9 / -11.1 -2.4 / -7.1
+skew, clock-pin slew at sign-off       36.0 ps, 44.5 ps      run 27: 34.9, 28.6    142.0 ps, 40.6 ps
+hold buffers (share of cell area)      5.1%                  4.2% (run 27)         6.3%
+SLVT share                             20.3%                 15.8% (run 27)        6.5%
+static drop at sign-off                0.382%                0.333% (run 27)       1.79%
 =====================================  ====================  ====================  =====================
 
 Insertion delay is the mean arrival at the register clock pins. The
-``reseq`` skipped the repair after global routing in this pass (see Routing
-and finishing), and its detailed route and the top's were capped by hand. ``runs/r07_second_pass.rst`` gives the runs and the sign-off excerpts.
+``reseq``'s run 31 did not reach sign-off (its route stalled and its final
+report found a VDD island), so its sign-off figures are run 27's. The top's
+skew is its own registers' spread in its final report. ``runs/r08_third_pass.rst``
+gives the runs and the sign-off excerpts.
 
 Sign-off and own checks
 -----------------------
