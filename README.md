@@ -152,8 +152,8 @@ Open (rows in `signoff/pending`):
     make check-tests             # the project checks on their bad and good inputs
     make model                   # the Murphi models (outside CI; needs rumur)
 
-CI (`.ci/run`) in a fresh clone of 47b3947 with an empty HOME passed every
-step (10 passed, 0 failed) in 11 minutes.
+CI (`.ci/run`) in a fresh clone of e0abd71 with an empty HOME passed every
+step (10 passed, 0 failed) in 6 minutes.
 
 `build/` is a scratch folder (a link to a cache folder on the build machine);
 everything in it is rebuilt from committed files.
