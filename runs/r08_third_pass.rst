@@ -85,12 +85,26 @@ missed. The final report then stopped on the supply's connectivity::
     ...
     [ERROR PSM-0069] Check connectivity failed on VDD.
 
-A row segment just above the macro row at x 98 to 103 um has lost its VDD
-feed. Run 27's grid, drawn without the removal of rail via stacks beside
-the supply bridges, had no such island, so the removal is the first
-suspect; it needs a check that each rail keeps a stack. The ``reseq``'s
-sign-off therefore stays at run 27, whose rows stand in
-``signoff/pending``.
+The GDS and the views were written by hand in the run's own variant
+(``capped``), and ``signoff run signoff/reseq.toml -D variant=capped`` (not
+recorded in ``runs/signoff.csv``) gave::
+
+    FAIL  grid         connected/VDD: 88 pins and shapes are cut off (PHY_EDGE_ROW_122_2_Left_121/VDD, ...)
+                       connected/VSS: 88 pins and shapes are cut off
+    OPEN  lvs          42 shorts, and VDD and VSS open at x 11.664 um, y 35.1 and 35.37 um
+    OPEN  routing, drc from the capped route (M4 spacing and bends at x 68 to 74 um, y 77 to 81 um)
+    PASS  slack, electrical (only their run 27 rows fail)
+    SIGNOFF FAIL reseq: 21 passed
+
+The cut-off pins lie on the short rail segments of the first rows above the
+macro row. Eight bridges of the register files stand at y 35.209 um, within
+0.2 um of those rails, and the bridge script took out the rails' via stacks
+on the straps that the bridges land on, which for these segments were the
+only ones. In ``flow_slice`` every rail spans the core between the macro
+columns and keeps its other stacks. The removal needs a guard that leaves
+each rail segment at least one stack. The ``reseq``'s sign-off of record
+therefore stays at run 27, whose rows stand in ``signoff/pending``; run 31
+shows its slack and slew misses gone.
 
 The top's queue macros and leaf slew (runs 32 and 33)
 -----------------------------------------------------

@@ -111,11 +111,13 @@ Open (rows in `signoff/pending`):
   channel of window pair 2 (x 65 to 75 um, y 70 to 85 um), where the
   block's clock root stands too. Padding the crossbar's pin-dense cells there
   did not move the hotspot. Run 31's timing is met once routed (+17.6 ps
-  setup, +3.5 ps hold at FF before any ECO), but its final report found VDD
-  cut off on a row segment above the macro row at x 98 to 103 um, which the
-  rail via stacks taken out beside the supply bridges are the first suspect
-  for; the slice has no such island (its grid check passes). The rows of
-  run 27 (routing, lvs, drc, electrical, slack) stand for the `reseq`.
+  setup, +3.5 ps hold at FF before any ECO; slack and electrical pass in its
+  sign-off), but 88 VDD and 88 VSS pins on the short rail segments of the
+  first rows above the macro row are cut off: the bridge fix took out those
+  segments' only via stacks beside the register files' bridges. The slice
+  has no such segment (its grid check passes). The fix must leave each rail
+  segment a stack. The rows of run 27 (routing, lvs, drc, electrical, slack)
+  stand for the `reseq`.
 - The top (run 33): setup -2.4 ps on one clk-to-axi_clk read path, hold
   -7.1 ps at FF on 9 endpoints, 8 pins over the slew limit, one VDD-to-VSS
   short and four drc markers near the `reseq`, none traced yet; levels
