@@ -21,6 +21,8 @@ set via45 [$tech findVia VIA45]
 
 set bridges 0
 set stacks_removed 0
+set stacks_kept 0
+set m2 [$tech findLayer M2]
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
     continue
@@ -135,10 +137,58 @@ foreach inst [$block getInsts] {
             }
           }
         }
+
+        # A rail segment that would keep no stack of its own keeps this one (run 31: the reseq's
+        # short segments above the macro row lost their only stacks, 88 pins on each net).
+        set kept {}
         foreach shape $doomed {
-          odb::dbSBox_destroy $shape
+          set rail_y [expr { ([$shape yMin] + [$shape yMax]) / 2 }]
+          set rail "NULL"
+          foreach other [$net getSWires] {
+            foreach wire [$other getWires] {
+              if { [$wire getWireShapeType] == "FOLLOWPIN" && ![$wire isVia] && [$wire getTechLayer] == $m2
+                   && [$wire yMin] <= $rail_y && [$wire yMax] >= $rail_y
+                   && [$wire xMin] <= $strap_x && [$wire xMax] >= $strap_x } {
+                set rail $wire
+              }
+            }
+          }
+          if { $rail == "NULL" } {
+            continue
+          }
+          set others 0
+          foreach other [$net getSWires] {
+            foreach wire [$other getWires] {
+              if { ![$wire isVia] || [$wire getWireShapeType] == "FOLLOWPIN" || $wire in $doomed } {
+                continue
+              }
+              set wire_y [expr { ([$wire yMin] + [$wire yMax]) / 2 }]
+              if { $wire_y >= [$rail yMin] && $wire_y <= [$rail yMax]
+                   && [$wire xMin] >= [$rail xMin] && [$wire xMax] <= [$rail xMax] } {
+                incr others
+              }
+            }
+          }
+          if { $others == 0 } {
+            lappend kept $rail_y
+          }
         }
-        incr stacks_removed [llength $doomed]
+        set removed 0
+        foreach shape $doomed {
+          set shape_y [expr { ([$shape yMin] + [$shape yMax]) / 2 }]
+          set keep 0
+          foreach rail_y $kept {
+            if { abs($shape_y - $rail_y) <= 20 } {
+              set keep 1
+            }
+          }
+          if { !$keep } {
+            odb::dbSBox_destroy $shape
+            incr removed
+          }
+        }
+        incr stacks_removed $removed
+        incr stacks_kept [expr { [llength $doomed] - $removed }]
         odb::dbSBox_create $swire $m4 $x1 $y1 $x2 $y2 STRIPE
         odb::dbSBox_create $swire $via45 $strap_x [expr { ($y1 + $y2) / 2 }] STRIPE
         incr bridges
@@ -150,4 +200,4 @@ foreach inst [$block getInsts] {
     }
   }
 }
-utl::info FLW 951 "macro supply bridges: $bridges, rail via shapes taken out beside them: $stacks_removed"
+utl::info FLW 951 "macro supply bridges: $bridges, rail via shapes taken out beside them: $stacks_removed, kept as a rail segment's only stack: $stacks_kept"
