@@ -101,8 +101,12 @@ macro row. Eight bridges of the register files stand at y 35.209 um, within
 0.2 um of those rails, and the bridge script took out the rails' via stacks
 on the straps that the bridges land on, which for these segments were the
 only ones. In ``flow_slice`` every rail spans the core between the macro
-columns and keeps its other stacks. The removal needs a guard that leaves
-each rail segment at least one stack. The ``reseq``'s sign-off of record
+columns and keeps its other stacks. The bridge script now keeps a stack
+that is its rail segment's only one. A geometric probe of the floorplans
+(M2 rail segments with no via stack) found 4 on VDD and 4 on VSS in run
+31's ``reseq`` floorplan and none with the guard (32 shapes kept), and
+``flow_slice``'s supply shapes come out identical to run 29's (104 removed,
+none kept). The guard has not been run through the ``reseq``'s flow. The ``reseq``'s sign-off of record
 therefore stays at run 27, whose rows stand in ``signoff/pending``; run 31
 shows its slack and slew misses gone.
 

@@ -115,8 +115,9 @@ Open (rows in `signoff/pending`):
   sign-off), but 88 VDD and 88 VSS pins on the short rail segments of the
   first rows above the macro row are cut off: the bridge fix took out those
   segments' only via stacks beside the register files' bridges. The slice
-  has no such segment (its grid check passes). The fix must leave each rail
-  segment a stack. The rows of run 27 (routing, lvs, drc, electrical, slack)
+  has no such segment (its grid check passes). The bridge script now keeps
+  a segment's only stack; checked on both floorplans (no bare rail segment,
+  the slice's supply shapes unchanged), not yet run through the flow. The rows of run 27 (routing, lvs, drc, electrical, slack)
   stand for the `reseq`.
 - The top (run 33): setup -2.4 ps on one clk-to-axi_clk read path, hold
   -7.1 ps at FF on 9 endpoints, 8 pins over the slew limit, one VDD-to-VSS
