@@ -155,7 +155,7 @@ Open (rows in `signoff/pending`):
     make check-tests             # the project checks on their bad and good inputs
     make model                   # the Murphi models (outside CI; needs rumur)
 
-CI (`.ci/run`) in a fresh clone of e0abd71 with an empty HOME passed every
+CI (`.ci/run`) in a fresh clone of bec1208 with an empty HOME passed every
 step (10 passed, 0 failed) in 6 minutes.
 
 `build/` is a scratch folder (a link to a cache folder on the build machine);
