@@ -8,7 +8,7 @@ CTS_INPUTS = $(LEVEL_INPUTS) flow/common/place.mk $(BACKEND_SETTINGS) \
              $(wildcard flow/$(1).mk)
 ROUTE_INPUTS = $(LEVEL_INPUTS) flow/common/place.mk $(BACKEND_SETTINGS) flow/lib/post_global_route.tcl flow/lib/pin_padding.tcl \
                $(wildcard flow/$(1)/global_route.tcl)
-ECO_INPUTS = $(LEVEL_INPUTS) $(BACKEND_SETTINGS) flow/lib/eco_route.tcl
+ECO_INPUTS = $(LEVEL_INPUTS) $(BACKEND_SETTINGS) flow/lib/eco_route.tcl $(wildcard flow/$(1).mk)
 FINAL_INPUTS = $(LEVEL_INPUTS) $(BACKEND_SETTINGS) flow/lib/final_layer_rc.tcl flow/lib/final_names.tcl
 VIEWS_INPUTS = $(LEVEL_INPUTS) $(BACKEND_SETTINGS) flow/lib/write_views.tcl
 
@@ -112,7 +112,7 @@ $(call stamps,$(1))/eco.done: $(call stamps,$(1))/route.done $(call stamps,$(1))
 	test -s $(call results,$(1))/5_2_route_drt.odb || \
 	    cp $(call results,$(1))/5_2_route.odb $(call results,$(1))/5_2_route_drt.odb
 	$(call backend_orfs,$(1)) run RUN_SCRIPT=$(PROJECT_HOME)/flow/lib/eco_route.tcl \
-	    RUN_LOG_NAME_STEM=5_2_eco > /dev/null
+	    RUN_LOG_NAME_STEM=5_2_eco $$(ECO_OVERRIDES_$(1)) > /dev/null
 	$(call backend_orfs,$(1)) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call stage_report,$(1),route,5_route.odb,extract)
 	touch $$@

@@ -27,6 +27,10 @@ BACKEND_OVERRIDES_fdr_top = TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(QUEUE_LIB) \
     CTS_ARGS='-sink_clustering_enable -repair_clock_nets -sink_clustering_max_diameter 25 \
     -sink_clustering_size 12 -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}'
 
+# The ECO's repair also reads the typical corner: run 33's sign-off missed hold there by 4.3 ps
+# on four AXI address inputs, which the slow and fast corners that the flow repairs pass.
+ECO_OVERRIDES_fdr_top = CORNERS='slow typ fast'
+
 TOP_VIEWS = $(FLOW_SLICE_VIEWS)/flow_slice.lef $(FLOW_SLICE_VIEWS)/flow_slice_slow.lib \
             $(FLOW_SLICE_VIEWS)/flow_slice_fast.lib \
             $(RESEQ_VIEWS)/reseq.lef $(RESEQ_VIEWS)/reseq_slow.lib $(RESEQ_VIEWS)/reseq_fast.lib

@@ -60,12 +60,28 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
+# ECO_SLEW_MARGIN and ECO_HOLD_MARGIN (percent of the slew limit, ps of hold) leave room for the
+# wires that the whole route after the repair redraws: on the top of run 33, with no margin, 8
+# pins came out at up to 348 ps against the 320 ps limit, and hold at -7.1 ps where the ECO had
+# read -3.6 ps. Both are 0 unless the level sets them.
+proc eco_setting { name } {
+  if { [info exists ::env($name)] && $::env($name) != "" } {
+    return $::env($name)
+  }
+  return 0
+}
 global_route -start_incremental
-repair_design -slew_margin 0 -cap_margin 0
+repair_design -slew_margin [eco_setting ECO_SLEW_MARGIN] -cap_margin 0
+# ECO_SETUP_MARGIN (ps), where a level sets it, repairs setup too: the top's run 33 read +1.0 ps
+# at SS on the extracted route and -2.4 ps at sign-off, on a path that the flow last repaired
+# at global route.
+if { [eco_setting ECO_SETUP_MARGIN] > 0 } {
+  repair_timing -setup -setup_margin [eco_setting ECO_SETUP_MARGIN]
+}
 # The HB delay cells are freed for hold repair only. Left free, they were taken as wire buffers
 # on the top's AXI read path, three of them for 615 ps (run 33: -267.9 ps).
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
-repair_timing -hold -hold_margin 0
+repair_timing -hold -hold_margin [eco_setting ECO_HOLD_MARGIN]
 
 # LEGALIZE
 # Only new and resized cells move: every other cell is locked around the legalizer.

@@ -22,4 +22,14 @@ export CORE_WIDTH_UM = 110.16
 # rule taken off, run 30 kept 6,005 markers after five iterations, 3,500 of them in that band.
 export PIN_PADDING_REGION = 58 63 82 81
 export PIN_PADDING_MIN_PINS = 5
+# Runs 27 and 31 stalled in the same place whatever the padding, so the global placer keeps the
+# cells there at a lower density (flow/reseq/relief.tcl).
+export PRE_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/relief.tcl
+export LOGIC_RELIEF_REGION = 60 62 82 84 55
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/global_place.tcl
+
+# DETAILED ROUTE
+# An iteration takes 3 to 10 minutes here (8 threads), and runs 27 and 31 stalled after 12 to 13
+# iterations at 430 to 450 markers. The route is cut at 16 iterations, so that a stalled route
+# still ends with its database and marker report, inside a working session.
+export DETAILED_ROUTE_END_ITERATION = 16

@@ -3,6 +3,13 @@
 # up to the first rows above the macro row.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# The partial blockage of flow/reseq/relief.tcl served the global placer only.
+foreach blockage [$block getBlockages] {
+  if { ![$blockage isSoft] && [$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100 } {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 set row_top 0
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] == "fakeregfile_128x64" } {

@@ -6,9 +6,17 @@ source $::env(FLOW_LIB)/pin_padding.tcl
 # two macros. M3 and M5 give up 10% of their tracks instead. A region adjustment over the
 # channels alone was tried and made the router count 20 times the real M3 and M5 capacity.
 # With that, 83 overflows were left after 30 iterations, 76 of them on M4 above the macro row,
-# so M4 gives up 20%.
+# so M4 gave up 20%.
+# Runs 27 and 31 routed globally with no overflow and then stalled in detailed routing at 430
+# to 450 markers: across x 70 um the guides counted up to 208 horizontal passes in 5 um of
+# height, about all the M2 and M4 tracks that the global router counts there, while the cells'
+# pin access takes much of M2 in the detailed route. M2 and M4 now give up 35% and 25% of their
+# tracks, which moves the crossing wires to rows with room and the vertical ones up to M5 (38%
+# used, 33% before); the global route then converged in 73 rounds (probe on the next pass's
+# placement).
+set_global_routing_layer_adjustment M2 0.35
 set_global_routing_layer_adjustment M3 0.10
-set_global_routing_layer_adjustment M4 0.20
+set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5 0.10
 
 # ITERATIONS
