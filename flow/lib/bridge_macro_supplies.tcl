@@ -11,6 +11,11 @@
 # is taken out: the two VIA45 cuts stood 30 nm apart and their M4 pads formed a bend (V4.S.1-2-3
 # and M4.AUX.3 in flow_slice's sign-off run 26), and 22 of its 26 bridges lay within 0.2 um of
 # such a stack. The rail keeps its stacks on the other straps, 5.4 um apart.
+# The bridge of the second net of a strap pair crosses the first net's strap on M4, and that
+# strap's own stack to its rail stood under the bridge: a VDD to VSS short at four of the reseq's
+# window macros (its sign-off of run 27, and the top's of run 33 through the reseq's GDS). Other
+# supply nets' stacks under a bridge are taken out too, and the script stops (FLW 953) where such
+# a stack is its rail segment's only one. On flow_slice's floorplan this changes nothing.
 set pin_clearance 0.8
 set stack_clearance 0.2
 set block [ord::get_db_block]
@@ -22,6 +27,7 @@ set via45 [$tech findVia VIA45]
 set bridges 0
 set stacks_removed 0
 set stacks_kept 0
+set stacks_crossed 0
 set m2 [$tech findLayer M2]
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
@@ -187,6 +193,75 @@ foreach inst [$block getInsts] {
             incr removed
           }
         }
+
+        # Stacks of the other supply nets under the bridge are taken out as well. The bridge of the
+        # second net in a strap pair crosses the first net's strap on M4, and that strap's stack to
+        # its own rail shorted the two nets (reseq base: VDD to VSS at four macros).
+        set m4_side_space [expr { round(0.024 * [$block getDbUnitsPerMicron]) }]
+        set m4_end_space [expr { round(0.04 * [$block getDbUnitsPerMicron]) }]
+        set bridge_x1 [expr { min($x1, $x2) - $m4_end_space }]
+        set bridge_x2 [expr { max($x1, $x2) + $m4_end_space }]
+        foreach supply [$block getNets] {
+          if { $supply == $net || [$supply getSigType] ni {POWER GROUND} } {
+            continue
+          }
+          set crossed {}
+          foreach other [$supply getSWires] {
+            foreach shape [$other getWires] {
+              if { [$shape getWireShapeType] == "FOLLOWPIN" } {
+                continue
+              }
+              if { ![$shape isVia] && [$shape getWireShapeType] != "DRCFILL" } {
+                continue
+              }
+              if { [$shape xMax] < $bridge_x1 || [$shape xMin] > $bridge_x2 } {
+                continue
+              }
+              if { [$shape yMin] - $y2 < $m4_side_space && $y1 - [$shape yMax] < $m4_side_space } {
+                lappend crossed $shape
+              }
+            }
+          }
+          foreach shape $crossed {
+            if { ![$shape isVia] } {
+              continue
+            }
+            set rail_y [expr { ([$shape yMin] + [$shape yMax]) / 2 }]
+            set rail "NULL"
+            foreach other [$supply getSWires] {
+              foreach wire [$other getWires] {
+                if { [$wire getWireShapeType] == "FOLLOWPIN" && ![$wire isVia] && [$wire getTechLayer] == $m2
+                     && [$wire yMin] <= $rail_y && [$wire yMax] >= $rail_y
+                     && [$wire xMin] <= [$shape xMin] && [$wire xMax] >= [$shape xMax] } {
+                  set rail $wire
+                }
+              }
+            }
+            if { $rail == "NULL" } {
+              continue
+            }
+            set others 0
+            foreach other [$supply getSWires] {
+              foreach wire [$other getWires] {
+                if { ![$wire isVia] || [$wire getWireShapeType] == "FOLLOWPIN" || $wire in $crossed } {
+                  continue
+                }
+                set wire_y [expr { ([$wire yMin] + [$wire yMax]) / 2 }]
+                if { $wire_y >= [$rail yMin] && $wire_y <= [$rail yMax]
+                     && [$wire xMin] >= [$rail xMin] && [$wire xMax] <= [$rail xMax] } {
+                  incr others
+                }
+              }
+            }
+            if { $others == 0 } {
+              utl::error FLW 953 "bridge of [$net getName] at macro [$inst getName] crosses the only rail stack of [$supply getName] at y [expr { $rail_y / double([$block getDbUnitsPerMicron]) }]"
+            }
+          }
+          foreach shape $crossed {
+            odb::dbSBox_destroy $shape
+            incr stacks_crossed
+          }
+        }
         incr stacks_removed $removed
         incr stacks_kept [expr { [llength $doomed] - $removed }]
         odb::dbSBox_create $swire $m4 $x1 $y1 $x2 $y2 STRIPE
@@ -200,4 +275,4 @@ foreach inst [$block getInsts] {
     }
   }
 }
-utl::info FLW 951 "macro supply bridges: $bridges, rail via shapes taken out beside them: $stacks_removed, kept as a rail segment's only stack: $stacks_kept"
+utl::info FLW 951 "macro supply bridges: $bridges, rail via shapes taken out beside them: $stacks_removed, kept as a rail segment's only stack: $stacks_kept, other supply shapes taken out under bridges: $stacks_crossed"
