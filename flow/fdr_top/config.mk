@@ -66,8 +66,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
 # ECO
 # Routed after the ECO of run 33, 8 pins stood at up to 348 ps of slew (limit 320) and hold at
 # -7.1 ps at FF where the ECO had read -3.6 ps: the route after the repair redraws every wire.
-# The ECO therefore repairs slew to 10% inside the limit and hold to 8 ps. Setup read +1.0 ps on
-# the ECO's extraction and -2.4 ps at sign-off, so setup is repaired to 10 ps as well.
-export ECO_SLEW_MARGIN = 10
+# The ECO therefore repairs hold to 8 ps. Setup read +1.0 ps on the ECO's extraction and -2.4 ps
+# at sign-off, so setup is repaired to 10 ps as well. With slew repaired to 10% inside the limit
+# (run 35), three pins still came out at up to 337 ps, on the north band's broadcast nets to the
+# four slices (an INVx4 driving 78 fF over 313 um), so slew is repaired to 20% inside it.
+export ECO_SLEW_MARGIN = 20
 export ECO_HOLD_MARGIN = 8
 export ECO_SETUP_MARGIN = 10

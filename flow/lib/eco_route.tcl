@@ -11,10 +11,18 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_drt.odb 5_1_grt.sdc
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_sdc $::env(BACKEND_SDC)
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
-set_propagated_clock [all_clocks]
+
+# The mode file measures its port budgets against the registers' mean clock arrival when it is
+# read, so it is read again once the extracted wires are in: read before them, the top's ECO of
+# run 35 repaired hold to +7.6 ps at FF while sign-off, with budgets from the extracted tree,
+# read -3.1 ps on three AXI inputs.
+proc constrain { } {
+  read_sdc $::env(BACKEND_SDC)
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+  set_propagated_clock [all_clocks]
+}
+constrain
 # A session of its own starts with every cell usable, so the flow's excluded cells are set again.
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -25,6 +33,7 @@ proc extract_routed { } {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
+  constrain
 }
 
 proc report_slack { when } {
