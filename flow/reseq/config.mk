@@ -30,6 +30,6 @@ export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/global_place.tcl
 
 # DETAILED ROUTE
 # An iteration takes 3 to 10 minutes here (8 threads), and runs 27 and 31 stalled after 12 to 13
-# iterations at 430 to 450 markers. The route is cut at 16 iterations, so that a stalled route
+# iterations at 430 to 450 markers. The route is cut at 14 iterations, so that a stalled route
 # still ends with its database and marker report, inside a working session.
-export DETAILED_ROUTE_END_ITERATION = 16
+export DETAILED_ROUTE_END_ITERATION = 14

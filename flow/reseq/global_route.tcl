@@ -10,12 +10,15 @@ source $::env(FLOW_LIB)/pin_padding.tcl
 # Runs 27 and 31 routed globally with no overflow and then stalled in detailed routing at 430
 # to 450 markers: across x 70 um the guides counted up to 208 horizontal passes in 5 um of
 # height, about all the M2 and M4 tracks that the global router counts there, while the cells'
-# pin access takes much of M2 in the detailed route. M2 now gives up 35% of its tracks, which
-# moves crossing wires to rows with room and vertical ones up to M5. With M4 at 25% as well, a
-# probe converged in 73 rounds, but run 34 stopped at 128 overflows after 76 rounds (GRT-0230),
-# 92 of them on M4 just above the macro row at x 30 to 70 um, where M4 had overflowed before at
-# the stock 25%; M4 stays at 20%.
-set_global_routing_layer_adjustment M2 0.35
+# pin access takes much of M2 in the detailed route. M2 now gives up 30% of its tracks, which
+# moves crossing wires to rows with room and vertical ones up to M5. With M2 at 35% and M4 at
+# 25%, a probe converged in 73 rounds, but run 34 stopped at 128 overflows after 76 rounds
+# (GRT-0230), 92 of them on M4 just above the macro row at x 30 to 70 um, where M4 had
+# overflowed before at the stock 25%; M4 stays at 20%. With M2 at 35% and M4 at 20% the route
+# converged in 56 rounds, but the incremental route after the hold repair (18 buffers at the
+# window macros' read addresses) stopped with GRT-0232: incremental routes take no
+# -allow_congestion.
+set_global_routing_layer_adjustment M2 0.30
 set_global_routing_layer_adjustment M3 0.10
 set_global_routing_layer_adjustment M4 0.20
 set_global_routing_layer_adjustment M5 0.10
