@@ -73,3 +73,5 @@ export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
 export ECO_SLEW_MARGIN = 20
 export ECO_HOLD_MARGIN = 8
 export ECO_SETUP_MARGIN = 10
+# The clocks are balanced again on the detailed route's extracted wires (flow/fdr_top/eco_clock.tcl).
+export ECO_CLOCK_TCL = $(BLOCK_DIR)/eco_clock.tcl

@@ -68,6 +68,12 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# CLOCKS
+# A level's own clock step on the extracted wires (ECO_CLOCK_TCL), ahead of the repair.
+if { [info exists ::env(ECO_CLOCK_TCL)] && $::env(ECO_CLOCK_TCL) != "" } {
+  source $::env(ECO_CLOCK_TCL)
+}
+
 # REPAIR
 # ECO_SLEW_MARGIN and ECO_HOLD_MARGIN (percent of the slew limit, ps of hold) leave room for the
 # wires that the whole route after the repair redraws: on the top of run 33, with no margin, 8

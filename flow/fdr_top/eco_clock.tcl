@@ -1,0 +1,211 @@
+# CLOCK BALANCE ON THE EXTRACTED ROUTE
+# Sourced by the ECO stage (flow/lib/eco_route.tcl) on the detailed route's extracted wires,
+# ahead of its repair. The tree step balanced the top on placement wires, and routed the arrivals
+# came out otherwise: in run 33 the top's clk registers arrived 588 to 714 ps at the slow corner
+# (median 636 ps), the reseq's flip-flops at a mean of 563 ps and the slices' at 595 to 623 ps, and
+# the clock arrival over the whole hierarchy spread 131 ps against the 100 ps limit
+# (scripts/flat_timing.sh). Three steps, each measured on the extracted wires:
+# - a leaf that clocks registers only, drives them from a buffer, and arrives late with a slow
+#   input (a clone of the tree step fed over 160 um) gets a repeater half way to its input;
+# - a leaf that clocks registers only and arrives more than 25 ps before clk's median gets BUFx4
+#   delay buffers ahead of its driver until it is within 15 ps (four rounds at most);
+# - a partition whose flip-flops' mean (its clock pin's arrival plus the mean clock latency of
+#   the partition's own final report) lies more than 10 ps before the top's clk register mean
+#   gets BUFx4 delay buffers ahead of its clock driver until within 10 ps (eight rounds at most).
+# New nets carry no extracted wires in this session, so the figures here are estimates; the
+# route after the ECO and the final report measure them again.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set repeater_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+
+proc eco_clock_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# a buffer between a pin and the net that drives it, beside the pin
+proc eco_clock_ahead { iterm master name } {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block $master $name]
+  set driven [odb::dbNet_create $block $name]
+  $driven setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $driven
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $driven
+  $buffer setLocation {*}[[$iterm getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# {net {arrivals}} of the leaves of the top's own registers of a clock whose loads are all
+# register clock pins (besides the tree builder's dummy loads) and whose driver is a buffer
+proc eco_clock_leaves { clock } {
+  set leaves [dict create]
+  foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
+    set load [sta::sta_to_db_pin $pin]
+    set master [[$load getInst] getMaster]
+    if { [$master isBlock] || [string match ICG* [$master getName]] } {
+      continue
+    }
+    dict lappend leaves [[$load getNet] getName] [get_property $pin arrival_max_rise]
+  }
+  set block [ord::get_db_block]
+  set kept [dict create]
+  dict for {name arrivals} $leaves {
+    set net [$block findNet $name]
+    set driver [eco_clock_driver $net]
+    if { $driver == "NULL" || [[$driver getInst] findITerm A] == "NULL" } {
+      continue
+    }
+    set registers_only 1
+    foreach iterm [$net getITerms] {
+      # the tree builder's dummy loads (clkload*) balance a leaf's load and clock nothing
+      if { $iterm == $driver || [string match clkload* [[$iterm getInst] getName]] } {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if { [$master isBlock] || [string match ICG* [$master getName]]
+           || [[$iterm getMTerm] getName] != "CLK" } {
+        set registers_only 0
+      }
+    }
+    if { $registers_only } {
+      dict set kept $name $arrivals
+    }
+  }
+  return $kept
+}
+
+proc eco_clock_mean { values } {
+  return [expr { [tcl::mathop::+ {*}$values] / double([llength $values]) }]
+}
+
+proc eco_clock_registers { clock } {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
+    set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+    if { [$master isBlock] || [string match ICG* [$master getName]] } {
+      continue
+    }
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  return [lsort -real $arrivals]
+}
+
+proc eco_clock_spread { when } {
+  set clk [eco_clock_registers clk]
+  set axi [eco_clock_registers axi_clk]
+  utl::info FLW 911 [format "eco clocks %s: clk registers %.1f to %.1f ps (median %.1f), axi_clk %.1f to %.1f ps" \
+    $when [lindex $clk 0] [lindex $clk end] [lindex $clk [expr { [llength $clk] / 2 }]] \
+    [lindex $axi 0] [lindex $axi end]]
+}
+
+eco_clock_spread "routed"
+set clk_arrivals [eco_clock_registers clk]
+set median [lindex $clk_arrivals [expr { [llength $clk_arrivals] / 2 }]]
+
+# LATE LEAVES WITH A SLOW INPUT
+set repeaters 0
+foreach clock {clk axi_clk} {
+  dict for {name arrivals} [eco_clock_leaves $clock] {
+    if { [eco_clock_mean $arrivals] - $median < 30.0 } {
+      continue
+    }
+    set driver [[eco_clock_driver [$block findNet $name]] getInst]
+    set input [$driver findITerm A]
+    if { [get_property [get_pins [$driver getName]/A] slew_max] < 100.0 } {
+      continue
+    }
+    set source [eco_clock_driver [$input getNet]]
+    if { $source == "NULL" } {
+      continue
+    }
+    lassign [[$source getInst] getLocation] source_x source_y
+    lassign [$driver getLocation] x y
+    set repeater [eco_clock_ahead $input $repeater_master eco_clock_repeater_$repeaters]
+    $repeater setLocation [expr { ($x + $source_x) / 2 }] [expr { ($y + $source_y) / 2 }]
+    incr repeaters
+  }
+}
+utl::info FLW 912 "eco clocks: $repeaters repeaters ahead of late leaves with slow inputs"
+
+# EARLY LEAVES
+set delays 0
+for { set round 0 } { $round < 4 } { incr round } {
+  set added 0
+  foreach clock {clk axi_clk} {
+    dict for {name arrivals} [eco_clock_leaves $clock] {
+      set gap [expr { $median - [eco_clock_mean $arrivals] }]
+      if { $gap < ($round == 0 ? 25.0 : 15.0) } {
+        continue
+      }
+      set driver [[eco_clock_driver [$block findNet $name]] getInst]
+      eco_clock_ahead [$driver findITerm A] $buffer_master eco_clock_leaf_delay_$delays
+      incr delays
+      incr added
+    }
+  }
+  if { $added == 0 } {
+    break
+  }
+}
+utl::info FLW 913 "eco clocks: $delays delay buffers ahead of early leaves"
+
+# PARTITIONS
+set latency_of [dict create]
+set partitions {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { ![[$inst getMaster] isBlock] || $master ni $::env(HELD_PARTITIONS) } {
+    continue
+  }
+  if { ![dict exists $latency_of $master] } {
+    set report $::env(PROJECT_HOME)/build/$master/reports/$::env(FLOW_VARIANT)/final/slow.txt
+    if { ![file exists $report] } {
+      utl::error FLW 914 "eco clocks: no final report $report for the mean clock latency of $master"
+    }
+    set stream [open $report]
+    set text [read $stream]
+    close $stream
+    if { ![regexp -line {^clock_latency_mean_ps\s+([-0-9.]+)} $text -> latency] } {
+      utl::error FLW 915 "eco clocks: $report has no clock_latency_mean_ps"
+    }
+    dict set latency_of $master $latency
+  }
+  set driver [$block findInst [$inst getName]_clock]
+  if { $driver == "NULL" } {
+    utl::error FLW 916 "eco clocks: no clock driver [$inst getName]_clock for partition [$inst getName]"
+  }
+  lappend partitions [list $inst $driver [dict get $latency_of $master]]
+}
+set partition_delays 0
+for { set round 0 } { $round < 8 } { incr round } {
+  set target [eco_clock_mean [eco_clock_registers clk]]
+  set added 0
+  foreach entry $partitions {
+    lassign $entry inst driver latency
+    set pin_arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+    set flops [expr { $pin_arrival + $latency }]
+    if { $round == 0 || $target - $flops > 10.0 } {
+      utl::info FLW 917 [format "eco clocks: %s flip-flops %.1f ps, %.1f ps from the top's clk register mean" \
+        [$inst getName] $flops [expr { $flops - $target }]]
+    }
+    if { $target - $flops > 10.0 } {
+      eco_clock_ahead [$driver findITerm A] $buffer_master eco_clock_partition_delay_$partition_delays
+      incr partition_delays
+      incr added
+    }
+  }
+  if { $added == 0 } {
+    break
+  }
+}
+utl::info FLW 918 "eco clocks: $partition_delays delay buffers ahead of partition clock drivers"
+eco_clock_spread "after the clock steps"
