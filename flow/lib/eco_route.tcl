@@ -144,6 +144,10 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1]
 if { [info exists ::env(OR_SEED)] } {
   lappend route_args -or_seed $::env(OR_SEED)
 }
+# The level's cut on detailed routing iterations holds for this route too.
+if { [info exists ::env(DETAILED_ROUTE_END_ITERATION)] && $::env(DETAILED_ROUTE_END_ITERATION) != "" } {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
 detailed_route {*}$route_args
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 extract_routed
