@@ -393,6 +393,59 @@ repository that the run read; a run on a scratch copy says what it changed.
     - 0 router markers after 7 iterations; sign-off 0 router, 4 drc
     - 30,536 after the tree
     - 4,057 after the tree
+  * - 34
+    - reseq: the bridges' crossing fix, cells at most 55% dense at x 60-82 um, y 62-84 um in
+      global placement, M2 at 30% held back in global routing, detailed route cut at 14
+      iterations; ECO report-only (``ECO_REPORT_ONLY=1`` on make's command line)
+    - f107bbf (synthesis to route), 9e19fbe (ECO report-only, final, views), af375c3
+      (sign-off, recorded in 86997ba)
+    - GDS and a whole ``signoff run``: SIGNOFF OPEN (routing, lvs, electrical)
+    - +25.6 after the tree, +0.4 at global route, +8.3 routed; +6.1 (sign-off)
+    - 0
+    - +8.9 at FF after the tree, +7.9 at global route (42 hold buffers), +0.3 routed; +5.7
+      (sign-off)
+    - 0 after 39 rounds (M2 60.0%, M3 61.8%, M4 57.2%, M5 35.4% of the tracks)
+    - 31 router markers after 14 iterations (run 31: 445 after 13); sign-off 0 drc
+    - 25,618 after the tree, 25,779 routed
+    - 3,557 after the tree, 3,580 routed
+  * - 35
+    - fdr_top from run 33's detailed route: ECO with slew 10% and hold 8 ps inside the limits,
+      setup to 10 ps, and the typical corner
+    - beddbb5
+    - GDS; ``signoff run --only slack,electrical,clocks``
+    - +1.0 routed, +9.1 after the ECO; +11.3 (sign-off)
+    - 0
+    - -7.3 at FF routed, +7.6 after the ECO; -3.1 at FF, -0.8 at TT (sign-off, AXI inputs)
+    - not rerun
+    - 0 router markers
+    - not read
+    - not read
+  * - 36
+    - fdr_top from run 33's detailed route: ECO as run 35, constraints read again on the
+      extracted wires, slew 20% inside the limit
+    - e0fd1b3
+    - GDS; ``signoff run --only slack,electrical,clocks``: slack, electrical and clocks met
+    - -1.5 routed, +9.2 after the ECO, -1.0 in the final report; +1.2 (sign-off)
+    - 0
+    - -7.3 at FF routed, +7.9 after the ECO, -0.8 at FF in the final report; +6.2 (sign-off)
+    - not rerun
+    - 0 router markers
+    - 30,883 (final)
+    - 4,104 (final)
+  * - 37
+    - fdr_top from run 33's detailed route: ECO as run 36 with its clock step
+      (``flow/fdr_top/eco_clock.tcl``)
+    - 230ba84
+    - GDS; ``signoff run --only slack,electrical,clocks``; flat timing stopped on 29 nets
+      without parasitics
+    - -1.5 routed, +11.2 after the ECO, -3.9 in the final report
+    - 0
+    - +3.6 at SS, -4.9 at TT, -12.5 at FF after the ECO; -12.5 at FF (sign-off, scan inputs
+      behind a late clone)
+    - not rerun
+    - 0 router markers
+    - not read
+    - not read
 
 Records of the runs that decided something:
 
@@ -407,6 +460,8 @@ Records of the runs that decided something:
   <r07_second_pass.rst>`__ (runs 23 to 28)
 - `Third pass: flow_slice signed off, the reseq's route, the top's macros and grid
   <r08_third_pass.rst>`__ (runs 29 to 33)
+- `Fourth pass: the supply short, the reseq's route, the top's ECO margins and clocks
+  <r09_fourth_pass.rst>`__ (runs 34 to 38)
 
 ``runs/signoff.csv`` holds the figures of each whole sign-off run, written by
 ``signoff run --record`` (``make signoff``).
