@@ -1,5 +1,5 @@
 Third pass: flow_slice signed off, the reseq's route, the top's macros and grid
-==============================================================================
+===============================================================================
 
 Runs 29 to 33 rebuilt every level from synthesis. The RTL changed only in a
 simulation check of the slice (armed after a reset), so the netlists are those

@@ -1,5 +1,5 @@
 Fourth pass: the supply short, the reseq's route, the top's ECO margins and clocks
-=================================================================================
+==================================================================================
 
 Runs 34 to 38. The RTL did not change. ``flow_slice`` keeps run 29; the
 ``reseq`` was rebuilt from synthesis (run 34); the top was taken through its
@@ -32,7 +32,7 @@ end spacing of 26 nm between nets ``_00653_`` and ``net5216`` at (69.01,
 (63.25, 88.30) um, both left by run 27's unfinished detailed route.
 
 ``reseq``: where the route stalls, and run 34
-----------------------------------------------
+---------------------------------------------
 
 Run 31's guides were counted across vertical and horizontal cuts of the
 block. Across x = 70 um, between y 65 and 85 um, they held up to 208
@@ -87,7 +87,7 @@ session. ``signoff run signoff/reseq.toml`` (run 34)::
 The scan shift of its final netlist passes (8 chains, 3,067 flip-flops).
 
 The top's ECO: margins, the typical corner and the budgets (runs 35 and 36)
---------------------------------------------------------------------------
+---------------------------------------------------------------------------
 
 Run 33's sign-off missed setup by 2.4 ps, hold by 7.1 ps at FF and 4.3 ps
 at TT, with 8 slow pins, after an ECO that had read +1.0 ps setup and -3.6 ps
@@ -139,7 +139,50 @@ place away from their drivers.
 The top on run 34's ``reseq`` (run 38)
 --------------------------------------
 
-RESULTS_RUN38
+Run 38 takes the top through its ECO stage again from run 33's detailed
+route, with run 36's settings (no clock step) and run 34's ``reseq`` timing
+views and GDS. On the extracted route setup read -38.6 ps at SS, at the
+``reseq``'s completion inputs (``u_reseq/cpl_data[120]``, ``cpl_valid[14]``):
+the new views' setup arcs there grew by up to 117 ps (``cpl_data[120]``: -110.9
+to +6.6 ps), their hold arcs fell by as much, as the input units' gated
+clocks now arrive earlier inside the ``reseq``. The ECO resized 15 cells
+(-7.0 ps left at ``cpl_valid[14]`` on its own wires), repaired 109 slew
+misses (35 buffers) and 48 hold endpoints (52 buffers), and routed clean in
+seven iterations (7,452, 733, 389, 6, 1, 1, 0); it then read -4.7 ps setup
+and +7.4 ps hold at FF, the final report +2.1 ps and -0.8 ps.
+``signoff run signoff/fdr_top.toml --record`` (run 38)::
+
+    FAIL  macros       lef/reseq: 11 differences from the LEF that the layout was made with
+                       (the obstructions on every layer: y from 0.133 um in run 34's abstract,
+                       0.091 um in run 27's, which run 33's database holds)
+    FAIL  lvs          nothing fails under the pending row fdr_top:lvs: remove the row
+    FAIL  slack        nothing fails under the pending row fdr_top:slack: remove the row
+                       (setup +14.3 ps SS, +3.4 ps at an output, hold +7.2 ps FF, +11.1 ps TT)
+    PASS  electrical   0 pins over; worst 305 ps at SS
+    PASS  clocks       pin slew 38.1 ps TT, port skew 43.4 ps SS
+    PASS  routing, ir (1.727% VDD, 1.791% VSS), grid, power, bench, coverage, mutants, gatesim
+    OPEN  drc          2 of 'M4 vertical spacing' at (485.22, 198.46) um: the reseq's own route
+    OPEN  levels       reseq: build/signoff/reseq/report.json says OPEN
+    SIGNOFF FAIL fdr_top: 25 passed
+
+The lvs and slack rows are removed, and the drc marker is the ``reseq``'s
+clock wire over a VDD via stack's pads at (63.25, 88.30) um in its own
+frame, one of its 31 router markers.
+
+``scripts/flat_timing.sh`` on run 38, the slices of run 29 and the
+``reseq`` of run 34: setup -7.9 ps at SS on one endpoint (the loop from
+``u_slice3``'s ``slice_busy`` through the top into its write-buffer clock
+gate; run 33: -23.2 ps), hold +12.8 ps at SS and +5.7 ps at FF (run 33:
+-10.6 ps), clock skew 128.3 ps at SS and 110.3 ps at FF (limit 100). The
+levels' mean arrivals at SS: top 596.8 ps, slices 595.5 to 626.6 ps,
+``reseq`` 560.8 ps.
+
+A process left over from run 34's first ECO (its make had been stopped, the
+router not) kept routing the ``reseq`` beside run 38 and a trial ECO of the
+``reseq`` (variant ``eco20``: slew 20% inside the limit, whole route
+redrawn); the machine ran out of memory and killed run 38's first attempt.
+The leftover and the trial were stopped, and run 38 ran again alone. The
+trial's result is therefore not known.
 
 The ECO revision's trial on run 33's floorplan
 ----------------------------------------------
@@ -152,3 +195,23 @@ with the 1,120 completion ports moved east, 3,036 gcells are congested
 ``reseq`` 7.9% used and the margin 883 of 950 tracks (92.9%). The congestion
 lies at x 400 to 500 um, y 160 to 220 um, over the ``reseq``'s west half and
 the north band west of it.
+
+Stamps and what was not run
+---------------------------
+
+- ``flow_slice`` was not rebuilt. The bridge script and the ECO script
+  changed under it: its floorplan's 30,251 supply shapes come out identical
+  with the new bridge script, and on its detailed route the new ECO script
+  makes the same repair as run 29's (one buffer on one slow net, no hold
+  repair; a scratch session, stopped before its route), so its stamps were
+  written again from the current inputs.
+- The ``reseq``'s ECO ran with ``ECO_REPORT_ONLY=1`` on make's command line,
+  which the stamps do not hold: ``make`` from a clean checkout repairs and
+  routes it again whole.
+- The top's runs 35 to 38 ran its ECO, finishing and reports by hand from
+  run 33's detailed route (the stage commands of ``flow/backend.mk`` with the
+  partitions' views named), because its settings file changed and ``make``
+  would have rebuilt it from synthesis. ``make`` from a clean checkout
+  rebuilds it from synthesis on run 34's ``reseq``; that build was not run.
+- ``make signoff`` was not run as one command.
+

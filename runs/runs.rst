@@ -125,327 +125,342 @@ repository that the run read; a run on a scratch copy says what it changed.
      - 26,428 with 1,150 spare buffers
      - 3,524
 
-  * - 10
-    - flow_slice
-    - 7941ed9
-    - detailed route, stopped after four iterations
-    - +15.5 after the tree, +2.2 at global route
-    - 0
-    - +9.8 at FF at global route
-    - 0
-    - 9,453, 3,572, 3,366, 2,161 in iterations 0 to 3, most on M4
-    - 18,557 after the tree
-    - 2,885
-  * - 11
-    - reseq, two trial floorplans (bit-sliced pins; with soft-blocked channels)
-    - working tree of 2523285, floorplans in a scratch folder
-    - placement and a global-route trial of 15 iterations without repair
-    - not read
-    - not read
-    - not run
-    - 1,798 and 702
-    - not run
-    - about 23,300
-    - 3,791 (bit-sliced pins)
-  * - 12
-    - reseq, bit-sliced pins, channel middles hard-blocked
-    - 7941ed9
-    - global route, stopped
-    - +26.5 after the tree
-    - 0
-    - +27.9 at SS after the tree
-    - 1,817 after 25 iterations
-    - not run
-    - 25,475 after the tree
-    - 3,548
-  * - 13
-    - reseq, whole channels hard-blocked
-    - working tree of dc165c3
-    - legal placement failed (DPL-0036, 52 cells)
-    - not run
-    - not run
-    - not run
-    - not run
-    - not run
-    - not read
-    - not read
-  * - 14
-    - reseq, channels soft-blocked, cells moved out
-    - 577883f
-    - global route, stopped
-    - not read
-    - not read
-    - not read
-    - 4,065 after 5 iterations, 2,282 after 15
-    - not run
-    - not read
-    - not read
-  * - 15
-    - reseq, core 110.16 um wide
-    - working tree of 577883f
-    - global route, stopped
-    - +28.7 after the tree
-    - 0
-    - +12.7 at SS after the tree
-    - 2,003, 1,353, 1,467 after 5, 10, 15 iterations
-    - not run
-    - 25,469 after the tree
-    - 3,543
-  * - 16
-    - reseq, region adjustment over the channels
-    - 807a01f
-    - global route, stopped
-    - as run 15
-    - as run 15
-    - as run 15
-    - 5,458 after 5 iterations (M3 and M5 counted 20 times too large)
-    - not run
-    - as run 15
-    - as run 15
-  * - 17, 18
-    - reseq, M3 and M5 at 10%, then M4 at 20%
-    - 064f983, 4cfa5ce
-    - global route failed (GRT-0116)
-    - as run 15
-    - as run 15
-    - as run 15
-    - 83 and 94 after 30 iterations, most on M4
-    - not run
-    - as run 15
-    - as run 15
+   * - 10
+     - flow_slice
+     - 7941ed9
+     - detailed route, stopped after four iterations
+     - +15.5 after the tree, +2.2 at global route
+     - 0
+     - +9.8 at FF at global route
+     - 0
+     - 9,453, 3,572, 3,366, 2,161 in iterations 0 to 3, most on M4
+     - 18,557 after the tree
+     - 2,885
+   * - 11
+     - reseq, two trial floorplans (bit-sliced pins; with soft-blocked channels)
+     - working tree of 2523285, floorplans in a scratch folder
+     - placement and a global-route trial of 15 iterations without repair
+     - not read
+     - not read
+     - not run
+     - 1,798 and 702
+     - not run
+     - about 23,300
+     - 3,791 (bit-sliced pins)
+   * - 12
+     - reseq, bit-sliced pins, channel middles hard-blocked
+     - 7941ed9
+     - global route, stopped
+     - +26.5 after the tree
+     - 0
+     - +27.9 at SS after the tree
+     - 1,817 after 25 iterations
+     - not run
+     - 25,475 after the tree
+     - 3,548
+   * - 13
+     - reseq, whole channels hard-blocked
+     - working tree of dc165c3
+     - legal placement failed (DPL-0036, 52 cells)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - not read
+   * - 14
+     - reseq, channels soft-blocked, cells moved out
+     - 577883f
+     - global route, stopped
+     - not read
+     - not read
+     - not read
+     - 4,065 after 5 iterations, 2,282 after 15
+     - not run
+     - not read
+     - not read
+   * - 15
+     - reseq, core 110.16 um wide
+     - working tree of 577883f
+     - global route, stopped
+     - +28.7 after the tree
+     - 0
+     - +12.7 at SS after the tree
+     - 2,003, 1,353, 1,467 after 5, 10, 15 iterations
+     - not run
+     - 25,469 after the tree
+     - 3,543
+   * - 16
+     - reseq, region adjustment over the channels
+     - 807a01f
+     - global route, stopped
+     - as run 15
+     - as run 15
+     - as run 15
+     - 5,458 after 5 iterations (M3 and M5 counted 20 times too large)
+     - not run
+     - as run 15
+     - as run 15
+   * - 17, 18
+     - reseq, M3 and M5 at 10%, then M4 at 20%
+     - 064f983, 4cfa5ce
+     - global route failed (GRT-0116)
+     - as run 15
+     - as run 15
+     - as run 15
+     - 83 and 94 after 30 iterations, most on M4
+     - not run
+     - as run 15
+     - as run 15
 
-  * - 19
-    - reseq, 100 global-route iterations
-    - dfdae77
-    - global route with no overflow; repair after it stopped (10 buffers in ten minutes)
-    - as run 15
-    - as run 15
-    - -78 at FF at global route, before repair
-    - 0 (M2 57%, M3 61%, M4 53%, M5 32%)
-    - not run
-    - as run 15
-    - as run 15
-  * - 20
-    - flow_slice, every eighth supply stripe bridged
-    - 577883f (route), 4cfa5ce (final, views)
-    - GDS, views and a whole ``signoff run``: SIGNOFF FAIL
-    - +2.6 (sign-off)
-    - 0
-    - +8.1 at FF (sign-off)
-    - 0 (33.8% of the tracks)
-    - 117 router markers after 65 iterations; sign-off 118 router, 38 drc
-    - 18,855
-    - 2,910
-  * - 21
-    - reseq, no repair after global route
-    - 782ba81
-    - detailed route, first iteration
-    - +22.6 at global route
-    - 0
-    - -100.9 at FF at global route (no repair)
-    - 0
-    - 31,393 after the first iteration
-    - 25,469 after the tree
-    - 3,543
-  * - 22
-    - fdr_top on the partitions' post-tree views (``TOP_VIEWS_FROM=cts``)
-    - 4cfa5ce
-    - detailed route, first iteration; its detailed route was restarted by hand from the global
-      route with 8 threads in place of 3
-    - -47.7 after the tree, -46.8 at global route
-    - -885 after the tree
-    - -69.5 at FF after the tree, +10.0 at global route
-    - 0
-    - running
-    - 30,306 after the tree
-    - 4,021
+   * - 19
+     - reseq, 100 global-route iterations
+     - dfdae77
+     - global route with no overflow; repair after it stopped (10 buffers in ten minutes)
+     - as run 15
+     - as run 15
+     - -78 at FF at global route, before repair
+     - 0 (M2 57%, M3 61%, M4 53%, M5 32%)
+     - not run
+     - as run 15
+     - as run 15
+   * - 20
+     - flow_slice, every eighth supply stripe bridged
+     - 577883f (route), 4cfa5ce (final, views)
+     - GDS, views and a whole ``signoff run``: SIGNOFF FAIL
+     - +2.6 (sign-off)
+     - 0
+     - +8.1 at FF (sign-off)
+     - 0 (33.8% of the tracks)
+     - 117 router markers after 65 iterations; sign-off 118 router, 38 drc
+     - 18,855
+     - 2,910
+   * - 21
+     - reseq, no repair after global route
+     - 782ba81
+     - detailed route, first iteration
+     - +22.6 at global route
+     - 0
+     - -100.9 at FF at global route (no repair)
+     - 0
+     - 31,393 after the first iteration
+     - 25,469 after the tree
+     - 3,543
+   * - 22
+     - fdr_top on the partitions' post-tree views (``TOP_VIEWS_FROM=cts``)
+     - 4cfa5ce
+     - detailed route, first iteration; its detailed route was restarted by hand from the global
+       route with 8 threads in place of 3
+     - -47.7 after the tree, -46.8 at global route
+     - -885 after the tree
+     - -69.5 at FF after the tree, +10.0 at global route
+     - 0
+     - running
+     - 30,306 after the tree
+     - 4,021
 
-  * - 23
-    - flow_slice, supply bridges only where clear of the macro pins
-    - baabe4c
-    - detailed route, stopped after two iterations for the RTL of the second plan review
-    - +27.1 after the tree, +3.2 at global route
-    - 0
-    - +3.9 at FF after the tree, +9.7 at global route
-    - 0
-    - 7,944 and 1,705 in iterations 0 and 1 (M4 229 of them; 2,161 mostly on M4 in run 10)
-    - 18,589 after the tree
-    - 2,889
-  * - 24
-    - reseq, same flow
-    - baabe4c
-    - detailed route, stopped in its first iteration (18,407 at 90%)
-    - +19.1 after the tree, +11.2 at global route
-    - 0
-    - +10.1 at FF after the tree, -93.5 at global route (no repair)
-    - 0 (M2 57%, M3 60%, M4 53%, M5 33%)
-    - not finished
-    - 25,521 after the tree
-    - 3,549
+   * - 23
+     - flow_slice, supply bridges only where clear of the macro pins
+     - baabe4c
+     - detailed route, stopped after two iterations for the RTL of the second plan review
+     - +27.1 after the tree, +3.2 at global route
+     - 0
+     - +3.9 at FF after the tree, +9.7 at global route
+     - 0
+     - 7,944 and 1,705 in iterations 0 and 1 (M4 229 of them; 2,161 mostly on M4 in run 10)
+     - 18,589 after the tree
+     - 2,889
+   * - 24
+     - reseq, same flow
+     - baabe4c
+     - detailed route, stopped in its first iteration (18,407 at 90%)
+     - +19.1 after the tree, +11.2 at global route
+     - 0
+     - +10.1 at FF after the tree, -93.5 at global route (no repair)
+     - 0 (M2 57%, M3 60%, M4 53%, M5 33%)
+     - not finished
+     - 25,521 after the tree
+     - 3,549
 
-  * - 25
-    - fdr_top on the partitions' post-tree views (``TOP_VIEWS_FROM=cts``), clock trials
-    - 1a93d85 to efb8a99 and the working tree after them (clock steps only)
-    - clock tree (three trials), global route and a detailed route of the first trial,
-      stopped for the routed views
-    - -7.6 after the last tree; +0.1 at global route (first tree)
-    - not read
-    - +2.8 at FF after the last tree; -59.3 at global route at a queue macro (first tree)
-    - 0 (8.3% of the tracks)
-    - 7,417 after the first iteration
-    - 30,715 after the tree
-    - not read
-  * - 26
-    - flow_slice, second pass
-    - 1a93d85 (route), c659214 (ECO stage, final, views and sign-off)
-    - GDS, views and a whole ``signoff run``: SIGNOFF FAIL, drc open (6 markers)
-    - +34.7 (sign-off)
-    - 0
-    - +4.9 at FF (sign-off)
-    - 0 (M2 to M5)
-    - 0 router markers after 8 iterations; sign-off 0 router, 6 drc
-    - 18,620
-    - 2,897
+   * - 25
+     - fdr_top on the partitions' post-tree views (``TOP_VIEWS_FROM=cts``), clock trials
+     - 1a93d85 to efb8a99 and the working tree after them (clock steps only)
+     - clock tree (three trials), global route and a detailed route of the first trial,
+       stopped for the routed views
+     - -7.6 after the last tree; +0.1 at global route (first tree)
+     - not read
+     - +2.8 at FF after the last tree; -59.3 at global route at a queue macro (first tree)
+     - 0 (8.3% of the tracks)
+     - 7,417 after the first iteration
+     - 30,715 after the tree
+     - not read
+   * - 26
+     - flow_slice, second pass
+     - 1a93d85 (route), c659214 (ECO stage, final, views and sign-off)
+     - GDS, views and a whole ``signoff run``: SIGNOFF FAIL, drc open (6 markers)
+     - +34.7 (sign-off)
+     - 0
+     - +4.9 at FF (sign-off)
+     - 0 (M2 to M5)
+     - 0 router markers after 8 iterations; sign-off 0 router, 6 drc
+     - 18,620
+     - 2,897
 
-  * - 27
-    - reseq, second pass
-    - 1a93d85 (tree, global route); detailed route capped at eight iterations by hand; c659214 and
-      later (ECO report, final, views, sign-off)
-    - GDS, views and a whole ``signoff run``: SIGNOFF FAIL (gatesim, structure, routing, drc, lvs,
-      slack, electrical)
-    - +10.9 (sign-off)
-    - 0
-    - -11.1 at FF (sign-off, 7 scan endpoints)
-    - 0 (M2 57%, M3 60%, M4 53%, M5 33%)
-    - 856 after 8 iterations (the uncapped route stood at 429 after 12); sign-off 819 router, 31 drc
-    - 25,518
-    - 3,549
-  * - 28
-    - fdr_top on routed flow_slice views and reseq post-tree views
-    - 8f146f6 and later (tree, global route); detailed route capped at five iterations by hand;
-      de435de (sign-off)
-    - GDS and a whole ``signoff run``: SIGNOFF FAIL (12 checks, 3 of them pass when run again)
-    - -58.2 (sign-off); -30.3 after the tree, -22.6 at global route
-    - -137.3 after the tree
-    - -15.5 at FF (sign-off); -124.5 after the tree, -72.3 at global route (a queue macro
-      clocked 175.7 ps late)
-    - 0 (8.4% of the tracks)
-    - 2 after 6 iterations; sign-off 2 router, 16 drc
-    - 30,976 after the tree
-    - 4,108
+   * - 27
+     - reseq, second pass
+     - 1a93d85 (tree, global route); detailed route capped at eight iterations by hand; c659214 and
+       later (ECO report, final, views, sign-off)
+     - GDS, views and a whole ``signoff run``: SIGNOFF FAIL (gatesim, structure, routing, drc, lvs,
+       slack, electrical)
+     - +10.9 (sign-off)
+     - 0
+     - -11.1 at FF (sign-off, 7 scan endpoints)
+     - 0 (M2 57%, M3 60%, M4 53%, M5 33%)
+     - 856 after 8 iterations (the uncapped route stood at 429 after 12); sign-off 819 router, 31 drc
+     - 25,518
+     - 3,549
+   * - 28
+     - fdr_top on routed flow_slice views and reseq post-tree views
+     - 8f146f6 and later (tree, global route); detailed route capped at five iterations by hand;
+       de435de (sign-off)
+     - GDS and a whole ``signoff run``: SIGNOFF FAIL (12 checks, 3 of them pass when run again)
+     - -58.2 (sign-off); -30.3 after the tree, -22.6 at global route
+     - -137.3 after the tree
+     - -15.5 at FF (sign-off); -124.5 after the tree, -72.3 at global route (a queue macro
+       clocked 175.7 ps late)
+     - 0 (8.4% of the tracks)
+     - 2 after 6 iterations; sign-off 2 router, 16 drc
+     - 30,976 after the tree
+     - 4,108
 
-  * - 29
-    - flow_slice, third pass (rail stacks out where bridges land)
-    - 0157e55 to 0b28139 (synthesis to views), fee7dae with its drc row removed as in 120e205
-      (sign-off)
-    - GDS, views and a whole ``signoff run``: SIGNOFF PASS
-    - +47.4 (sign-off)
-    - 0
-    - +5.7 at FF (sign-off)
-    - 0
-    - 0 router markers after 8 iterations; sign-off 0 router, 0 drc
-    - 18,619
-    - 2,897
-  * - 30
-    - reseq, padding up to the north edge, clock nets without their spacing rule
-    - 463dcb8
-    - detailed route, stopped after five iterations
-    - +23.9 after the tree, -13.0 at global route
-    - 0
-    - -28.7 at FF at global route after repair (905 endpoints before it, 944 hold buffers)
-    - 0 (51.2% of the tracks)
-    - 6,005 after five iterations (run 27: 1,750)
-    - 26,524 at global route
-    - not read
-  * - 31
-    - reseq, padding below the completion inputs' band, spacing rule kept
-    - df39972
-    - detailed route: uncapped copy stopped after iteration 13 (445 markers); copy capped at
-      14 iterations taken on
-    - +23.9 after the tree, +10.6 at global route
-    - 0
-    - +8.5 at FF after the tree, +10.0 at global route (66 hold buffers)
-    - 0 (51.4% of the tracks)
-    - 445 after 13 iterations (uncapped, stopped); 407 after 14 (capped copy); its final
-      report found VDD cut off on one row segment
-    - 25,527 after the tree
-    - 3,550 after the tree
-  * - 32
-    - fdr_top trial on the second pass's partition views (variant ``trial``), macro and slew
-      steps, new power grid
-    - fee7dae and the working tree before it (clock steps), b1869bd (grid)
-    - clock tree (four trials), global route; its detailed route was stopped for run 33
-    - -21.9 to -27.7 after the trees; -15.8 at global route
-    - -321.0 after the last tree
-    - -23.1 at FF after the last tree; +9.8 at global route
-    - 0
-    - not finished
-    - 30,672 after the tree
-    - 4,137 after the tree
-  * - 33
-    - fdr_top on run 29's flow_slice views and run 27's reseq views
-    - fee7dae (floorplan to route), e0abd71 (ECO, final, sign-off)
-    - GDS and a whole ``signoff run``: SIGNOFF FAIL (slack, electrical, lvs, drc, levels)
-    - -14.2 after the tree, +0.1 at global route, +1.0 routed; -2.4 (sign-off)
-    - -23.7 after the tree
-    - -24.5 at FF after the tree, +10.0 at global route, -7.3 routed; -7.1 at FF (sign-off)
-    - 0 (8.6% of the tracks)
-    - 0 router markers after 7 iterations; sign-off 0 router, 4 drc
-    - 30,536 after the tree
-    - 4,057 after the tree
-  * - 34
-    - reseq: the bridges' crossing fix, cells at most 55% dense at x 60-82 um, y 62-84 um in
-      global placement, M2 at 30% held back in global routing, detailed route cut at 14
-      iterations; ECO report-only (``ECO_REPORT_ONLY=1`` on make's command line)
-    - f107bbf (synthesis to route), 9e19fbe (ECO report-only, final, views), af375c3
-      (sign-off, recorded in 86997ba)
-    - GDS and a whole ``signoff run``: SIGNOFF OPEN (routing, lvs, electrical)
-    - +25.6 after the tree, +0.4 at global route, +8.3 routed; +6.1 (sign-off)
-    - 0
-    - +8.9 at FF after the tree, +7.9 at global route (42 hold buffers), +0.3 routed; +5.7
-      (sign-off)
-    - 0 after 39 rounds (M2 60.0%, M3 61.8%, M4 57.2%, M5 35.4% of the tracks)
-    - 31 router markers after 14 iterations (run 31: 445 after 13); sign-off 0 drc
-    - 25,618 after the tree, 25,779 routed
-    - 3,557 after the tree, 3,580 routed
-  * - 35
-    - fdr_top from run 33's detailed route: ECO with slew 10% and hold 8 ps inside the limits,
-      setup to 10 ps, and the typical corner
-    - beddbb5
-    - GDS; ``signoff run --only slack,electrical,clocks``
-    - +1.0 routed, +9.1 after the ECO; +11.3 (sign-off)
-    - 0
-    - -7.3 at FF routed, +7.6 after the ECO; -3.1 at FF, -0.8 at TT (sign-off, AXI inputs)
-    - not rerun
-    - 0 router markers
-    - not read
-    - not read
-  * - 36
-    - fdr_top from run 33's detailed route: ECO as run 35, constraints read again on the
-      extracted wires, slew 20% inside the limit
-    - e0fd1b3
-    - GDS; ``signoff run --only slack,electrical,clocks``: slack, electrical and clocks met
-    - -1.5 routed, +9.2 after the ECO, -1.0 in the final report; +1.2 (sign-off)
-    - 0
-    - -7.3 at FF routed, +7.9 after the ECO, -0.8 at FF in the final report; +6.2 (sign-off)
-    - not rerun
-    - 0 router markers
-    - 30,883 (final)
-    - 4,104 (final)
-  * - 37
-    - fdr_top from run 33's detailed route: ECO as run 36 with its clock step
-      (``flow/fdr_top/eco_clock.tcl``)
-    - 230ba84
-    - GDS; ``signoff run --only slack,electrical,clocks``; flat timing stopped on 29 nets
-      without parasitics
-    - -1.5 routed, +11.2 after the ECO, -3.9 in the final report
-    - 0
-    - +3.6 at SS, -4.9 at TT, -12.5 at FF after the ECO; -12.5 at FF (sign-off, scan inputs
-      behind a late clone)
-    - not rerun
-    - 0 router markers
-    - not read
-    - not read
+   * - 29
+     - flow_slice, third pass (rail stacks out where bridges land)
+     - 0157e55 to 0b28139 (synthesis to views), fee7dae with its drc row removed as in 120e205
+       (sign-off)
+     - GDS, views and a whole ``signoff run``: SIGNOFF PASS
+     - +47.4 (sign-off)
+     - 0
+     - +5.7 at FF (sign-off)
+     - 0
+     - 0 router markers after 8 iterations; sign-off 0 router, 0 drc
+     - 18,619
+     - 2,897
+   * - 30
+     - reseq, padding up to the north edge, clock nets without their spacing rule
+     - 463dcb8
+     - detailed route, stopped after five iterations
+     - +23.9 after the tree, -13.0 at global route
+     - 0
+     - -28.7 at FF at global route after repair (905 endpoints before it, 944 hold buffers)
+     - 0 (51.2% of the tracks)
+     - 6,005 after five iterations (run 27: 1,750)
+     - 26,524 at global route
+     - not read
+   * - 31
+     - reseq, padding below the completion inputs' band, spacing rule kept
+     - df39972
+     - detailed route: uncapped copy stopped after iteration 13 (445 markers); copy capped at
+       14 iterations taken on
+     - +23.9 after the tree, +10.6 at global route
+     - 0
+     - +8.5 at FF after the tree, +10.0 at global route (66 hold buffers)
+     - 0 (51.4% of the tracks)
+     - 445 after 13 iterations (uncapped, stopped); 407 after 14 (capped copy); its final
+       report found VDD cut off on one row segment
+     - 25,527 after the tree
+     - 3,550 after the tree
+   * - 32
+     - fdr_top trial on the second pass's partition views (variant ``trial``), macro and slew
+       steps, new power grid
+     - fee7dae and the working tree before it (clock steps), b1869bd (grid)
+     - clock tree (four trials), global route; its detailed route was stopped for run 33
+     - -21.9 to -27.7 after the trees; -15.8 at global route
+     - -321.0 after the last tree
+     - -23.1 at FF after the last tree; +9.8 at global route
+     - 0
+     - not finished
+     - 30,672 after the tree
+     - 4,137 after the tree
+   * - 33
+     - fdr_top on run 29's flow_slice views and run 27's reseq views
+     - fee7dae (floorplan to route), e0abd71 (ECO, final, sign-off)
+     - GDS and a whole ``signoff run``: SIGNOFF FAIL (slack, electrical, lvs, drc, levels)
+     - -14.2 after the tree, +0.1 at global route, +1.0 routed; -2.4 (sign-off)
+     - -23.7 after the tree
+     - -24.5 at FF after the tree, +10.0 at global route, -7.3 routed; -7.1 at FF (sign-off)
+     - 0 (8.6% of the tracks)
+     - 0 router markers after 7 iterations; sign-off 0 router, 4 drc
+     - 30,536 after the tree
+     - 4,057 after the tree
+   * - 34
+     - reseq: the bridges' crossing fix, cells at most 55% dense at x 60-82 um, y 62-84 um in
+       global placement, M2 at 30% held back in global routing, detailed route cut at 14
+       iterations; ECO report-only (``ECO_REPORT_ONLY=1`` on make's command line)
+     - f107bbf (synthesis to route), 9e19fbe (ECO report-only, final, views), af375c3
+       (sign-off, recorded in 86997ba)
+     - GDS and a whole ``signoff run``: SIGNOFF OPEN (routing, lvs, electrical)
+     - +25.6 after the tree, +0.4 at global route, +8.3 routed; +6.1 (sign-off)
+     - 0
+     - +8.9 at FF after the tree, +7.9 at global route (42 hold buffers), +0.3 routed; +5.7
+       (sign-off)
+     - 0 after 39 rounds (M2 60.0%, M3 61.8%, M4 57.2%, M5 35.4% of the tracks)
+     - 31 router markers after 14 iterations (run 31: 445 after 13); sign-off 0 drc
+     - 25,618 after the tree, 25,779 routed
+     - 3,557 after the tree, 3,580 routed
+   * - 35
+     - fdr_top from run 33's detailed route: ECO with slew 10% and hold 8 ps inside the limits,
+       setup to 10 ps, and the typical corner
+     - beddbb5
+     - GDS; ``signoff run --only slack,electrical,clocks``
+     - +1.0 routed, +9.1 after the ECO; +11.3 (sign-off)
+     - 0
+     - -7.3 at FF routed, +7.6 after the ECO; -3.1 at FF, -0.8 at TT (sign-off, AXI inputs)
+     - not rerun
+     - 0 router markers
+     - not read
+     - not read
+   * - 36
+     - fdr_top from run 33's detailed route: ECO as run 35, constraints read again on the
+       extracted wires, slew 20% inside the limit
+     - e0fd1b3
+     - GDS; ``signoff run --only slack,electrical,clocks``: slack, electrical and clocks met
+     - -1.5 routed, +9.2 after the ECO, -1.0 in the final report; +1.2 (sign-off)
+     - 0
+     - -7.3 at FF routed, +7.9 after the ECO, -0.8 at FF in the final report; +6.2 (sign-off)
+     - not rerun
+     - 0 router markers
+     - 30,883 (final)
+     - 4,104 (final)
+   * - 37
+     - fdr_top from run 33's detailed route: ECO as run 36 with its clock step
+       (``flow/fdr_top/eco_clock.tcl``)
+     - 230ba84
+     - GDS; ``signoff run --only slack,electrical,clocks``; flat timing stopped on 29 nets
+       without parasitics
+     - -1.5 routed, +11.2 after the ECO, -3.9 in the final report
+     - 0
+     - +3.6 at SS, -4.9 at TT, -12.5 at FF after the ECO; -12.5 at FF (sign-off, scan inputs
+       behind a late clone)
+     - not rerun
+     - 0 router markers
+     - not read
+     - not read
+   * - 38
+     - fdr_top from run 33's detailed route: ECO as run 36 (no clock step) on run 34's reseq
+       views and GDS
+     - 8fc4143 (ECO, final), c640962 (sign-off, recorded in the next commit)
+     - GDS and a whole ``signoff run``: SIGNOFF FAIL (macros: run 27's reseq abstract in the
+       database; drc and levels open; slack and lvs only on stale rows)
+     - -38.6 routed (reseq completion inputs), -4.7 after the ECO, +2.1 in the final report;
+       +14.3, +3.4 at an output (sign-off); -7.9 flat
+     - 0
+     - -7.3 at FF routed, +7.4 after the ECO, -0.8 in the final report; +7.2 at FF (sign-off);
+       +5.7 flat at FF
+     - not rerun
+     - 0 router markers after 7 iterations; sign-off 2 drc (the reseq's)
+     - 30,905 (final)
+     - 4,107 (final)
 
 Records of the runs that decided something:
 
