@@ -16,6 +16,39 @@
 # window macros (its sign-off of run 27, and the top's of run 33 through the reseq's GDS). Other
 # supply nets' stacks under a bridge are taken out too, and the script stops (FLW 953) where such
 # a stack is its rail segment's only one. On flow_slice's floorplan this changes nothing.
+# The M2 rail of a supply net through height rail_y that spans x_lo to x_hi, or NULL.
+proc rail_at { supply m2 rail_y x_lo x_hi } {
+  set rail "NULL"
+  foreach other [$supply getSWires] {
+    foreach wire [$other getWires] {
+      if { [$wire getWireShapeType] == "FOLLOWPIN" && ![$wire isVia] && [$wire getTechLayer] == $m2
+           && [$wire yMin] <= $rail_y && [$wire yMax] >= $rail_y
+           && [$wire xMin] <= $x_lo && [$wire xMax] >= $x_hi } {
+        set rail $wire
+      }
+    }
+  }
+  return $rail
+}
+
+# The supply net's via shapes on a rail, besides the excluded ones.
+proc stacks_on_rail { supply rail excluded } {
+  set count 0
+  foreach other [$supply getSWires] {
+    foreach wire [$other getWires] {
+      if { ![$wire isVia] || [$wire getWireShapeType] == "FOLLOWPIN" || $wire in $excluded } {
+        continue
+      }
+      set wire_y [expr { ([$wire yMin] + [$wire yMax]) / 2 }]
+      if { $wire_y >= [$rail yMin] && $wire_y <= [$rail yMax]
+           && [$wire xMin] >= [$rail xMin] && [$wire xMax] <= [$rail xMax] } {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
 set pin_clearance 0.8
 set stack_clearance 0.2
 set block [ord::get_db_block]
@@ -149,33 +182,11 @@ foreach inst [$block getInsts] {
         set kept {}
         foreach shape $doomed {
           set rail_y [expr { ([$shape yMin] + [$shape yMax]) / 2 }]
-          set rail "NULL"
-          foreach other [$net getSWires] {
-            foreach wire [$other getWires] {
-              if { [$wire getWireShapeType] == "FOLLOWPIN" && ![$wire isVia] && [$wire getTechLayer] == $m2
-                   && [$wire yMin] <= $rail_y && [$wire yMax] >= $rail_y
-                   && [$wire xMin] <= $strap_x && [$wire xMax] >= $strap_x } {
-                set rail $wire
-              }
-            }
-          }
+          set rail [rail_at $net $m2 $rail_y $strap_x $strap_x]
           if { $rail == "NULL" } {
             continue
           }
-          set others 0
-          foreach other [$net getSWires] {
-            foreach wire [$other getWires] {
-              if { ![$wire isVia] || [$wire getWireShapeType] == "FOLLOWPIN" || $wire in $doomed } {
-                continue
-              }
-              set wire_y [expr { ([$wire yMin] + [$wire yMax]) / 2 }]
-              if { $wire_y >= [$rail yMin] && $wire_y <= [$rail yMax]
-                   && [$wire xMin] >= [$rail xMin] && [$wire xMax] <= [$rail xMax] } {
-                incr others
-              }
-            }
-          }
-          if { $others == 0 } {
+          if { [stacks_on_rail $net $rail $doomed] == 0 } {
             lappend kept $rail_y
           }
         }
@@ -227,33 +238,11 @@ foreach inst [$block getInsts] {
               continue
             }
             set rail_y [expr { ([$shape yMin] + [$shape yMax]) / 2 }]
-            set rail "NULL"
-            foreach other [$supply getSWires] {
-              foreach wire [$other getWires] {
-                if { [$wire getWireShapeType] == "FOLLOWPIN" && ![$wire isVia] && [$wire getTechLayer] == $m2
-                     && [$wire yMin] <= $rail_y && [$wire yMax] >= $rail_y
-                     && [$wire xMin] <= [$shape xMin] && [$wire xMax] >= [$shape xMax] } {
-                  set rail $wire
-                }
-              }
-            }
+            set rail [rail_at $supply $m2 $rail_y [$shape xMin] [$shape xMax]]
             if { $rail == "NULL" } {
               continue
             }
-            set others 0
-            foreach other [$supply getSWires] {
-              foreach wire [$other getWires] {
-                if { ![$wire isVia] || [$wire getWireShapeType] == "FOLLOWPIN" || $wire in $crossed } {
-                  continue
-                }
-                set wire_y [expr { ([$wire yMin] + [$wire yMax]) / 2 }]
-                if { $wire_y >= [$rail yMin] && $wire_y <= [$rail yMax]
-                     && [$wire xMin] >= [$rail xMin] && [$wire xMax] <= [$rail xMax] } {
-                  incr others
-                }
-              }
-            }
-            if { $others == 0 } {
+            if { [stacks_on_rail $supply $rail $crossed] == 0 } {
               utl::error FLW 953 "bridge of [$net getName] at macro [$inst getName] crosses the only rail stack of [$supply getName] at y [expr { $rail_y / double([$block getDbUnitsPerMicron]) }]"
             }
           }
