@@ -471,16 +471,30 @@ ten minutes. With the macros hung on nearby taps its worst hold at global
 route is -6.3 ps, and without the repair the routed ``reseq`` kept 103 slow
 pins and -11.1 ps of hold, so from the next pass on it runs again. Slew and load are repaired 20% inside their limits at every stage
 (``SLEW_MARGIN``, ``CAP_MARGIN``), because routed wires came out longer than
-their estimates (run 20: five pins at 360 ps against 320). The ``reseq`` also gives its router more of M3, M4 and M5 and 100
-rounds (``flow/reseq/global_route.tcl``). The technology LEF of ASAP7 has no antenna rules, so
+their estimates (run 20: five pins at 360 ps against 320). The ``reseq`` also gives its router more of M3 and M5, holds back
+30% of M2 (its crossbar's horizontal wires had filled the M2 and M4 tracks
+that the router counts, and the detailed route stalled), hands a few
+overflows that are left after 100 rounds to the detailed router
+(``flow/reseq/global_route.tcl``), and keeps its cells at most 55% dense at
+x 60 to 82 um, y 62 to 84 um in global placement (``flow/reseq/relief.tcl``,
+``LOGIC_RELIEF_REGION``). The technology LEF of ASAP7 has no antenna rules, so
 ``check_antennas`` finds nothing by construction. Detailed routing runs up to
-64 iterations.
+64 iterations; the ``reseq`` cuts it at 14 (``DETAILED_ROUTE_END_ITERATION``,
+also in its ECO's route), so that a route that stalls still ends with its
+database and marker report.
 
 The ECO stage (``flow/lib/eco_route.tcl``) runs in a session of its own on
 the detailed route's database (kept as ``5_2_route_drt.odb``). It extracts
-it, reads the SPEF at both corners and repairs slew, load and hold that are
-over their limits there, legalizing only the new and resized cells (every
-other cell is locked). The router would not reroute a few nets beside the
+it, reads the SPEF at both corners (the top also at the typical one), reads
+the mode file again so that its port budgets are measured on the extracted
+clock tree, and repairs slew, load and hold, and setup where the level asks
+for it, legalizing only the new and resized cells (every other cell is
+locked). The level sets the margins (``ECO_SLEW_MARGIN`` in percent,
+``ECO_HOLD_MARGIN`` and ``ECO_SETUP_MARGIN`` in ps, all 0 unless set): the
+top repairs slew 20% inside the limit, hold to 8 ps and setup to 10 ps,
+since the whole route after the repair redraws every wire. A level's clock
+step on the extracted wires (``ECO_CLOCK_TCL``) can run ahead of the repair;
+the top's (``flow/fdr_top/eco_clock.tcl``) is not set after run 37. The router would not reroute a few nets beside the
 routed ones in a new session, so a database that changed is routed again
 whole from fresh guides. One that needs nothing is copied unchanged, because
 extraction drops the router's patches. Every level is repaired this way;

@@ -204,7 +204,10 @@ Stamps and what was not run
   with the new bridge script, and on its detailed route the new ECO script
   makes the same repair as run 29's (one buffer on one slow net, no hold
   repair; a scratch session, stopped before its route), so its stamps were
-  written again from the current inputs.
+  written again from the current inputs. The bridge script was then
+  rewritten with one procedure each for a rail and its remaining stacks;
+  both partitions' supply shapes come out identical before and after
+  (30,251 and 24,420), and their floorplan stamps were written again.
 - The ``reseq``'s ECO ran with ``ECO_REPORT_ONLY=1`` on make's command line,
   which the stamps do not hold: ``make`` from a clean checkout repairs and
   routes it again whole.
