@@ -532,28 +532,29 @@ unless a corner is named, in ``func`` with derates and uncertainty, and for
 estimated from placement, and after global route from its routes. The macros
 have typical views only, so every figure is an estimate.
 
-=====================================  ====================  ====================  =====================
-figure                                 ``flow_slice`` (29)   ``reseq`` (31)        ``fdr_top`` (33)
-=====================================  ====================  ====================  =====================
-setup WNS after the tree (ps)          +31.1                 +23.9                 -14.2
-hold WNS after the tree, fast (ps)     +9.7                  +8.5                  -24.5
-skew after the tree, slow (ps)         28.8                  30.3                  156.6
-insertion delay, slow (ps)             337                   300                   688
-global route overflow                  0                     0 (51.4%)             0 (8.6%)
-setup / hold at global route (ps)      +30.2 / +4.2 (fast)   +10.6 / +10.0 (fast)  +0.1 / +10.0 (fast)
-detailed route violations              0 after 8 its.        407 after 14 (capped) 0 after 7 its.
-setup / hold at sign-off (ps)          +47.4 / +5.7          run 27: +10.9 / -11.1 -2.4 / -7.1
-skew, clock-pin slew at sign-off       36.0 ps, 44.5 ps      run 27: 34.9, 28.6    142.0 ps, 40.6 ps
-hold buffers (share of cell area)      5.1%                  4.2% (run 27)         6.3%
-SLVT share                             20.3%                 15.8% (run 27)        6.5%
-static drop at sign-off                0.382%                0.333% (run 27)       1.79%
-=====================================  ====================  ====================  =====================
+=====================================  =====================  =====================  =====================
+figure                                 ``flow_slice`` (29)    ``reseq`` (34)         ``fdr_top`` (38)
+=====================================  =====================  =====================  =====================
+setup WNS after the tree (ps)          +31.1                  +25.6                  -14.2 (run 33)
+hold WNS after the tree, fast (ps)     +9.7                   +8.9                   -24.5 (run 33)
+skew after the tree, slow (ps)         28.8                   26.3                   156.6 (run 33)
+insertion delay, slow (ps)             337                    298                    688 (run 33)
+global route overflow                  0                      0 (54.1%)              0 (8.6%, run 33)
+setup / hold at global route (ps)      +30.2 / +4.2 (fast)    +0.4 / +7.9 (fast)     +0.1 / +10.0 (fast)
+detailed route violations              0 after 8 its.         31 after 14 (cut)      0 after 7 its.
+setup / hold at sign-off (ps)          +47.4 / +5.7           +6.1 / +5.7            +3.4 / +7.2
+skew, clock-pin slew at sign-off       36.0 ps, 44.5 ps       29.5 ps, 28.5 ps       128.1 ps, 38.1 ps
+hold buffers (share of cell area)      5.1%                   4.4%                   6.3%
+SLVT share                             20.3%                  15.7%                  6.5%
+static drop at sign-off                0.382%                 0.324%                 1.79%
+=====================================  =====================  =====================  =====================
 
-Insertion delay is the mean arrival at the register clock pins. The
-``reseq``'s run 31 did not reach sign-off (its route stalled and its final
-report found a VDD island), so its sign-off figures are run 27's. The top's
-skew is its own registers' spread in its final report. ``runs/r08_third_pass.rst``
-gives the runs and the sign-off excerpts.
+Insertion delay is the mean arrival at the register clock pins. The top's
+run 38 started from run 33's detailed route, so its figures up to global
+route are run 33's; its sign-off setup figure is the worst over register and
+output paths. Skew at sign-off is the spread of the level's register clock
+arrivals there. ``runs/r08_third_pass.rst`` and ``runs/r09_fourth_pass.rst``
+give the runs and the sign-off excerpts.
 
 Sign-off and own checks
 -----------------------
@@ -567,29 +568,29 @@ measure. A failure does not stop the later steps, and the last lines give
 one verdict for each level and each check. Logs are in
 ``build/signoff/logs/``. It takes hours and runs outside CI.
 
-=============================  ===========================================================
-check                          what it holds
-=============================  ===========================================================
-``scripts/check_targets.py``   SLVT share at most 28% of cells, hold buffers under 10% of
-                               cell area, partition skew at most 50 ps, from the final
-                               stage reports
-``scripts/check_floorplan.py`` starting utilization of 56% in each partition, macros,
-                               keep-outs, pin sides, scan chains and routing layers, and at
-                               the top a rectangular die, 5 um from each partition to the
-                               die edge and channels of at most 10 um
-``scripts/check_ir_split.py``  each level's static drop from its sign-off report against
-                               its share, 2% at the top and 1% in each partition
-``scripts/scan_shift.py``      every chain of a level flushed in Icarus on its final
-                               netlist: length, polarity and clock of each chain, and the
-                               top's pass-through chains with partition stubs
-``scripts/flat_timing.sh``     slack across the hierarchy at the slow and fast corners, in
-                               one sta session with every level's final netlist and SPEF
-                               (``read_spef -path`` for each partition instance), and the
-                               spread of clock arrival over every register of the
-                               hierarchy, at most 100 ps
-``make eco-trial-fdr_top``     global route of the ECO revision's completion nets on the
-                               base floorplan, with its overflow and track use
-=============================  ===========================================================
+==============================  ===========================================================
+check                           what it holds
+==============================  ===========================================================
+``scripts/check_targets.py``    SLVT share at most 28% of cells, hold buffers under 10% of
+                                cell area, partition skew at most 50 ps, from the final
+                                stage reports
+``scripts/check_floorplan.py``  starting utilization of 56% in each partition, macros,
+                                keep-outs, pin sides, scan chains and routing layers, and at
+                                the top a rectangular die, 5 um from each partition to the
+                                die edge and channels of at most 10 um
+``scripts/check_ir_split.py``   each level's static drop from its sign-off report against
+                                its share, 2% at the top and 1% in each partition
+``scripts/scan_shift.py``       every chain of a level flushed in Icarus on its final
+                                netlist: length, polarity and clock of each chain, and the
+                                top's pass-through chains with partition stubs
+``scripts/flat_timing.sh``      slack across the hierarchy at the slow and fast corners, in
+                                one sta session with every level's final netlist and SPEF
+                                (``read_spef -path`` for each partition instance), and the
+                                spread of clock arrival over every register of the
+                                hierarchy, at most 100 ps
+``make eco-trial-fdr_top``      global route of the ECO revision's completion nets on the
+                                base floorplan, with its overflow and track use
+==============================  ===========================================================
 
 Each check fails when it can't run (a missing file, tool or report section, a
 line it can't read, a time-out), and each was seen to fail on the bad inputs

@@ -1,5 +1,5 @@
 Partition routing: supply bridges, the reseq crossbar and its channels
-=====================================================================
+======================================================================
 
 Runs 10 to 15 took both partitions from placement into detailed routing.
 Two faults stopped them, one in each partition, and the ``reseq`` needed

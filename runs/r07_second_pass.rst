@@ -1,5 +1,5 @@
 Second pass: bridges clear of the pins, macro clocks at the fast corner, the top's tree
-======================================================================================
+=======================================================================================
 
 Runs 23 to 27 rebuilt every level from synthesis after the second review of
 the plan changed the slice's scanner and the AXI4-Lite slave. The fixes below
