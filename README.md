@@ -175,8 +175,8 @@ Open (rows in `signoff/pending`):
     make check-tests             # the project checks on their bad and good inputs
     make model                   # the Murphi models (outside CI; needs rumur)
 
-CI (`.ci/run`) in a fresh clone of c640962 with an empty HOME passed every
-step (10 passed, 0 failed) in about 7 minutes.
+CI (`.ci/run`) in a fresh clone of b2d6e34 with an empty HOME passed every
+step (10 passed, 0 failed) in 7 minutes (442 s).
 
 `build/` is a scratch folder (a link to a cache folder on the build machine);
 everything in it is rebuilt from committed files.
