@@ -9,9 +9,13 @@ CTS_INPUTS = $(LEVEL_INPUTS) flow/common/place.mk $(BACKEND_SETTINGS) \
 ROUTE_INPUTS = $(LEVEL_INPUTS) flow/common/place.mk $(BACKEND_SETTINGS) flow/lib/post_global_route.tcl flow/lib/pin_padding.tcl \
                $(wildcard flow/$(1)/global_route.tcl)
 ECO_INPUTS = $(LEVEL_INPUTS) $(BACKEND_SETTINGS) flow/lib/eco_route.tcl $(wildcard flow/$(1).mk) \
-             $(wildcard flow/$(1)/eco_clock.tcl)
+             $(wildcard flow/$(1)/eco_clock.tcl) $(wildcard flow/$(1)/eco.mk)
 FINAL_INPUTS = $(LEVEL_INPUTS) $(BACKEND_SETTINGS) flow/lib/final_layer_rc.tcl flow/lib/final_names.tcl
 VIEWS_INPUTS = $(LEVEL_INPUTS) $(BACKEND_SETTINGS) flow/lib/write_views.tcl
+
+# A partition's own ECO settings (ECO_OVERRIDES_<partition> in flow/<partition>/eco.mk) count for
+# its ECO stage only, so that setting them does not route the partition again before its ECO.
+-include $(wildcard $(patsubst %,flow/%/eco.mk,$(PARTITIONS)))
 
 backend_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(PROJECT_HOME)/$(BACKEND_SETTINGS) \
