@@ -127,9 +127,12 @@ foreach clock {clk axi_clk} {
         continue
       }
       if { $gate == "" } {
+        # the tree builder numbers the register roots across clocks: clkbuf_regs_0_clk and
+        # clkbuf_regs_1_axi_clk in run 33, whose axi_clk branch was never delayed (its registers
+        # stayed 80 ps before its gated branches)
         set root "NULL"
         foreach inst [$block getInsts] {
-          if { [$inst getName] == "clkbuf_regs_0_$clock" } {
+          if { [regexp "^clkbuf_regs_\\d+_${clock}\$" [$inst getName]] } {
             set root $inst
           }
         }
@@ -322,14 +325,44 @@ for { set stage 0 } { $stage < 24 } { incr stage } {
 # top's long leaf wires and clocked 80 registers 60 to 140 ps late (run 25). Here, ahead of it, a
 # leaf driver with a register clock pin above 45 ps at the slow corner is sized up, and one that
 # is already the largest gets a clone beside those pins, fed from its own input (behind a clock
-# gate, a BUFx12 behind the gate), for up to four rounds.
+# gate, a BUFx12 behind the gate), for up to six rounds (runs 33 and 39 still made 2 and 5
+# clones in the fourth of four).
 set grow [dict create BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L \
             BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R \
             ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R]
 set ::clock_pin_slew [expr { [info exists ::env(CLOCK_PIN_SLEW_PS)] ? $::env(CLOCK_PIN_SLEW_PS) : 45.0 }]
 set clock_pin_slew $::clock_pin_slew
 set clones 0
-for { set round 0 } { $round < 4 } { incr round } {
+
+# The slow pins of one driver can lie far apart: in a trial of this step on run 39's placement two
+# clones took pins spread over 140 um, and the pin buffers that the shared slew step then put at their
+# ends clocked 12 registers 70 to 140 ps after clk's median. The pins are taken in groups whose
+# members lie within CLONE_GROUP_UM of the group's first (Manhattan), one clone a group.
+proc load_clusters { loads } {
+  set radius [expr { ([info exists ::env(CLONE_GROUP_UM)] ? $::env(CLONE_GROUP_UM) : 20.0) * $::dbu }]
+  set left [lsort -command { apply {{a b} {
+    expr { [lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0] }
+  }} } $loads]
+  set groups {}
+  while { [llength $left] > 0 } {
+    lassign [[[lindex $left 0] getInst] getLocation] x0 y0
+    set group {}
+    set rest {}
+    foreach load $left {
+      lassign [[$load getInst] getLocation] x y
+      if { abs($x - $x0) + abs($y - $y0) <= $radius } {
+        lappend group $load
+      } else {
+        lappend rest $load
+      }
+    }
+    lappend groups $group
+    set left $rest
+  }
+  return $groups
+}
+
+for { set round 0 } { $round < 6 } { incr round } {
   set slow [dict create]
   foreach pin [all_registers -clock_pins] {
     if { [get_property $pin slew_max] <= $clock_pin_slew } {
@@ -361,24 +394,30 @@ for { set round 0 } { $round < 4 } { incr round } {
       set source [[$driver findITerm A] getNet]
       set clone_master [$driver getMaster]
     }
-    set clone [odb::dbInst_create $block $clone_master leaf_clone_$clones]
-    set output [odb::dbNet_create $block leaf_clone_$clones]
-    $output setSigType CLOCK
-    [$clone findITerm A] connect $source
-    [$clone findITerm Y] connect $output
-    set x 0
-    set y 0
-    foreach load $loads {
-      lassign [[$load getInst] getLocation] load_x load_y
-      incr x $load_x
-      incr y $load_y
-      $load disconnect
-      $load connect $output
+    foreach group [load_clusters $loads] {
+      set x 0
+      set y 0
+      foreach load $group {
+        lassign [[$load getInst] getLocation] load_x load_y
+        incr x $load_x
+        incr y $load_y
+      }
+      set x [expr { $x / [llength $group] }]
+      set y [expr { $y / [llength $group] }]
+      set clone [odb::dbInst_create $block $clone_master leaf_clone_$clones]
+      set output [odb::dbNet_create $block leaf_clone_$clones]
+      $output setSigType CLOCK
+      [$clone findITerm A] connect $source
+      [$clone findITerm Y] connect $output
+      foreach load $group {
+        $load disconnect
+        $load connect $output
+      }
+      $clone setLocation $x $y
+      $clone setPlacementStatus PLACED
+      incr clones
+      incr cloned
     }
-    $clone setLocation [expr { $x / [llength $loads] }] [expr { $y / [llength $loads] }]
-    $clone setPlacementStatus PLACED
-    incr clones
-    incr cloned
   }
   utl::info FLW 969 "leaf slew above $clock_pin_slew ps: $sized drivers sized up, $cloned cloned"
   if { $sized + $cloned == 0 } {
@@ -519,3 +558,231 @@ proc hang_macros { } {
   }
   estimate_parasitics -placement
 }
+
+# EARLY LEAVES
+# The branch step balances each gate's branch as a whole, and inside clk's ungated branch the
+# leaves nearest the clock port came out 25 to 35 ps before its median (run 33, placement wires:
+# 12 leaves of 12 registers at x 160 to 250 um, y 195 to 210 um), and the leaves of one
+# configuration gate 40 to 55 ps before it. A leaf of the top's own registers whose mean arrives
+# more than LEAF_EARLY_PS before its clock's register median gets a BUFx4 between its driver and
+# its loads, for up to six rounds, measured again after each.
+proc leaf_arrivals { clock } {
+  set leaves [dict create]
+  foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
+    set load [sta::sta_to_db_pin $pin]
+    set master [[$load getInst] getMaster]
+    if { [$master isBlock] || [string match ICG* [$master getName]] } {
+      continue
+    }
+    dict lappend leaves [[$load getNet] getName] [get_property $pin arrival_max_rise]
+  }
+  return $leaves
+}
+
+set ::leaf_early [expr { [info exists ::env(LEAF_EARLY_PS)] ? $::env(LEAF_EARLY_PS) : 12.0 }]
+set ::leaf_delays 0
+proc early_leaves { } {
+  set block [ord::get_db_block]
+  foreach clock {clk axi_clk} {
+    for { set round 0 } { $round < 6 } { incr round } {
+      set leaves [leaf_arrivals $clock]
+      set all [lsort -real [concat {*}[dict values $leaves]]]
+      set median [lindex $all [expr { [llength $all] / 2 }]]
+      set added 0
+      dict for {name arrivals} $leaves {
+        set mean [expr { [tcl::mathop::+ {*}$arrivals] / double([llength $arrivals]) }]
+        if { $median - $mean <= $::leaf_early } {
+          continue
+        }
+        set net [$block findNet $name]
+        set driver [driver_of $net]
+        if { $driver == "NULL" } {
+          continue
+        }
+        # only a leaf of registers (and the tree builder's dummy loads), so that no gate's branch
+        # behind it moves
+        set loads {}
+        set registers_only 1
+        foreach iterm [$net getITerms] {
+          if { $iterm == $driver } {
+            continue
+          }
+          lappend loads $iterm
+          set master [[$iterm getInst] getMaster]
+          if { [$master isBlock] || [string match ICG* [$master getName]]
+               || ([[$iterm getMTerm] getName] != "CLK" && ![string match clkload* [[$iterm getInst] getName]]) } {
+            set registers_only 0
+          }
+        }
+        if { !$registers_only } {
+          continue
+        }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] leaf_delay_$::leaf_delays]
+        set driven [odb::dbNet_create $block leaf_delay_$::leaf_delays]
+        $driven setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $driven
+        foreach iterm $loads {
+          $iterm disconnect
+          $iterm connect $driven
+        }
+        $buffer setLocation {*}[[$driver getInst] getLocation]
+        $buffer setPlacementStatus PLACED
+        incr ::leaf_delays
+        incr added
+      }
+      utl::info FLW 956 [format "%s leaves: median %.1f ps, %.1f to %.1f ps, %d delay buffers added" \
+        $clock $median [lindex $all 0] [lindex $all end] $added]
+      if { $added == 0 } {
+        break
+      }
+      estimate_parasitics -placement
+    }
+  }
+}
+early_leaves
+
+# LATE LEAVES BY MEASURE
+# A few registers lie far from the rest of their clock's tree: in a trial on run 39's placement
+# the last clones of the slew step clocked 3 result registers 119 ps, and one AXI reset register
+# at the die's south edge 137 ps, after their clock's median (placement wires, slow corner). A
+# leaf buffer more than LEAF_LATE_PS after the median is hung on another net of its own tree
+# (below the same clock gate or port, no deeper than its present source, and driving buffers
+# only): the one among the eight nearest whose measured arrival brings the leaf closest to the
+# median.
+proc tree_nets { net } {
+  set depth 0
+  set root $net
+  for { set step 0 } { $step < 64 } { incr step } {
+    if { [llength [$root getBTerms]] > 0 } {
+      break
+    }
+    set driver [driver_of $root]
+    if { $driver == "NULL" } {
+      return {}
+    }
+    set inst [$driver getInst]
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      break
+    }
+    set input [$inst findITerm A]
+    if { $input == "NULL" || [$input getNet] == "NULL" } {
+      return {}
+    }
+    set root [$input getNet]
+    incr depth
+  }
+  set found [list $root]
+  set level [list $root]
+  for { set step 0 } { $step < $depth } { incr step } {
+    set next {}
+    foreach parent $level {
+      foreach iterm [$parent getITerms] {
+        set inst [$iterm getInst]
+        if { ![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]] } {
+          continue
+        }
+        # the macros' and partitions' own feeds are no source for registers
+        set name [$inst getName]
+        if { [string match macro_* $name] || [string match *_clock* $name] } {
+          continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        if { $output != "NULL" } {
+          lappend next $output
+        }
+      }
+    }
+    lappend found {*}$next
+    set level $next
+  }
+  return $found
+}
+
+proc leaf_mean { net } {
+  set total 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if { [[$iterm getMTerm] getName] != "CLK" || [[[$iterm getInst] getMaster] isBlock] } {
+      continue
+    }
+    set total [expr { $total + [get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise] }]
+    incr count
+  }
+  return [expr { $count ? $total / $count : 0.0 }]
+}
+
+set leaf_late [expr { [info exists ::env(LEAF_LATE_PS)] ? $::env(LEAF_LATE_PS) : 25.0 }]
+set moved 0
+# Each move loads its new source, and a trial on run 39's placement left leaves that an earlier
+# move had placed well 40 ps late again after the later ones, so the step runs twice.
+foreach clock {clk axi_clk clk axi_clk} {
+  set leaves [leaf_arrivals $clock]
+  set all [lsort -real [concat {*}[dict values $leaves]]]
+  set median [lindex $all [expr { [llength $all] / 2 }]]
+  dict for {name arrivals} $leaves {
+    set mean [expr { [tcl::mathop::+ {*}$arrivals] / double([llength $arrivals]) }]
+    if { $mean - $median <= $leaf_late } {
+      continue
+    }
+    set net [$block findNet $name]
+    set driver [driver_of $net]
+    if { $driver == "NULL" } {
+      continue
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if { $input == "NULL" || [$input getNet] == "NULL" } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set current [$input getNet]
+    set ranked {}
+    foreach candidate [tree_nets $current] {
+      if { $candidate == $current } {
+        continue
+      }
+      set source [driver_of $candidate]
+      if { $source == "NULL" } {
+        continue
+      }
+      # nets inside the tree only: a leaf that took a buffer would be left out of the early step
+      set inside 1
+      foreach iterm [$candidate getITerms] {
+        if { $iterm != $source && ![string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+          set inside 0
+        }
+      }
+      if { !$inside } {
+        continue
+      }
+      lassign [[$source getInst] getLocation] source_x source_y
+      lappend ranked [list [expr { abs($source_x - $x) + abs($source_y - $y) }] $candidate]
+    }
+    set best $current
+    set best_error [expr { abs($mean - $median) }]
+    foreach entry [lrange [lsort -integer -index 0 $ranked] 0 7] {
+      set candidate [lindex $entry 1]
+      $input disconnect
+      $input connect $candidate
+      estimate_parasitics -placement
+      set error [expr { abs([leaf_mean $net] - $median) }]
+      if { $error < $best_error } {
+        set best_error $error
+        set best $candidate
+      }
+    }
+    $input disconnect
+    $input connect $best
+    estimate_parasitics -placement
+    if { $best != $current } {
+      incr moved
+    }
+    utl::info FLW 958 [format "%s: %.1f ps after the %s median, hung on %s: %.1f ps from it" \
+      $name [expr { $mean - $median }] $clock [$best getName] [expr { [leaf_mean $net] - $median }]]
+  }
+}
+utl::info FLW 959 "$moved late leaves hung on another net of their tree"
+
+# The late leaves' new sources and loads move other leaves: early ones are delayed once more.
+early_leaves

@@ -74,8 +74,10 @@ export ECO_SLEW_MARGIN = 20
 export ECO_HOLD_MARGIN = 8
 export ECO_SETUP_MARGIN = 10
 # flow/fdr_top/eco_clock.tcl balances the clocks again on the detailed route's extracted wires
-# (ECO_CLOCK_TCL). In run 37 it took the top's own clock skew from 134.0 to 90.8 ps at SS, but the
-# repeater ahead of a late clone was legalized 33 um off its place and left that clone as late as
-# before while the ECO, reading no wires on the new nets, took it for early: hold then missed by
-# 12.5 ps at FF on its registers' scan inputs. 29 of its delay buffers' nets also came out of
-# extraction with no parasitics, which stops the flat timing script. It is therefore not set.
+# (ECO_CLOCK_TCL): delay buffers ahead of early leaves and ahead of early partitions' clock
+# drivers. In run 37 it took the top's own clock skew from 134.0 to 90.8 ps at SS, but its
+# repeater ahead of a late clone was legalized 33 um off and left the clone late (that step is
+# gone: the tree step now feeds clones from the nearest buffer of their level), and 29 of its new
+# nets came out of the route without wires, since they were made ahead of the ECO's incremental
+# global route and had no guides (the step now takes them into an incremental route of its own).
+export ECO_CLOCK_TCL = $(BLOCK_DIR)/eco_clock.tcl

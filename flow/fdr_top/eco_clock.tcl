@@ -4,9 +4,7 @@
 # came out otherwise: in run 33 the top's clk registers arrived 588 to 714 ps at the slow corner
 # (median 636 ps), the reseq's flip-flops at a mean of 563 ps and the slices' at 595 to 623 ps, and
 # the clock arrival over the whole hierarchy spread 131 ps against the 100 ps limit
-# (scripts/flat_timing.sh). Three steps, each measured on the extracted wires:
-# - a leaf that clocks registers only, drives them from a buffer, and arrives late with a slow
-#   input (a clone of the tree step fed over 160 um) gets a repeater half way to its input;
+# (scripts/flat_timing.sh). Two steps, each measured on the extracted wires:
 # - a leaf that clocks registers only and arrives more than 25 ps before clk's median gets BUFx4
 #   delay buffers ahead of its driver until it is within 15 ps (four rounds at most);
 # - a partition whose flip-flops' mean (its clock pin's arrival plus the mean clock latency of
@@ -17,7 +15,6 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set repeater_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 
 proc eco_clock_driver { net } {
   foreach iterm [$net getITerms] {
@@ -111,30 +108,10 @@ eco_clock_spread "routed"
 set clk_arrivals [eco_clock_registers clk]
 set median [lindex $clk_arrivals [expr { [llength $clk_arrivals] / 2 }]]
 
-# LATE LEAVES WITH A SLOW INPUT
-set repeaters 0
-foreach clock {clk axi_clk} {
-  dict for {name arrivals} [eco_clock_leaves $clock] {
-    if { [eco_clock_mean $arrivals] - $median < 30.0 } {
-      continue
-    }
-    set driver [[eco_clock_driver [$block findNet $name]] getInst]
-    set input [$driver findITerm A]
-    if { [get_property [get_pins [$driver getName]/A] slew_max] < 100.0 } {
-      continue
-    }
-    set source [eco_clock_driver [$input getNet]]
-    if { $source == "NULL" } {
-      continue
-    }
-    lassign [[$source getInst] getLocation] source_x source_y
-    lassign [$driver getLocation] x y
-    set repeater [eco_clock_ahead $input $repeater_master eco_clock_repeater_$repeaters]
-    $repeater setLocation [expr { ($x + $source_x) / 2 }] [expr { ($y + $source_y) / 2 }]
-    incr repeaters
-  }
-}
-utl::info FLW 912 "eco clocks: $repeaters repeaters ahead of late leaves with slow inputs"
+# The new buffers and nets are taken into an incremental global route of their own: made ahead
+# of the ECO's incremental route, they had no guides in run 37, and 29 of their nets came out of
+# the route without wires (no parasitics for the flat timing).
+global_route -start_incremental
 
 # EARLY LEAVES
 set delays 0
@@ -208,4 +185,5 @@ for { set round 0 } { $round < 8 } { incr round } {
   }
 }
 utl::info FLW 918 "eco clocks: $partition_delays delay buffers ahead of partition clock drivers"
+global_route -end_incremental
 eco_clock_spread "after the clock steps"

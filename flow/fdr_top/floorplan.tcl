@@ -138,10 +138,13 @@ pin_row left [expr { $band_y + 1.0 }] [expr { $die_height - 1.0 }] {in_valid in_
 # The clocks enter in the middle channel of the slice row, beside the top's
 # own clk chains, whose flops lie mostly in the north band. Each slice's
 # chains sit below it, and the reseq's chains and the axi_clk chain below the
-# control region.
+# control region. The AXI reset enters with the AXI pins: from the middle
+# channel its one register (axi_rst_q) was placed beside the pin, 220 um from
+# the rest of axi_clk's tree, and its clock arrived 137 ps after that clock's
+# median at the slow corner (a tree trial on run 39's placement).
 set axi_chain [expr { [llength [get_ports {scan_in[*]}]] - 1 }]
 set middle [expr { $edge + 2 * $slice_width + 1.5 * $channel }]
-set ports {rst_n clk axi_clk axi_rst_n scan_en}
+set ports {rst_n clk axi_clk scan_en}
 for { set chain 40 } { $chain < $axi_chain } { incr chain } {
   lappend ports "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
@@ -163,6 +166,6 @@ pin_row bottom $reseq_x [expr { $reseq_x + $reseq_width / 4 }] $chains
 # AXI4-LITE PINS
 # South, below the control region.
 pin_row bottom [expr { $reseq_x + $reseq_width / 3 }] [expr { $die_width - $edge }] \
-  {s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r*}
+  {axi_rst_n s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r*}
 
 check_pins_placed
