@@ -449,7 +449,22 @@ follow the tree builder in ``flow/lib/post_cts.tcl``.
   at their pin arrival plus the insertion delay of their slow view, arrive
   within 10 ps of the top's registers. Delay buffers then go in at the root
   of ``axi_clk`` until its registers' mean arrival is within 10 ps of
-  ``clk``'s, because the two exchange data every cycle.
+  ``clk``'s, because the two exchange data every cycle. Inside each clock the
+  top then balances its leaves: a leaf driver with a register clock pin over
+  36 ps is sized up or cloned, one clone for each group of pins within 20 um
+  of each other (one clone for pins 140 um apart left them 70 to 140 ps
+  late); a leaf of registers more than 12 ps before its clock's median gets
+  a ``BUFx4`` ahead of its registers; and a leaf more than 25 ps after the
+  median is hung on the net of its own tree (same gate or port, no deeper,
+  driving buffers only) whose measured arrival brings it nearest the median,
+  among the eight nearest. In a trial on run 39's placement this took the
+  top's ``clk`` registers from 636 to 785 ps (run 33's tree, placement
+  wires, slow corner) to 706.7 to 754.7 ps. The branch step had also missed
+  ``axi_clk``'s ungated root, which the tree builder names
+  ``clkbuf_regs_1_axi_clk``, and left those registers 80 ps before the gated
+  ones. The AXI reset pin now enters with the AXI pins, since its one
+  register sat 220 um from the rest of ``axi_clk``'s tree and was clocked
+  137 ps after that clock's median.
 - Constraints. The mode file is read again once the tree is built, so that
   port delays count from the registers' mean arrival. ``scan_en`` stays free
   and untimed in the flow, as it is from the floorplan on, so that shift
@@ -479,9 +494,9 @@ overflows that are left after 100 rounds to the detailed router
 x 60 to 82 um, y 62 to 84 um in global placement (``flow/reseq/relief.tcl``,
 ``LOGIC_RELIEF_REGION``). The technology LEF of ASAP7 has no antenna rules, so
 ``check_antennas`` finds nothing by construction. Detailed routing runs up to
-64 iterations; the ``reseq`` cuts it at 14 (``DETAILED_ROUTE_END_ITERATION``,
-also in its ECO's route), so that a route that stalls still ends with its
-database and marker report.
+64 iterations; the ``reseq`` cuts it at 14 (``DETAILED_ROUTE_END_ITERATION``),
+so that a route that stalls still ends with its database and marker report,
+and its ECO's route at 40.
 
 The ECO stage (``flow/lib/eco_route.tcl``) runs in a session of its own on
 the detailed route's database (kept as ``5_2_route_drt.odb``). It extracts
@@ -493,8 +508,15 @@ locked). The level sets the margins (``ECO_SLEW_MARGIN`` in percent,
 ``ECO_HOLD_MARGIN`` and ``ECO_SETUP_MARGIN`` in ps, all 0 unless set): the
 top repairs slew 20% inside the limit, hold to 8 ps and setup to 10 ps,
 since the whole route after the repair redraws every wire. A level's clock
-step on the extracted wires (``ECO_CLOCK_TCL``) can run ahead of the repair;
-the top's (``flow/fdr_top/eco_clock.tcl``) is not set after run 37. The router would not reroute a few nets beside the
+step on the extracted wires (``ECO_CLOCK_TCL``) can run ahead of the repair:
+the top's (``flow/fdr_top/eco_clock.tcl``) delays leaves more than 25 ps
+before ``clk``'s median, and partitions whose flip-flops (clock pin arrival
+plus the mean latency of the partition's final report) come more than 10 ps
+before the top's register mean, inside an incremental global route of its
+own: in run 37 its new nets, made ahead of the ECO's incremental route, got
+no guides and 29 came out of the route without wires. The ``reseq``'s ECO
+(``flow/reseq/eco.mk``, read for that stage alone) repairs slew 20% inside the
+limit and hold to 5 ps, and routes to 40 iterations. The router would not reroute a few nets beside the
 routed ones in a new session, so a database that changed is routed again
 whole from fresh guides. One that needs nothing is copied unchanged, because
 extraction drops the router's patches. Every level is repaired this way;
