@@ -495,8 +495,7 @@ x 60 to 82 um, y 62 to 84 um in global placement (``flow/reseq/relief.tcl``,
 ``LOGIC_RELIEF_REGION``). The technology LEF of ASAP7 has no antenna rules, so
 ``check_antennas`` finds nothing by construction. Detailed routing runs up to
 64 iterations; the ``reseq`` cuts it at 14 (``DETAILED_ROUTE_END_ITERATION``),
-so that a route that stalls still ends with its database and marker report,
-and its ECO's route at 40.
+so that a route that stalls still ends with its database and marker report.
 
 The ECO stage (``flow/lib/eco_route.tcl``) runs in a session of its own on
 the detailed route's database (kept as ``5_2_route_drt.odb``). It extracts
@@ -515,8 +514,10 @@ plus the mean latency of the partition's final report) come more than 10 ps
 before the top's register mean, inside an incremental global route of its
 own: in run 37 its new nets, made ahead of the ECO's incremental route, got
 no guides and 29 came out of the route without wires. The ``reseq``'s ECO
-(``flow/reseq/eco.mk``, read for that stage alone) repairs slew 20% inside the
-limit and hold to 5 ps, and routes to 40 iterations. The router would not reroute a few nets beside the
+(``flow/reseq/eco.mk``, read for that stage alone) only reports: run 40
+repaired its slow pins and drew its route again, which held at 53 to 72
+markers from the eighteenth iteration on, against the 31 of the route it
+replaced. The router would not reroute a few nets beside the
 routed ones in a new session, so a database that changed is routed again
 whole from fresh guides. One that needs nothing is copied unchanged, because
 extraction drops the router's patches. Every level is repaired this way;
