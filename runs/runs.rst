@@ -461,6 +461,33 @@ repository that the run read; a run on a scratch copy says what it changed.
      - 0 router markers after 7 iterations; sign-off 2 drc (the reseq's)
      - 30,905 (final)
      - 4,107 (final)
+   * - 39
+     - fdr_top rebuilt from synthesis on run 29's flow_slice views and run 34's reseq views, with
+       the tree step of runs 33 to 38
+     - c8b3e13 (synthesis to final and sign-off, recorded in 94869d5)
+     - GDS and a whole ``signoff run``: SIGNOFF FAIL (slack; macros only on its stale row; drc and
+       levels open)
+     - -14.9 routed, -19.5 after the ECO, -18.7 in the final report; -18.7 (sign-off: a
+       configuration register on clk into ``u_axi.s_axi_rdata[4]`` on axi_clk)
+     - -18.7 (final)
+     - -17.9 at SS routed, +3.8 at FF after the ECO; -1.6 at FF (sign-off, a shift path into a scan input pin)
+     - 0 (8.6% of the tracks)
+     - 0 router markers (7,702, 744, 392, 7, 0); sign-off 2 drc (the reseq's)
+     - 31,139 (final)
+     - 4,138 (final)
+   * - 40
+     - reseq: ECO on run 34's detailed route with slew 20% and hold 5 ps inside the limits, the
+       whole route drawn again to 40 iterations (``flow/reseq/eco.mk``)
+     - c8b3e13
+     - stopped in the ECO's detailed route after iteration 26 (not converging); the ECO reports
+       only from f167f34
+     - +6.2 routed (run 34's route)
+     - 0
+     - +5.7 at FF routed (run 34's route)
+     - not rerun
+     - 29,558 ... 229, 159, 131, 137 up to iteration 14; 53 to 72 from 18 to 26, one rise to 170
+     - 54 new or resized (47 slew buffers, 7 resized)
+     - not read
 
 Records of the runs that decided something:
 
