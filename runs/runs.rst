@@ -488,6 +488,23 @@ repository that the run read; a run on a scratch copy says what it changed.
      - 29,558 ... 229, 159, 131, 137 up to iteration 14; 53 to 72 from 18 to 26, one rise to 170
      - 54 new or resized (47 slew buffers, 7 resized)
      - not read
+   * - 41
+     - fdr_top rebuilt from synthesis on run 29's flow_slice views and run 34's reseq views, with
+       the leaf balance in the tree step, the ECO's clock step, and the AXI reset pin moved
+     - 94869d5 (synthesis to final; the flow as at 710c5f7), ac51d4b (sign-off, recorded in the
+       next commit)
+     - GDS and a whole ``signoff run``: SIGNOFF FAIL (slack; macros only on its stale row; drc and
+       levels open)
+     - -58.0 after the tree, -21.0 at global route, -41.3 routed, -0.3 after the ECO, -17.4 in
+       the final report; -6.3 (sign-off, three clock gate enables behind input ports); -4.7 flat
+     - -105.5 (final)
+     - +5.2 at SS and -5.0 at FF routed, +3.4 at FF after the ECO, +0.2 in the final report;
+       met at every corner in sign-off; +2.5 SS and +0.2 FF flat
+     - 0 (8.6% of the tracks)
+     - 0 router markers (7,658, 851, 419, 2, 0; after the ECO 8,121 ... 7, 1, 1, 0); sign-off 2
+       drc (the reseq's)
+     - 33,334 (final)
+     - 4,345 (final)
 
 Records of the runs that decided something:
 
@@ -504,6 +521,8 @@ Records of the runs that decided something:
   <r08_third_pass.rst>`__ (runs 29 to 33)
 - `Fourth pass: the supply short, the reseq's route, the top's ECO margins and clocks
   <r09_fourth_pass.rst>`__ (runs 34 to 38)
+- `Fifth pass: the top rebuilt on the reseq of run 34, its clock leaves, the reseq's ECO route
+  <r10_fifth_pass.rst>`__ (runs 39 to 41)
 
 ``runs/signoff.csv`` holds the figures of each whole sign-off run, written by
 ``signoff run --record`` (``make signoff``).
