@@ -556,28 +556,28 @@ estimated from placement, and after global route from its routes. The macros
 have typical views only, so every figure is an estimate.
 
 =====================================  =====================  =====================  =====================
-figure                                 ``flow_slice`` (29)    ``reseq`` (34)         ``fdr_top`` (38)
+figure                                 ``flow_slice`` (29)    ``reseq`` (34)         ``fdr_top`` (41)
 =====================================  =====================  =====================  =====================
-setup WNS after the tree (ps)          +31.1                  +25.6                  -14.2 (run 33)
-hold WNS after the tree, fast (ps)     +9.7                   +8.9                   -24.5 (run 33)
-skew after the tree, slow (ps)         28.8                   26.3                   156.6 (run 33)
-insertion delay, slow (ps)             337                    298                    688 (run 33)
-global route overflow                  0                      0 (54.1%)              0 (8.6%, run 33)
-setup / hold at global route (ps)      +30.2 / +4.2 (fast)    +0.4 / +7.9 (fast)     +0.1 / +10.0 (fast)
-detailed route violations              0 after 8 its.         31 after 14 (cut)      0 after 7 its.
-setup / hold at sign-off (ps)          +47.4 / +5.7           +6.1 / +5.7            +3.4 / +7.2
-skew, clock-pin slew at sign-off       36.0 ps, 44.5 ps       29.5 ps, 28.5 ps       128.1 ps, 38.1 ps
-hold buffers (share of cell area)      5.1%                   4.4%                   6.3%
-SLVT share                             20.3%                  15.7%                  6.5%
+setup WNS after the tree (ps)          +31.1                  +25.6                  -58.0
+hold WNS after the tree, fast (ps)     +9.7                   +8.9                   +8.6
+skew after the tree, slow (ps)         28.8                   26.3                   102.2
+insertion delay, slow (ps)             337                    298                    755
+global route overflow                  0                      0 (54.1%)              0 (8.6%)
+setup / hold at global route (ps)      +30.2 / +4.2 (fast)    +0.4 / +7.9 (fast)     -21.0 / +9.5 (fast)
+detailed route violations              0 after 8 its.         31 after 14 (cut)      0 after 5 its.
+setup / hold at sign-off (ps)          +47.4 / +5.7           +6.1 / +5.7            -6.3 / +0.2
+skew, clock-pin slew at sign-off       36.0 ps, 44.5 ps       29.5 ps, 28.5 ps       69.0 ps (final), 36.5 ps
+hold buffers (share of cell area)      5.1%                   4.4%                   9.0%
+SLVT share                             20.3%                  15.7%                  6.1%
 static drop at sign-off                0.382%                 0.324%                 1.79%
 =====================================  =====================  =====================  =====================
 
 Insertion delay is the mean arrival at the register clock pins. The top's
-run 38 started from run 33's detailed route, so its figures up to global
-route are run 33's; its sign-off setup figure is the worst over register and
-output paths. Skew at sign-off is the spread of the level's register clock
-arrivals there. ``runs/r08_third_pass.rst`` and ``runs/r09_fourth_pass.rst``
-give the runs and the sign-off excerpts.
+sign-off setup figure is the worst over register, port and clock gating
+paths. Skew at sign-off is the spread of the level's register clock arrivals
+there; for the top of run 41 it is its final report's. ``runs/r08_third_pass.rst``,
+``runs/r09_fourth_pass.rst`` and ``runs/r10_fifth_pass.rst`` give the runs
+and the sign-off excerpts.
 
 Sign-off and own checks
 -----------------------

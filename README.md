@@ -24,27 +24,27 @@ the flow and floorplan notes (`doc/flow.rst`, `doc/floorplan_top.rst`).
 
 The design is **not signed off as a whole**. `flow_slice` is signed off:
 its whole `signoff run` ends in SIGNOFF PASS (run 29, 27 checks passed).
-The fourth pass (runs 34 to 38, `runs/r09_fourth_pass.rst`) rebuilt the
-`reseq` from synthesis and took the top through its ECO stage again. The
-`reseq` (run 34) ends in SIGNOFF OPEN with 24 checks passed: its detailed
-route, cut at 14 iterations, keeps 31 router markers (429 to 445 in runs 27
-and 31), which leave 7 signal shorts, and 58 pins stay over the slew limit
-because its ECO only reported; grid, drc, slack, IR and the rest pass. The
-VDD-to-VSS short that the top's sign-off had found lay in the `reseq`'s
-supply bridges and is gone. The top
-(run 38, taken through its ECO stage again from run 33's detailed route on
-run 34's `reseq` views) ends in SIGNOFF FAIL with 25 checks passed: slack
-(+14.3 ps setup, +3.4 ps at an output, +7.2 ps hold at FF), electrical,
-clocks, routing, IR and lvs now pass (slack and lvs were reported as FAIL
-only because nothing was left under their pending rows, which are removed
-since); two drc markers lie in the `reseq`'s
-own unfinished route, levels waits for the `reseq`, and the `reseq`'s
-abstract in its database is run 27's, which the macros check tells from run
-34's (the obstructions' lower edge). Every failure is a row in
-`signoff/pending`. Figures come from the runs that `runs/runs.rst` names:
-sign-off of `flow_slice` at fee7dae (its drc row removed as in 120e205), of
-the `reseq` at af375c3 (run 34, recorded in 86997ba), of the top at
-c640962 (run 38, recorded in the commit after it). The macros have typical views only, so every slack is an
+The `reseq` (run 34) ends in SIGNOFF OPEN with 24 checks passed: its
+detailed route, cut at 14 iterations, keeps 31 router markers, which leave 7
+signal shorts, and 58 pins stay over the slew limit because its ECO only
+reports; grid, drc, slack, IR and the rest pass. Redrawing its whole route
+after the slew repair (run 40) stalled at 53 to 72 markers and was stopped.
+The fifth pass (runs 39 to 41, `runs/r10_fifth_pass.rst`) rebuilt the top
+from synthesis on run 34's `reseq` views, with new clock steps. The top (run
+41) ends in SIGNOFF FAIL with 26 checks passed: slack misses by 6.3 ps at SS
+on three clock gate enables fed from input ports (`disp_ready[2]` and two
+more, 12.6 ps in all; its pending row was written after the run); two drc
+markers lie in the `reseq`'s own unfinished route; levels waits for the
+`reseq`; macros failed only on its pending row, which is removed since.
+Hold (+0.2 ps at FF), electrical, clocks, routing, IR and lvs pass.
+Across the hierarchy the clock arrival now spreads 89.7 ps at SS and 66.4
+ps at FF (limit 100 ps; run 38: 128.3 and 110.3), and flat timing misses
+setup by 4.7 ps at SS on one configuration read path. Every failure is a
+row in `signoff/pending`. Figures come from the runs that `runs/runs.rst`
+names: sign-off of `flow_slice` at fee7dae (its drc row removed as in
+120e205), of the `reseq` at af375c3 (run 34, recorded in 86997ba), of the
+top at ac51d4b (run 41, built at 94869d5; recorded in the commit after
+it). The macros have typical views only, so every slack is an
 estimate.
 
 ### RTL freeze
@@ -73,20 +73,20 @@ the 36 um north band and the 15 um ECO margin above the `reseq`
 
 | target | specification | measured | source |
 |---|---|---|---|
-| throughput | 1 descriptor a cycle (1,000 per kcycle) | 1,000 per kcycle | signoff bench, runs 29, 34 and 38 |
-| latency, ingress to dispatch | at most 11 cycles | 9 | signoff bench, runs 29, 34 and 38 |
-| main clock, setup at SS | 1.176 ns, slack >= 0 | flow_slice +47.4 ps; reseq +6.1 ps; fdr_top +14.3 ps (+3.4 ps at an output); flat -7.9 ps (one endpoint) | sign-off, runs 29, 34, 38; `scripts/flat_timing.sh`, run 38 |
-| hold at FF | slack >= 0 | flow_slice +5.7 ps; reseq +5.7 ps; fdr_top +7.2 ps; flat +5.7 ps | sign-off, runs 29, 34, 38; `scripts/flat_timing.sh`, run 38 |
-| clock skew across the hierarchy | at most 100 ps | 128.3 ps at SS, 110.3 ps at FF (fails); the levels' mean arrivals lie within 66 ps | `scripts/flat_timing.sh`, run 38 |
-| clock-pin slew | at most 60 ps at typical | flow_slice 44.5 ps; reseq 28.5 ps; fdr_top 38.1 ps | sign-off, runs 29, 34, 38 |
-| SLVT share | at most 28% of cells | flow_slice 20.3%, reseq 15.7%, fdr_top 6.5% | final reports, runs 29, 34, 38 |
-| hold buffers | under 10% of cell area | flow_slice 5.1%, reseq 4.4%, fdr_top 6.3% | final reports, runs 29, 34, 38 |
+| throughput | 1 descriptor a cycle (1,000 per kcycle) | 1,000 per kcycle | signoff bench, runs 29, 34 and 41 |
+| latency, ingress to dispatch | at most 11 cycles | 9 | signoff bench, runs 29, 34 and 41 |
+| main clock, setup at SS | 1.176 ns, slack >= 0 | flow_slice +47.4 ps; reseq +6.1 ps; fdr_top -6.3 ps (three clock gate enables behind input ports); flat -4.7 ps (one endpoint) | sign-off, runs 29, 34, 41; `scripts/flat_timing.sh`, run 41 |
+| hold at FF | slack >= 0 | flow_slice +5.7 ps; reseq +5.7 ps; fdr_top +0.2 ps; flat +0.2 ps | sign-off, runs 29, 34, 41; `scripts/flat_timing.sh`, run 41 |
+| clock skew across the hierarchy | at most 100 ps | 89.7 ps at SS, 66.4 ps at FF | `scripts/flat_timing.sh`, run 41 |
+| clock-pin slew | at most 60 ps at typical | flow_slice 44.5 ps; reseq 28.5 ps; fdr_top 36.5 ps | sign-off, runs 29, 34, 41 |
+| SLVT share | at most 28% of cells | flow_slice 20.3%, reseq 15.7%, fdr_top 6.1% | final reports, runs 29, 34, 41 |
+| hold buffers | under 10% of cell area | flow_slice 5.1%, reseq 4.4%, fdr_top 9.0% | final reports, runs 29, 34, 41 |
 | partition start utilization | 56% | flow_slice 56.4%, reseq 56.7% | `scripts/check_floorplan.py`, runs 26, 27 |
 | channels between partitions | at most 10 um | 9.924 to 9.972 um | `scripts/check_floorplan.py`, run 28 |
-| static IR drop | 2% top, 1% each partition | flow_slice 0.382%; reseq 0.324%; fdr_top 1.73% VDD, 1.79% VSS | sign-off, runs 29, 34, 38; `scripts/check_ir_split.py`, run 33 |
-| cells | 53,000 unique, about 116,000 placed | 15,943 + 22,892 + 21,693 synthesized; 18,619 + 25,779 + 30,905 placed | sign-off and final reports, runs 29, 34, 38 |
-| coverage (lines, branches) | 90%, 90% | flow_slice 100%, 100%; reseq 98.9%, 98.1%; fdr_top 99.7%, 99.6% | sign-off, runs 29, 34, 38 |
-| mutants (all, control) | 85%, 70% | flow_slice 100%, 95%; reseq 100%, 100%; fdr_top 96.7%, 100% | sign-off, runs 29, 34, 38 |
+| static IR drop | 2% top, 1% each partition | flow_slice 0.382%; reseq 0.324%; fdr_top 1.73% VDD, 1.79% VSS | sign-off, runs 29, 34, 41; `scripts/check_ir_split.py`, run 33 |
+| cells | 53,000 unique, about 116,000 placed | 15,943 + 22,892 + 21,693 synthesized; 18,619 + 25,779 + 33,334 placed | sign-off and final reports, runs 29, 34, 41 |
+| coverage (lines, branches) | 90%, 90% | flow_slice 100%, 100%; reseq 98.9%, 98.1%; fdr_top 99.7%, 99.6% | sign-off, runs 29, 34, 41 |
+| mutants (all, control) | 85%, 70% | flow_slice 100%, 95%; reseq 100%, 100%; fdr_top 96.7%, 100% | sign-off, runs 29, 34, 41 |
 
 ## Closed and open
 
@@ -111,11 +111,20 @@ Closed:
 - The `reseq` (run 34): slack (+6.1 ps setup, +5.7 ps hold), drc, IR, clocks
   and the function checks pass; scan shift of its final netlist passes (8
   chains, 3,067 flip-flops).
-- The top (run 38): slack (+14.3 ps setup, +7.2 ps hold at FF),
-  electrical (worst 305 ps against 320), clocks (pin slew 38.1 ps), routing
-  (no marker after seven iterations), IR (1.73% and 1.79%) and lvs pass in
-  sign-off. Its ECO repairs slew, hold and setup inside margins, reads the
-  typical corner, and reads the port budgets on the extracted wires.
+- The top (run 41, rebuilt from synthesis on run 34's `reseq` views): hold
+  at every corner, electrical (worst 310 ps against 320), clocks (pin slew
+  36.5 ps), routing (no marker), IR (1.73% and 1.79%), lvs and macros (the
+  `reseq`'s abstract in its database is its LEF) pass in sign-off. Its ECO
+  repairs slew, hold and setup inside margins, reads the typical corner, and
+  reads the port budgets on the extracted wires.
+- Clock skew across the hierarchy (run 41, `scripts/flat_timing.sh`): 89.7
+  ps at SS and 66.4 ps at FF against 100 ps (run 38: 128.3 and 110.3). The
+  top's tree step now finds `axi_clk`'s ungated root, clones a slow leaf
+  once for each group of nearby pins, delays early leaves and hangs late
+  ones on the net of their own tree that brings them nearest the median;
+  the ECO's clock step, set again, delays early leaves and early partitions
+  on the extracted route, inside an incremental route of its own so that
+  its new nets are routed (`runs/r10_fifth_pass.rst`).
 - The top's queue macros hung by measured arrival; its power grid (IR split
   holds, `scripts/check_ir_split.py`).
 - Project checks of the targets that `signoff` does not measure, each seen
@@ -129,30 +138,29 @@ Open (rows in `signoff/pending`):
   fill the M2 and M4 tracks across the block's middle; holding back 30% of
   M2 in global routing and a lower cell density at x 60 to 82 um moved the
   peak west and brought the markers down, not to zero. 58 pins stay over the
-  slew limit at SS (worst 393 ps) because its ECO only reported; an ECO with
-  the whole route redrawn was started and stopped when the machine ran out
-  of memory.
-- The top (run 38): two drc markers, the `reseq`'s own (a clock wire over a
-  VDD via stack, one of its 31 router markers); levels waits for the
-  `reseq`; macros: its database holds run 27's `reseq` abstract, whose
-  obstructions start at y 0.091 um against run 34's 0.133 um, since it was
-  taken from run 33's detailed route; a rebuild from its floorplan on run
-  34's views closes that.
-- Across the hierarchy (`scripts/flat_timing.sh`, run 38): clock skew 128.3
-  ps at SS and 110.3 ps at FF against 100 ps; the `reseq`'s flip-flops
-  arrive about 36 ps before the top's mean, and the top's own registers
-  spread 138 ps (early leaves near the clock port, two late clones). An ECO
-  clock step (run 37) brought the top's own spread to 90.8 ps but broke hold
-  and left nets without extracted parasitics; it is not set. Setup -7.9 ps at
-  SS on the loop from `u_slice3`'s `slice_busy` through the top back into
-  the slice (-23.2 ps in run 33); hold passes flat at both corners.
+  slew limit at SS (worst 393 ps): its ECO reports only, since repairing them
+  and drawing the whole route again (run 40) stalled at 53 to 72 markers.
+- The top (run 41): setup misses by 6.3 ps at SS on three clock gate enables
+  fed from input ports (their budgets count from the registers' mean
+  arrival, the gates' clock pins lie about 300 ps earlier); two drc markers,
+  the `reseq`'s own (a clock wire over a VDD via stack, one of its 31 router
+  markers); levels waits for the `reseq`.
+- Flat timing (run 41): setup -4.7 ps at SS on one configuration read from a
+  `clk` register into the AXI slave's read data on `axi_clk` (the top's own
+  sign-off gives the same path +84.9 ps); hold passes flat at both corners,
+  by 0.2 ps at FF. The skew at SS now runs from `u_slice3`'s earliest
+  flip-flops (617.5 ps) to `axi_main_rst_q` (`rst_n` on `axi_clk`, 707.2
+  ps), which is placed beside the `rst_n` pin in the middle channel, 220 um
+  from the rest of its clock's tree.
 - The ECO revision: with the completion ports moved east, its trial on run
   33's floorplan congests 3,036 gcells over the `reseq`'s west half and the
   north band west of it (2,249 on run 28's), with the margin above the
   `reseq` 92.9% used.
-- `make signoff` was not run as one command. The `reseq`'s ECO ran
-  report-only from the command line, and the top's runs 35 to 38 were run by
-  hand from its ECO stage (`runs/r09_fourth_pass.rst`).
+- `make signoff` was not run as one command. The top's run 41 was made with
+  make on run 34's `reseq` views while the `reseq`'s stamps were held (`make
+  -o`), since run 40 had changed its ECO settings; the `reseq`'s build
+  folder keeps run 34's results, and its ECO stage, now report-only as run
+  34's was, has not been run again under the committed setting.
 - The cell counts are 14% over the unique estimate; the locked planned cell
   figures are twice the specification's estimates (`signoff/pending`).
 - Two mutant survivors, argued unreachable at the ports in
