@@ -183,8 +183,8 @@ Open (rows in `signoff/pending`):
     make check-tests             # the project checks on their bad and good inputs
     make model                   # the Murphi models (outside CI; needs rumur)
 
-CI (`.ci/run`) in a fresh clone of b2d6e34 with an empty HOME passed every
-step (10 passed, 0 failed) in 7 minutes (442 s).
+CI (`.ci/run`) in a fresh clone of 7006957 with an empty HOME passed every
+step (10 passed, 0 failed) in about 4.5 minutes.
 
 `build/` is a scratch folder (a link to a cache folder on the build machine);
 everything in it is rebuilt from committed files.
