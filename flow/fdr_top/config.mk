@@ -51,6 +51,15 @@ export SPARE_BUFFERS = 1150
 export SPARE_CELL = BUFx4_ASAP7_75t_R
 export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_R
 
+# TIMING REPAIR
+# In run 41 three clock gate enables fed from disp_ready inputs missed setup at sign-off by up to
+# 6.3 ps: a gate's clock pin sits about 300 ps ahead of the registers' mean arrival, from which
+# the inputs' budgets count, so these paths are seen short only once the tree exists. The ECO's
+# repair brought them to its 10 ps target, the route after it took them to -0.3 ps on the ECO's
+# own extraction and sign-off read -6.3 ps: 16 ps lost after the repair. The flow's repairs after
+# the tree and at global route therefore aim 20 ps above zero, and the ECO's 25 ps.
+export SETUP_SLACK_MARGIN = 20
+
 # CLOCK TREE
 # The partitions stay off the tree builder's tree and are hung on the clock port by the balance
 # step, ahead of the top's registers by their insertion delay.
@@ -67,12 +76,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
 # Routed after the ECO of run 33, 8 pins stood at up to 348 ps of slew (limit 320) and hold at
 # -7.1 ps at FF where the ECO had read -3.6 ps: the route after the repair redraws every wire.
 # The ECO therefore repairs hold to 8 ps. Setup read +1.0 ps on the ECO's extraction and -2.4 ps
-# at sign-off, so setup is repaired to 10 ps as well. With slew repaired to 10% inside the limit
+# at sign-off (run 33), and +10.0 ps at the repair against -6.3 ps at sign-off (run 41, see
+# TIMING REPAIR above), so setup is repaired to 25 ps. With slew repaired to 10% inside the limit
 # (run 35), three pins still came out at up to 337 ps, on the north band's broadcast nets to the
 # four slices (an INVx4 driving 78 fF over 313 um), so slew is repaired to 20% inside it.
 export ECO_SLEW_MARGIN = 20
 export ECO_HOLD_MARGIN = 8
-export ECO_SETUP_MARGIN = 10
+export ECO_SETUP_MARGIN = 25
 # flow/fdr_top/eco_clock.tcl balances the clocks again on the detailed route's extracted wires
 # (ECO_CLOCK_TCL): delay buffers ahead of early leaves and ahead of early partitions' clock
 # drivers. In run 37 it took the top's own clock skew from 134.0 to 90.8 ps at SS, but its
