@@ -505,8 +505,12 @@ clock tree, and repairs slew, load and hold, and setup where the level asks
 for it, legalizing only the new and resized cells (every other cell is
 locked). The level sets the margins (``ECO_SLEW_MARGIN`` in percent,
 ``ECO_HOLD_MARGIN`` and ``ECO_SETUP_MARGIN`` in ps, all 0 unless set): the
-top repairs slew 20% inside the limit, hold to 8 ps and setup to 10 ps,
-since the whole route after the repair redraws every wire. A level's clock
+top repairs slew 20% inside the limit, hold to 8 ps and setup to 25 ps,
+since the whole route after the repair redraws every wire (run 41: three
+clock gate enables repaired to 10 ps read -6.3 ps in sign-off). The top's
+flow repairs setup to 20 ps after the tree and at global route
+(``SETUP_SLACK_MARGIN``); no top has been built with these two margins yet
+(``runs/r11_sixth_pass.rst``). A level's clock
 step on the extracted wires (``ECO_CLOCK_TCL``) can run ahead of the repair:
 the top's (``flow/fdr_top/eco_clock.tcl``) delays leaves more than 25 ps
 before ``clk``'s median, and partitions whose flip-flops (clock pin arrival

@@ -505,6 +505,30 @@ repository that the run read; a run on a scratch copy says what it changed.
        drc (the reseq's)
      - 33,334 (final)
      - 4,345 (final)
+   * - 42
+     - flow_slice rebuilt from an empty build folder on a new build machine (4 threads)
+     - c6edfe3
+     - the ECO's whole route drawn again; not finished when this row was written
+     - +31.1 after the tree; +48.6 routed (the ECO's extraction)
+     - 0
+     - +24.9 at SS after the tree; +17.8 at SS and +6.5 at FF routed
+     - 0 (241,112 um)
+     - 0 router markers after 8 iterations (7,766, 1,686, 1,279, 100, 19, 14, 14, 0); the ECO's
+       whole route 7,795, 1,654, 1,322, 72 after four
+     - 18,543 after the tree
+     - 2,889 after the tree
+   * - 43
+     - reseq rebuilt from an empty build folder on a new build machine (8 threads)
+     - c6edfe3
+     - detailed route; not finished when this row was written
+     - +25.6 after the tree (run 34: +25.6)
+     - 0
+     - +29.1 at SS after the tree
+     - 0 (M2 60.0%, M4 57.2% of the tracks, 383,856 um, as in run 34)
+     - 30,108, 14,219, 13,605, 3,711, 1,541, 901, 694, 574, 429, 351 markers after ten
+       iterations, as in run 34
+     - not read
+     - not read
 
 Records of the runs that decided something:
 
@@ -523,6 +547,8 @@ Records of the runs that decided something:
   <r09_fourth_pass.rst>`__ (runs 34 to 38)
 - `Fifth pass: the top rebuilt on the reseq of run 34, its clock leaves, the reseq's ECO route
   <r10_fifth_pass.rst>`__ (runs 39 to 41)
+- `Sixth pass: the partitions rebuilt from committed files on a new build machine, the top's
+  setup margins <r11_sixth_pass.rst>`__ (runs 42 and 43)
 
 ``runs/signoff.csv`` holds the figures of each whole sign-off run, written by
 ``signoff run --record`` (``make signoff``).

@@ -1,0 +1,78 @@
+Sixth pass: the partitions rebuilt from committed files on a new build machine, the top's setup margins
+======================================================================================================
+
+Runs 42 and 43. The RTL did not change. The build folder of the earlier
+passes was gone with its machine, so every result of runs 29, 34 and 41 had
+to be made again from the committed files. The top was not built in this
+pass: its partitions' views were not ready in time (below).
+
+The partitions from an empty build folder (runs 42 and 43)
+-----------------------------------------------------------
+
+Both partitions were started from an empty build folder at c6edfe3, side by
+side: ``make views-reseq NUM_CORES=8`` and ``make views-flow_slice
+NUM_CORES=4``. Every figure read so far equals the earlier run's:
+
+- ``reseq`` (run 43, against run 34): after the tree setup +25.6 ps and
+  hold +29.1 ps at SS, clock skew 26.3 ps; the global route's repair put
+  85 slew buffers on 45 nets; the detailed route's markers by iteration
+  were 30,108, 14,219, 13,605, 3,711, 1,541, 901, 694, 574, 429, 351, as in
+  run 34.
+- ``flow_slice`` (run 42, against run 29): after the tree setup +31.1 ps
+  and hold +24.9 ps at SS, skew 28.8 ps, 18,543 cells, SLVT 20.4%, hold
+  buffers 5.0% of the cell area; detailed route 7,766, 1,686, 1,279, 100,
+  19, 14, 14, 0. Its ECO read setup +48.6 ps and hold +17.8 ps at SS, hold
+  +6.5 ps at FF on the extracted route, made run 29's one repair (one cell)
+  and drew the whole route again: 7,795, 1,654, 1,322, 72 by its fourth
+  iteration.
+
+This machine took 20 to 30 minutes for each detailed route iteration of the
+``reseq`` with 8 threads, and 26 to 44 minutes for the first ones of
+``flow_slice``'s with 4, beside each other, where the earlier passes' notes
+give 3 to 10 minutes an iteration for the ``reseq``. The ``reseq``'s route,
+cut at 14 iterations, could not end before late in the session, and the
+top, which reads both partitions' views, could not be built after it.
+
+The top's setup margins (801bc7e, not run)
+------------------------------------------
+
+Run 41's three clock gate enables behind the ``disp_ready`` inputs were
+repaired by the ECO to its 10 ps target, read -0.3 ps on the ECO's own
+extraction after the route drawn again, and -6.3 ps in sign-off: 16 ps lost
+after the repair. The top's flow now repairs setup to 20 ps after the tree
+and at global route (``SETUP_SLACK_MARGIN``), and its ECO to 25 ps
+(``ECO_SETUP_MARGIN``). No top has been built with them.
+
+An incremental route after the ECO (trial, not taken)
+-----------------------------------------------------
+
+The ECO draws a changed block's whole route again (one cell in
+``flow_slice``'s case: 7,795 markers at the first iteration, about as long
+as the first route). A trial on a branch of the flow extracted the routed
+database in a session of its own, repaired in a second session that read
+that SPEF, destroyed only the wires of nets whose pins changed, and ran the
+detailed router on the kept wires. On run 42's ``flow_slice`` database:
+
+- The second session's slacks equalled those of the stage's own extraction
+  (+48.6 and +17.8 ps at SS, +278.2 and +6.5 ps at FF).
+- It found the same one changed cell, and no wire left to destroy on the
+  changed cell's nets after the incremental global route.
+- The detailed router kept the existing wires (0 markers at 10% and 20% of
+  its first iteration, where the whole route had 1,774 at 40%), but went
+  over the whole block: track assignment took 90,405 vertical wires, and
+  after 18 minutes with 2 threads, beside the two other routes, it stood at
+  30% of its first iteration with 62 markers.
+
+It was stopped there, to leave the cores to runs 42 and 43. Whether it ends
+with fewer markers than a whole new route, and how long its later
+iterations take, is not known; the flow keeps drawing the whole route
+again.
+
+Next
+----
+
+- Finish runs 42 and 43 (final, views, ``signoff run`` of each), then the
+  top on their views with the new margins, and its sign-off.
+- The incremental route after the ECO, measured to its end on a partition
+  that changes one cell, then on the ``reseq``'s 31 markers and its slow
+  pins.

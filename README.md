@@ -40,7 +40,13 @@ Hold (+0.2 ps at FF), electrical, clocks, routing, IR and lvs pass.
 Across the hierarchy the clock arrival now spreads 89.7 ps at SS and 66.4
 ps at FF (limit 100 ps; run 38: 128.3 and 110.3), and flat timing misses
 setup by 4.7 ps at SS on one configuration read path. Every failure is a
-row in `signoff/pending`. Figures come from the runs that `runs/runs.rst`
+row in `signoff/pending`. A sixth pass (runs 42 and 43,
+`runs/r11_sixth_pass.rst`) began rebuilding the partitions from an empty
+build folder on a new build machine: every figure read before it stopped
+equals runs 29's and 34's, but neither partition reached its GDS and the
+top was not built, so no figure below comes from it. The top's flow now
+repairs setup to 20 ps and its ECO to 25 ps (for the three enables); no top
+has been built with that yet. Figures come from the runs that `runs/runs.rst`
 names: sign-off of `flow_slice` at fee7dae (its drc row removed as in
 120e205), of the `reseq` at af375c3 (run 34, recorded in 86997ba), of the
 top at ac51d4b (run 41, built at 94869d5; recorded in the commit after
@@ -158,9 +164,16 @@ Open (rows in `signoff/pending`):
   `reseq` 92.9% used.
 - `make signoff` was not run as one command. The top's run 41 was made with
   make on run 34's `reseq` views while the `reseq`'s stamps were held (`make
-  -o`), since run 40 had changed its ECO settings; the `reseq`'s build
-  folder keeps run 34's results, and its ECO stage, now report-only as run
-  34's was, has not been run again under the committed setting.
+  -o`), since run 40 had changed its ECO settings. The build folder of those
+  runs is gone with its machine; the rebuild from committed files (runs 42
+  and 43) reproduced every figure that it read, up to the detailed routes,
+  and did not reach the partitions' GDS, their sign-off or the top.
+- The top's new setup margins (20 ps in the flow, 25 ps in the ECO) are not
+  yet proven on a built top: `fdr_top:slack` stays open.
+- An ECO that keeps the routed wires and routes only what changed was tried
+  on `flow_slice` and stopped unfinished (`runs/r11_sixth_pass.rst`); the
+  ECO still draws a changed block's whole route again, which costs about as
+  long as the first route.
 - The cell counts are 14% over the unique estimate; the locked planned cell
   figures are twice the specification's estimates (`signoff/pending`).
 - Two mutant survivors, argued unreachable at the ports in
@@ -183,8 +196,9 @@ Open (rows in `signoff/pending`):
     make check-tests             # the project checks on their bad and good inputs
     make model                   # the Murphi models (outside CI; needs rumur)
 
-CI (`.ci/run`) in a fresh clone of 7006957 with an empty HOME passed every
-step (10 passed, 0 failed) in about 4.5 minutes.
+CI (`.ci/run`) in a fresh clone of 801bc7e with an empty HOME passed every
+step (10 passed, 0 failed), in about 20 minutes beside two partition builds
+(about 4.5 minutes alone, at 7006957).
 
 `build/` is a scratch folder (a link to a cache folder on the build machine);
 everything in it is rebuilt from committed files.
