@@ -23,8 +23,10 @@ NUM_CORES=4``. Every figure read so far equals the earlier run's:
   buffers 5.0% of the cell area; detailed route 7,766, 1,686, 1,279, 100,
   19, 14, 14, 0. Its ECO read setup +48.6 ps and hold +17.8 ps at SS, hold
   +6.5 ps at FF on the extracted route, made run 29's one repair (one cell)
-  and drew the whole route again: 7,795, 1,654, 1,322, 72 by its fourth
-  iteration.
+  and drew the whole route again: 7,795, 1,654, 1,322, 72, 9, 9, 0. Its
+  final report gives setup +50.4 ps at SS, hold +3.7 ps at FF, 18,619
+  cells, 2,897 um2, SLVT 20.3% and hold buffers 5.1% of the cell area, the
+  cells, area and shares of run 29.
 
 This machine took 20 to 30 minutes for each detailed route iteration of the
 ``reseq`` with 8 threads, and 26 to 44 minutes for the first ones of

@@ -508,15 +508,16 @@ repository that the run read; a run on a scratch copy says what it changed.
    * - 42
      - flow_slice rebuilt from an empty build folder on a new build machine (4 threads)
      - c6edfe3
-     - the ECO's whole route drawn again; not finished when this row was written
-     - +31.1 after the tree; +48.6 routed (the ECO's extraction)
+     - GDS and views; ``signoff run`` not finished when this row was written
+     - +31.1 after the tree; +48.6 routed (the ECO's extraction); +50.4 in the final report
      - 0
-     - +24.9 at SS after the tree; +17.8 at SS and +6.5 at FF routed
+     - +24.9 at SS after the tree; +17.8 at SS and +6.5 at FF routed; +3.7 at FF in the final
+       report
      - 0 (241,112 um)
      - 0 router markers after 8 iterations (7,766, 1,686, 1,279, 100, 19, 14, 14, 0); the ECO's
-       whole route 7,795, 1,654, 1,322, 72 after four
-     - 18,543 after the tree
-     - 2,889 after the tree
+       whole route 7,795, 1,654, 1,322, 72, 9, 9, 0
+     - 18,619 (final, as run 29)
+     - 2,897 (final, as run 29)
    * - 43
      - reseq rebuilt from an empty build folder on a new build machine (8 threads)
      - c6edfe3
