@@ -3,8 +3,9 @@ Sixth pass: the partitions rebuilt from committed files on a new build machine, 
 
 Runs 42 and 43. The RTL did not change. The build folder of the earlier
 passes was gone with its machine, so every result of runs 29, 34 and 41 had
-to be made again from the committed files. The top was not built in this
-pass: its partitions' views were not ready in time (below).
+to be made again from the committed files. ``flow_slice`` reached its GDS
+and views; the ``reseq``'s route was still running when this record was
+written, and the top, which reads both partitions' views, was not built.
 
 The partitions from an empty build folder (runs 42 and 43)
 -----------------------------------------------------------
