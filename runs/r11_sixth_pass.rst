@@ -4,8 +4,8 @@ Sixth pass: the partitions rebuilt from committed files on a new build machine, 
 Runs 42 and 43. The RTL did not change. The build folder of the earlier
 passes was gone with its machine, so every result of runs 29, 34 and 41 had
 to be made again from the committed files. ``flow_slice`` reached its GDS
-and views; the ``reseq``'s route was still running when this record was
-written, and the top, which reads both partitions' views, was not built.
+and views and was signed off again; the ``reseq``'s route ended as run 34's
+did, and its later stages were still running when this record was written, and the top, which reads both partitions' views, was not built.
 
 The partitions from an empty build folder (runs 42 and 43)
 -----------------------------------------------------------
@@ -17,8 +17,8 @@ NUM_CORES=4``. Every figure read so far equals the earlier run's:
 - ``reseq`` (run 43, against run 34): after the tree setup +25.6 ps and
   hold +29.1 ps at SS, clock skew 26.3 ps; the global route's repair put
   85 slew buffers on 45 nets; the detailed route's markers by iteration
-  were 30,108, 14,219, 13,605, 3,711, 1,541, 901, 694, 574, 429, 351, as in
-  run 34.
+  were 30,108, 14,219, 13,605, 3,711, 1,541, 901, 694, 574, 429, 351, 193,
+  79, 32, 31, 31, as in run 34: the same 31 markers at the cut.
 - ``flow_slice`` (run 42, against run 29): after the tree setup +31.1 ps
   and hold +24.9 ps at SS, skew 28.8 ps, 18,543 cells, SLVT 20.4%, hold
   buffers 5.0% of the cell area; detailed route 7,766, 1,686, 1,279, 100,
@@ -27,7 +27,11 @@ NUM_CORES=4``. Every figure read so far equals the earlier run's:
   and drew the whole route again: 7,795, 1,654, 1,322, 72, 9, 9, 0. Its
   final report gives setup +50.4 ps at SS, hold +3.7 ps at FF, 18,619
   cells, 2,897 um2, SLVT 20.3% and hold buffers 5.1% of the cell area, the
-  cells, area and shares of run 29.
+  cells, area and shares of run 29. ``make signoff-flow_slice`` (at
+  77c9323) ended in SIGNOFF PASS with 27 checks passed, in 19 minutes with
+  6 jobs; its recorded figures (setup +47.4 ps, hold +5.7 ps, 2,897.2 um2,
+  205,460 um of wire, 24.24 mW) are run 29's, so ``runs/signoff.csv`` did
+  not change.
 
 This machine took 20 to 30 minutes for each detailed route iteration of the
 ``reseq`` with 8 threads, and 26 to 44 minutes for the first ones of

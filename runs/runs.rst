@@ -507,27 +507,28 @@ repository that the run read; a run on a scratch copy says what it changed.
      - 4,345 (final)
    * - 42
      - flow_slice rebuilt from an empty build folder on a new build machine (4 threads)
-     - c6edfe3
-     - GDS and views; ``signoff run`` not finished when this row was written
-     - +31.1 after the tree; +48.6 routed (the ECO's extraction); +50.4 in the final report
+     - c6edfe3 (synthesis to views), 77c9323 (sign-off, ``make signoff-flow_slice``)
+     - GDS, views and a whole ``signoff run``: SIGNOFF PASS, 27 passed
+     - +31.1 after the tree; +48.6 routed (the ECO's extraction); +50.4 in the final report;
+       +47.4 (sign-off, as run 29)
      - 0
      - +24.9 at SS after the tree; +17.8 at SS and +6.5 at FF routed; +3.7 at FF in the final
-       report
+       report; +5.7 at FF (sign-off, as run 29)
      - 0 (241,112 um)
      - 0 router markers after 8 iterations (7,766, 1,686, 1,279, 100, 19, 14, 14, 0); the ECO's
-       whole route 7,795, 1,654, 1,322, 72, 9, 9, 0
+       whole route 7,795, 1,654, 1,322, 72, 9, 9, 0; sign-off 0 router, 0 drc
      - 18,619 (final, as run 29)
      - 2,897 (final, as run 29)
    * - 43
      - reseq rebuilt from an empty build folder on a new build machine (8 threads)
      - c6edfe3
-     - detailed route; not finished when this row was written
+     - detailed route (ECO, final and views not finished when this row was written)
      - +25.6 after the tree (run 34: +25.6)
      - 0
      - +29.1 at SS after the tree
      - 0 (M2 60.0%, M4 57.2% of the tracks, 383,856 um, as in run 34)
-     - 30,108, 14,219, 13,605, 3,711, 1,541, 901, 694, 574, 429, 351 markers after ten
-       iterations, as in run 34
+     - 31 router markers after 14 iterations (30,108, 14,219, 13,605, 3,711, 1,541, 901, 694,
+       574, 429, 351, 193, 79, 32, 31, 31), as in run 34
      - not read
      - not read
 
