@@ -3,9 +3,10 @@ Sixth pass: the partitions rebuilt from committed files on a new build machine, 
 
 Runs 42 and 43. The RTL did not change. The build folder of the earlier
 passes was gone with its machine, so every result of runs 29, 34 and 41 had
-to be made again from the committed files. ``flow_slice`` reached its GDS
-and views and was signed off again; the ``reseq``'s route ended as run 34's
-did, and its later stages were still running when this record was written, and the top, which reads both partitions' views, was not built.
+to be made again from the committed files. ``flow_slice`` and the
+``reseq`` reached their GDS and their sign-off again, with the figures of
+runs 29 and 34; the top, which reads both partitions' views, could not be
+built after them in the time left.
 
 The partitions from an empty build folder (runs 42 and 43)
 -----------------------------------------------------------
@@ -18,7 +19,16 @@ NUM_CORES=4``. Every figure read so far equals the earlier run's:
   hold +29.1 ps at SS, clock skew 26.3 ps; the global route's repair put
   85 slew buffers on 45 nets; the detailed route's markers by iteration
   were 30,108, 14,219, 13,605, 3,711, 1,541, 901, 694, 574, 429, 351, 193,
-  79, 32, 31, 31, as in run 34: the same 31 markers at the cut.
+  79, 32, 31, 31, as in run 34: the same 31 markers at the cut. Its
+  report-only ECO, final and views followed: final report setup +8.3 ps
+  and hold +26.3 ps at SS, 25,779 cells, 3,580.2 um2, SLVT 15.7%, hold
+  buffers 4.4%, as run 34. ``make signoff-reseq`` (at b8d9295) ended in
+  SIGNOFF OPEN with 24 checks passed and routing, lvs and electrical open,
+  in 21 minutes with 8 jobs; its recorded figures are run 34's (setup
+  +6.1 ps, hold +5.7 ps), so ``runs/signoff.csv`` did not change. The lvs
+  check now lists the shorts as 5: VDD to ``net5184``, one chain from VSS
+  through ``_00316_`` and ``_15295_`` to ``net60``, and three signal
+  pairs, the 7 touching pairs of run 34's record.
 - ``flow_slice`` (run 42, against run 29): after the tree setup +31.1 ps
   and hold +24.9 ps at SS, skew 28.8 ps, 18,543 cells, SLVT 20.4%, hold
   buffers 5.0% of the cell area; detailed route 7,766, 1,686, 1,279, 100,
@@ -78,8 +88,8 @@ again.
 Next
 ----
 
-- Finish runs 42 and 43 (final, views, ``signoff run`` of each), then the
-  top on their views with the new margins, and its sign-off.
+- The top on runs 42 and 43's views with the new margins, its sign-off and
+  flat timing.
 - The incremental route after the ECO, measured to its end on a partition
   that changes one cell, then on the ``reseq``'s 31 markers and its slow
   pins.

@@ -521,16 +521,19 @@ repository that the run read; a run on a scratch copy says what it changed.
      - 2,897 (final, as run 29)
    * - 43
      - reseq rebuilt from an empty build folder on a new build machine (8 threads)
-     - c6edfe3
-     - detailed route (ECO, final and views not finished when this row was written)
-     - +25.6 after the tree (run 34: +25.6)
+     - c6edfe3 (synthesis to views), b8d9295 (sign-off, ``make signoff-reseq``)
+     - GDS, views and a whole ``signoff run``: SIGNOFF OPEN (routing, lvs, electrical), 24
+       passed, as run 34
+     - +25.6 after the tree (run 34: +25.6); +8.3 in the final report; +6.1 (sign-off, as run
+       34)
      - 0
-     - +29.1 at SS after the tree
+     - +29.1 at SS after the tree; +26.3 at SS in the final report; +5.7 at FF (sign-off, as run
+       34)
      - 0 (M2 60.0%, M4 57.2% of the tracks, 383,856 um, as in run 34)
      - 31 router markers after 14 iterations (30,108, 14,219, 13,605, 3,711, 1,541, 901, 694,
-       574, 429, 351, 193, 79, 32, 31, 31), as in run 34
-     - not read
-     - not read
+       574, 429, 351, 193, 79, 32, 31, 31), as in run 34; sign-off 0 drc
+     - 25,779 (final, as run 34)
+     - 3,580 (final, as run 34)
 
 Records of the runs that decided something:
 

@@ -45,9 +45,11 @@ row in `signoff/pending`. A sixth pass (runs 42 and 43,
 build folder on a new build machine: every figure read equals runs 29's
 and 34's. `flow_slice` (run 42) reached its GDS with run 29's cells, area
 and shares, and its `signoff run` again ended in SIGNOFF PASS with run 29's
-recorded figures; the `reseq`'s route (run 43) ended at run 34's 31
-markers, and its later stages and the top were not finished, so the
-figures below still come from runs 29, 34 and 41. The top's flow now
+recorded figures; the `reseq` (run 43) ended at run 34's 31 router markers
+and its `signoff run` in SIGNOFF OPEN with run 34's 24 passed checks and
+recorded figures. The top was not built on them, so the top's figures
+below still come from run 41, and the partitions' from runs 29 and 34,
+which runs 42 and 43 repeat. The top's flow now
 repairs setup to 20 ps and its ECO to 25 ps (for the three enables); no top
 has been built with that yet. Figures come from the runs that `runs/runs.rst`
 names: sign-off of `flow_slice` at fee7dae (its drc row removed as in
@@ -169,8 +171,8 @@ Open (rows in `signoff/pending`):
   make on run 34's `reseq` views while the `reseq`'s stamps were held (`make
   -o`), since run 40 had changed its ECO settings. The build folder of those
   runs is gone with its machine; the rebuild from committed files (runs 42
-  and 43) reproduced every figure that it read; `flow_slice` was signed
-  off again (run 42), the `reseq` had not reached its GDS and the top was
+  and 43) reproduced every figure that it read, to both partitions'
+  sign-off (`make signoff-flow_slice`, `make signoff-reseq`); the top was
   not built.
 - The top's new setup margins (20 ps in the flow, 25 ps in the ECO) are not
   yet proven on a built top: `fdr_top:slack` stays open.
