@@ -80,16 +80,28 @@ detailed router on the kept wires. On run 42's ``flow_slice`` database:
   after 18 minutes with 2 threads, beside the two other routes, it stood at
   30% of its first iteration with 62 markers.
 
-It was stopped there, to leave the cores to runs 42 and 43. Whether it ends
-with fewer markers than a whole new route, and how long its later
-iterations take, is not known; the flow keeps drawing the whole route
-again.
+It was stopped there, to leave the cores to runs 42 and 43, and run again
+from the start with 6 threads once ``flow_slice``'s sign-off had ended,
+beside the ``reseq``'s sign-off and the top's first stages. Against the
+stage's whole new route (run 42, 4 threads, beside the ``reseq``'s route)::
+
+    route            markers by iteration                    minutes by iteration        after the ECO (ps)
+    whole, run 42    7,795, 1,654, 1,322, 72, 9, 9, 0         29, 44, 37, 21, 10, 0.4, 10 setup +47.6 SS, hold +17.4 SS, +5.9 FF
+    kept wires       173, 142, 142, 10, 0                     20, 18, 7, 8, 3             setup +48.4 SS, hold +17.3 SS, +6.1 FF
+
+The route on the kept wires ended clean in five iterations and 56 minutes
+(205,405 um of wire by the router's count), with slack
+within a picosecond of the whole route's; each of its first iterations
+still visits the whole block. The two ran with different thread counts
+beside different loads, so the times compare only roughly. The kept-wire
+route was not signed off, and it is not on the main line of the flow: the
+flow keeps drawing the whole route again. On the ``reseq`` it has not been
+tried.
 
 Next
 ----
 
 - The top on runs 42 and 43's views with the new margins, its sign-off and
   flat timing.
-- The incremental route after the ECO, measured to its end on a partition
-  that changes one cell, then on the ``reseq``'s 31 markers and its slow
-  pins.
+- The route on kept wires after the ECO, tried on the ``reseq``'s 31
+  markers and with its slow pins repaired, then signed off.

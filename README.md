@@ -176,10 +176,11 @@ Open (rows in `signoff/pending`):
   not built.
 - The top's new setup margins (20 ps in the flow, 25 ps in the ECO) are not
   yet proven on a built top: `fdr_top:slack` stays open.
-- An ECO that keeps the routed wires and routes only what changed was tried
-  on `flow_slice` and stopped unfinished (`runs/r11_sixth_pass.rst`); the
-  ECO still draws a changed block's whole route again, which costs about as
-  long as the first route.
+- An ECO route that keeps the routed wires was tried on `flow_slice` (one
+  cell changed): clean in five iterations, slack within a picosecond of the
+  whole route's (`runs/r11_sixth_pass.rst`). It is not in the flow, which
+  still draws a changed block's whole route again, and it has not been
+  tried on the `reseq`.
 - The cell counts are 14% over the unique estimate; the locked planned cell
   figures are twice the specification's estimates (`signoff/pending`).
 - Two mutant survivors, argued unreachable at the ports in
