@@ -1,7 +1,7 @@
 Sixth pass: the partitions rebuilt from committed files on a new build machine, the top's setup margins
 ======================================================================================================
 
-Runs 42 and 43. The RTL did not change. The build folder of the earlier
+Runs 42 to 44. The RTL did not change. The build folder of the earlier
 passes was gone with its machine, so every result of runs 29, 34 and 41 had
 to be made again from the committed files. ``flow_slice`` and the
 ``reseq`` reached their GDS and their sign-off again, with the figures of
@@ -58,7 +58,10 @@ repaired by the ECO to its 10 ps target, read -0.3 ps on the ECO's own
 extraction after the route drawn again, and -6.3 ps in sign-off: 16 ps lost
 after the repair. The top's flow now repairs setup to 20 ps after the tree
 and at global route (``SETUP_SLACK_MARGIN``), and its ECO to 25 ps
-(``ECO_SETUP_MARGIN``). No top has been built with them.
+(``ECO_SETUP_MARGIN``). Run 44 started the top from synthesis on runs 42
+and 43's views with them (``make final-fdr_top NUM_CORES=8`` at effffdf);
+it passed placement and was left unfinished in its tree step, so no top
+has yet been routed or signed off with these margins.
 
 An incremental route after the ECO (trial, not taken)
 -----------------------------------------------------

@@ -534,6 +534,18 @@ repository that the run read; a run on a scratch copy says what it changed.
        574, 429, 351, 193, 79, 32, 31, 31), as in run 34; sign-off 0 drc
      - 25,779 (final, as run 34)
      - 3,580 (final, as run 34)
+   * - 44
+     - fdr_top from synthesis on runs 42 and 43's views, with setup repaired to 20 ps in the flow
+       and 25 ps in the ECO
+     - effffdf (the flow as at 801bc7e)
+     - placement; left unfinished in the tree step (no figures read)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - not read
 
 Records of the runs that decided something:
 
@@ -553,7 +565,7 @@ Records of the runs that decided something:
 - `Fifth pass: the top rebuilt on the reseq of run 34, its clock leaves, the reseq's ECO route
   <r10_fifth_pass.rst>`__ (runs 39 to 41)
 - `Sixth pass: the partitions rebuilt from committed files on a new build machine, the top's
-  setup margins <r11_sixth_pass.rst>`__ (runs 42 and 43)
+  setup margins <r11_sixth_pass.rst>`__ (runs 42 to 44)
 
 ``runs/signoff.csv`` holds the figures of each whole sign-off run, written by
 ``signoff run --record`` (``make signoff``).
