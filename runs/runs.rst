@@ -537,15 +537,33 @@ repository that the run read; a run on a scratch copy says what it changed.
    * - 44
      - fdr_top from synthesis on runs 42 and 43's views, with setup repaired to 20 ps in the flow
        and 25 ps in the ECO
-     - effffdf (the flow as at 801bc7e)
-     - placement; left unfinished in the tree step (no figures read)
-     - not read
-     - not read
-     - not read
-     - not run
-     - not run
-     - not read
-     - not read
+     - effffdf (synthesis to placement), 6bfa822 (tree onwards; the flow as at 801bc7e)
+     - detailed route; its ECO's whole route was still running at the end of the records
+     - -58.0 after the tree (as run 41); +11.0 at global route (run 41: -21.0); -2.5 routed (run
+       41: -41.3)
+     - -231.1 after the tree
+     - +12.5 at SS and +8.6 at FF after the tree; +10.4 at SS and +9.7 at FF at global route;
+       +6.7 at SS and -3.6 at FF routed
+     - 0 (8.6% of the tracks, 456,411 um)
+     - 0 router markers (7,570, 969, 401, 16, 0)
+     - 31,495 after the tree
+     - 4,182 after the tree
+   * - 45
+     - reseq: run 43's routed database through the ECO with slew repaired 20% and hold 5 ps inside
+       the limits, routed again on the kept wires (a branch of the flow, 6 threads)
+     - cbb35b8 on the branch ``eco-incr`` (the flow as at 801bc7e, with the ECO's extraction in
+       its own session and ``ECO_ROUTE_INCREMENTAL``)
+     - GDS, views and a whole ``signoff run`` (not recorded): SIGNOFF OPEN (routing, lvs,
+       electrical), 25 passed
+     - +6.2 routed, +6.9 after the ECO; +8.5 in the route stage report
+     - 0
+     - +25.9 at SS and +5.5 at FF after the ECO
+     - not rerun (run 43's global route)
+     - 22 router markers after the ECO's route (3,908, 1,060, 886, 333, 168, 121, 128, 122, 116,
+       107, 87, 67, 26, 22, 22; run 43: 31); sign-off 0 drc, 4 shorts, 12 slow pins (worst 347.9
+       ps; run 43: 58, 393 ps)
+     - 25,826
+     - 3,585
 
 Records of the runs that decided something:
 
@@ -566,6 +584,8 @@ Records of the runs that decided something:
   <r10_fifth_pass.rst>`__ (runs 39 to 41)
 - `Sixth pass: the partitions rebuilt from committed files on a new build machine, the top's
   setup margins <r11_sixth_pass.rst>`__ (runs 42 to 44)
+- `Seventh pass: the top's tree and route with the new setup margins, the reseq's ECO route on
+  kept wires <r12_seventh_pass.rst>`__ (runs 44 and 45)
 
 ``runs/signoff.csv`` holds the figures of each whole sign-off run, written by
 ``signoff run --record`` (``make signoff``).
