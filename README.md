@@ -47,11 +47,16 @@ and 34's. `flow_slice` (run 42) reached its GDS with run 29's cells, area
 and shares, and its `signoff run` again ended in SIGNOFF PASS with run 29's
 recorded figures; the `reseq` (run 43) ended at run 34's 31 router markers
 and its `signoff run` in SIGNOFF OPEN with run 34's 24 passed checks and
-recorded figures. The top was not built on them, so the top's figures
-below still come from run 41, and the partitions' from runs 29 and 34,
-which runs 42 and 43 repeat. The top's flow now
-repairs setup to 20 ps and its ECO to 25 ps (for the three enables); no top
-has been built with that yet. Figures come from the runs that `runs/runs.rst`
+recorded figures. The top's flow now repairs setup to 20 ps and its ECO
+to 25 ps (for the three enables). The seventh pass (runs 44 and 45,
+`runs/r12_seventh_pass.rst`) took the top on runs 42 and 43's views with
+these margins through its detailed route (0 markers, setup -2.5 ps at SS on
+its extracted route, run 41: -41.3 ps); its ECO, final and sign-off are not
+done, so the top's figures below still come from run 41, and the
+partitions' from runs 29 and 34, which runs 42 and 43 repeat. A trial of
+the `reseq`'s ECO with its slow pins repaired and routed on the kept wires
+(run 45, not in the flow) brought its markers from 31 to 22, its shorts
+from 5 to 4 and its slow pins from 58 to 12. Figures come from the runs that `runs/runs.rst`
 names: sign-off of `flow_slice` at fee7dae (its drc row removed as in
 120e205), of the `reseq` at af375c3 (run 34, recorded in 86997ba), of the
 top at ac51d4b (run 41, built at 94869d5; recorded in the commit after
@@ -172,15 +177,23 @@ Open (rows in `signoff/pending`):
   -o`), since run 40 had changed its ECO settings. The build folder of those
   runs is gone with its machine; the rebuild from committed files (runs 42
   and 43) reproduced every figure that it read, to both partitions'
-  sign-off (`make signoff-flow_slice`, `make signoff-reseq`); the top was
-  not built.
+  sign-off (`make signoff-flow_slice`, `make signoff-reseq`). The top on
+  their views (run 44) has reached its detailed route; its ECO, final and
+  sign-off are not done.
 - The top's new setup margins (20 ps in the flow, 25 ps in the ECO) are not
-  yet proven on a built top: `fdr_top:slack` stays open.
-- An ECO route that keeps the routed wires was tried on `flow_slice` (one
-  cell changed): clean in five iterations, slack within a picosecond of the
-  whole route's (`runs/r11_sixth_pass.rst`). It is not in the flow, which
-  still draws a changed block's whole route again, and it has not been
-  tried on the `reseq`.
+  yet proven by a sign-off: run 44 reads +11.0 ps at SS at global route
+  (run 41: -21.0) and -2.5 ps on its extracted route (run 41: -41.3), ahead
+  of its ECO (`runs/r12_seventh_pass.rst`). `fdr_top:slack` stays open.
+- An ECO route that keeps the routed wires (branch `eco-incr`, not in the
+  flow, which still draws a changed block's whole route again) was tried on
+  `flow_slice` (one cell changed: clean in five iterations, slack within a
+  picosecond of the whole route's) and on the `reseq` with its slow pins
+  repaired (run 45): 22 router markers where its route had 31, 4 shorts
+  where it had 5, 12 pins over the slew limit where it had 58, SIGNOFF OPEN
+  with 25 checks passed (`signoff run` not recorded). Fifteen of the 22
+  markers lie at the north-east corners of three window macros. Taking it
+  into the flow changes every level's ECO stage, and the top would be built
+  again from its floorplan.
 - The cell counts are 14% over the unique estimate; the locked planned cell
   figures are twice the specification's estimates (`signoff/pending`).
 - Two mutant survivors, argued unreachable at the ports in
