@@ -112,9 +112,14 @@ via stack at (63.2, 88.3) um, which the top's sign-off had counted as its
 two drc markers, is not among them.
 
 The slew repair leaves 12 pins over the limit where the ECO's own
-extraction had found 49 and repaired them with a 20% margin, so the kept
-wires of the repaired nets or the sign-off's own extraction still read
-slower than the repair's. This was not traced further.
+extraction had found 49 and repaired them with a 20% margin. All twelve are
+loads of one net, ``net7327``, driven by ``wire7329``, a buffer that this
+ECO inserted: OpenSTA on the final netlist and SPEF reads the same 347.9 ps
+at ``_23899_/A``, and the net has 13 loads and 36.8 fF on its routed wires.
+The net did not exist in the SPEF that the repair read, so its load came
+from the incremental global route's estimate (not read back in this run).
+A repair of the ECO's own new nets on their
+routed wires needs a second pass of repair and route.
 
 The branch is not on the main line of the flow. Taking it there changes
 every level's ECO stage, so ``flow_slice``'s ECO would be drawn again and
