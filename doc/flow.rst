@@ -509,8 +509,10 @@ top repairs slew 20% inside the limit, hold to 8 ps and setup to 25 ps,
 since the whole route after the repair redraws every wire (run 41: three
 clock gate enables repaired to 10 ps read -6.3 ps in sign-off). The top's
 flow repairs setup to 20 ps after the tree and at global route
-(``SETUP_SLACK_MARGIN``); no top has been built with these two margins yet
-(``runs/r11_sixth_pass.rst``). A level's clock
+(``SETUP_SLACK_MARGIN``). Run 44 carried these margins through the top's
+detailed route (+11.0 ps at SS at global route, -2.5 ps on the extracted
+route ahead of the ECO, ``runs/r12_seventh_pass.rst``), and no top with them
+has been signed off yet. A level's clock
 step on the extracted wires (``ECO_CLOCK_TCL``) can run ahead of the repair:
 the top's (``flow/fdr_top/eco_clock.tcl``) delays leaves more than 25 ps
 before ``clk``'s median, and partitions whose flip-flops (clock pin arrival
