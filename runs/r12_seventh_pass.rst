@@ -134,3 +134,8 @@ Next
   top, whose whole ECO route takes about as long as its first route).
 - The ``reseq``'s route at the window macros' north-east corners: the
   channel mouth above the macro row, where 15 of run 45's 22 markers lie.
+  The cells there are not crowded: in run 45's final database they fill 27
+  to 32% of the area 4 um either side of each corner up to y 39 um, against
+  61 to 71% from y 39 to 45 um and 55% in the crossbar band, so the markers
+  come from the wires that turn into the macros' pins at the top of their
+  pin edge and run along the macros' top edge.
