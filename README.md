@@ -60,7 +60,9 @@ from 5 to 4 and its slow pins from 58 to 12. Figures come from the runs that `ru
 names: sign-off of `flow_slice` at fee7dae (its drc row removed as in
 120e205), of the `reseq` at af375c3 (run 34, recorded in 86997ba), of the
 top at ac51d4b (run 41, built at 94869d5; recorded in the commit after
-it). The macros have typical views only, so every slack is an
+it), and of run 45's `reseq` at cbb35b8 on the branch `eco-incr` (not
+recorded in `runs/signoff.csv`); run 44's figures come from its stage
+logs and reports, made at 6bfa822. The macros have typical views only, so every slack is an
 estimate.
 
 ### RTL freeze
