@@ -8,7 +8,8 @@ CTS_INPUTS = $(LEVEL_INPUTS) flow/common/place.mk $(BACKEND_SETTINGS) \
              $(wildcard flow/$(1).mk)
 ROUTE_INPUTS = $(LEVEL_INPUTS) flow/common/place.mk $(BACKEND_SETTINGS) flow/lib/post_global_route.tcl flow/lib/pin_padding.tcl \
                $(wildcard flow/$(1)/global_route.tcl)
-ECO_INPUTS = $(LEVEL_INPUTS) $(BACKEND_SETTINGS) flow/lib/eco_route.tcl $(wildcard flow/$(1).mk) \
+ECO_INPUTS = $(LEVEL_INPUTS) $(BACKEND_SETTINGS) flow/lib/eco_extract.tcl flow/lib/eco_route.tcl \
+             $(wildcard flow/$(1).mk) \
              $(wildcard flow/$(1)/eco_clock.tcl) $(wildcard flow/$(1)/eco.mk)
 FINAL_INPUTS = $(LEVEL_INPUTS) $(BACKEND_SETTINGS) flow/lib/final_layer_rc.tcl flow/lib/final_names.tcl
 VIEWS_INPUTS = $(LEVEL_INPUTS) $(BACKEND_SETTINGS) flow/lib/write_views.tcl
@@ -104,7 +105,8 @@ $(call stamps,$(1))/route.done: $(call stamps,$(1))/cts.done $(call stamps,$(1))
 	touch $$@
 
 # ECO AND FILLERS
-# Repair on the extracted routed database (flow/lib/eco_route.tcl), then filler cells. Its report
+# Extraction of the routed database in a session of its own (flow/lib/eco_extract.tcl), repair on
+# its wires (flow/lib/eco_route.tcl), then filler cells. Its report
 # is the routed stage's. The detailed route's own database is kept as 5_2_route_drt.odb.
 .PHONY: eco-$(1) report-route-$(1)
 eco-$(1): $(call stamps,$(1))/eco.done
@@ -116,6 +118,10 @@ $(call stamps,$(1))/eco.done: $(call stamps,$(1))/route.done $(call stamps,$(1))
 	rm -f $(call results,$(1))/5_3_* $(call results,$(1))/5_route.odb $(call results,$(1))/5_route.sdc
 	test -s $(call results,$(1))/5_2_route_drt.odb || \
 	    cp $(call results,$(1))/5_2_route.odb $(call results,$(1))/5_2_route_drt.odb
+	rm -f $(call results,$(1))/5_2_route_drt.spef
+	$(call backend_orfs,$(1)) run RUN_SCRIPT=$(PROJECT_HOME)/flow/lib/eco_extract.tcl \
+	    RUN_LOG_NAME_STEM=5_2_eco_extract > /dev/null
+	test -s $(call results,$(1))/5_2_route_drt.spef
 	$(call backend_orfs,$(1)) run RUN_SCRIPT=$(PROJECT_HOME)/flow/lib/eco_route.tcl \
 	    RUN_LOG_NAME_STEM=5_2_eco $$(ECO_OVERRIDES_$(1)) > /dev/null
 	$(call backend_orfs,$(1)) do-5_3_fillcell do-5_route do-5_route.sdc

@@ -1,12 +1,19 @@
 # ECO AFTER DETAILED ROUTING
 # Slew, load and hold read on extracted wires differ from their estimates at global route (run 20:
 # five pins over the slew limit once routed). This step reads the detailed route's own database
-# (5_2_route_drt.odb), extracts it and repairs what is over a limit there, legalizing only the new
-# and resized cells, and writes 5_2_route.odb for the fillers. The router would not reroute a few
-# nets beside the routed ones in a new session (with the touched nets' wires destroyed it reported
-# 849,726 violations at 80% of its first pass, run 26), so a database that changed is routed again
-# whole from fresh guides. One that needs nothing is copied unchanged, because extraction drops
-# the router's patches (the first try lost them and sign-off counted 6,627 M2 area faults).
+# (5_2_route_drt.odb) with the SPEF that the stage's first session extracted from it
+# (flow/lib/eco_extract.tcl), repairs what is over a limit there, legalizing only the new and
+# resized cells, and writes 5_2_route.odb for the fillers. One that needs nothing is copied
+# unchanged.
+#
+# A database that changed is routed again in one of two ways. By default every wire is destroyed
+# and the whole block is routed again from fresh guides: run 26, whose session had extracted the
+# wires itself and lost the router's patches, reported 849,726 violations at 80% of its first
+# pass when only the touched nets' wires were destroyed. With ECO_ROUTE_INCREMENTAL = 1 the
+# routed wires stay, since this session no longer extracts them: only the nets whose pins changed
+# or moved lose theirs, and the detailed router routes them and repairs the markers that the
+# route left. If that route ends with more markers than the detailed route it started from, the
+# detailed route's database is kept and the repair is dropped (FLW 995).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_drt.odb 5_1_grt.sdc
 set block [ord::get_db_block]
@@ -47,7 +54,10 @@ proc report_slack { when } {
 }
 
 define_process_corner -ext_model_index 0 X
-extract_routed
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_drt.spef
+}
+constrain
 report_slack "routed"
 
 proc keep_routed { } {
@@ -126,20 +136,53 @@ foreach inst [$block getInsts] {
   incr changed
 }
 global_route -end_incremental
-if { $changed > 0 } {
-  foreach net [$block getNets] {
-    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
 utl::info FLW 993 "eco: $changed cells new, resized or moved"
 
-# DETAILED ROUTE
-if { $changed == 0 } {
+# Markers in a detailed router's report; a report that is missing or unreadable stops the stage.
+proc route_markers { report } {
+  if { ![file readable $report] } {
+    utl::error FLW 996 "eco: no detailed route report $report"
+  }
+  set stream [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+  return $count
+}
+
+set incremental [expr { [eco_setting ECO_ROUTE_INCREMENTAL] == 1 }]
+if { $incremental } {
+  set route_markers_before [route_markers $::env(REPORTS_DIR)/5_route_drc.rpt]
+  utl::info FLW 997 "eco: incremental route from $route_markers_before markers"
+}
+if { $changed == 0 && (!$incremental || $route_markers_before == 0) } {
   keep_routed
   exit
 }
+set destroyed 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getWire] == "NULL" } {
+    continue
+  }
+  if { $incremental } {
+    set touched 0
+    foreach iterm [$net getITerms] {
+      set name [[$iterm getInst] getName]
+      if { ![dict exists $before $name]
+           || [dict get $before $name] != [list [[$iterm getInst] getLocation] [[[$iterm getInst] getMaster] getName]] } {
+        set touched 1
+        break
+      }
+    }
+    if { !$touched } {
+      continue
+    }
+  }
+  odb::dbWire_destroy [$net getWire]
+  incr destroyed
+}
+utl::info FLW 998 "eco: wires of $destroyed nets destroyed"
+
+# DETAILED ROUTE
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1]
 if { [info exists ::env(OR_SEED)] } {
   lappend route_args -or_seed $::env(OR_SEED)
@@ -149,6 +192,15 @@ if { [info exists ::env(DETAILED_ROUTE_END_ITERATION)] && $::env(DETAILED_ROUTE_
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
 detailed_route {*}$route_args
+if { $incremental } {
+  set route_markers_after [route_markers $::env(REPORTS_DIR)/5_2_eco_drc.rpt]
+  if { $route_markers_after > $route_markers_before } {
+    utl::warn FLW 995 "eco: the incremental route ends with $route_markers_after markers,\
+      the detailed route had $route_markers_before: its database is kept, without the repair"
+    keep_routed
+    exit
+  }
+}
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 extract_routed
 report_slack "after eco"

@@ -1,0 +1,11 @@
+# ECO EXTRACTION
+# The ECO stage's first session (flow/backend.mk): it extracts the detailed route's own database
+# and writes the SPEF that the repair session (flow/lib/eco_route.tcl) reads. Extraction rewrites
+# the wires that it reads and drops the router's patches (a database written after it lost them,
+# and sign-off counted 6,627 M2 area faults), so the session that keeps the routed wires for an
+# incremental route does not extract them itself.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route_drt.odb 5_1_grt.sdc
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_route_drt.spef
