@@ -12,7 +12,10 @@
 # pass when only the touched nets' wires were destroyed. With ECO_ROUTE_INCREMENTAL = 1 the
 # routed wires stay, since this session no longer extracts them: only the nets whose pins changed
 # or moved lose theirs, and the detailed router routes them and repairs the markers that the
-# route left. If that route ends with more markers than the detailed route it started from, the
+# route left. The incremental global route already destroys the wires of the nets that the repair
+# touched (a moved cell of the reseq lost its five nets' wires at -end_incremental), so the loop
+# below found none left in the runs so far (FLW 998). It stays for a net that the global router
+# did not mark. If that route ends with more markers than the detailed route it started from, the
 # detailed route's database is kept and the repair is dropped (FLW 995).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_drt.odb 5_1_grt.sdc
@@ -180,7 +183,13 @@ foreach net [$block getNets] {
   odb::dbWire_destroy [$net getWire]
   incr destroyed
 }
-utl::info FLW 998 "eco: wires of $destroyed nets destroyed"
+set unrouted 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] == "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+    incr unrouted
+  }
+}
+utl::info FLW 998 "eco: wires of $destroyed nets destroyed, $unrouted nets without wires"
 
 # DETAILED ROUTE
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1]
