@@ -505,6 +505,65 @@ repository that the run read; a run on a scratch copy says what it changed.
        drc (the reseq's)
      - 33,334 (final)
      - 4,345 (final)
+   * - 42
+     - flow_slice rebuilt from an empty build folder on a new build machine (4 threads)
+     - c6edfe3 (synthesis to views), 77c9323 (sign-off, ``make signoff-flow_slice``)
+     - GDS, views and a whole ``signoff run``: SIGNOFF PASS, 27 passed
+     - +31.1 after the tree; +48.6 routed (the ECO's extraction); +50.4 in the final report;
+       +47.4 (sign-off, as run 29)
+     - 0
+     - +24.9 at SS after the tree; +17.8 at SS and +6.5 at FF routed; +3.7 at FF in the final
+       report; +5.7 at FF (sign-off, as run 29)
+     - 0 (241,112 um)
+     - 0 router markers after 8 iterations (7,766, 1,686, 1,279, 100, 19, 14, 14, 0); the ECO's
+       whole route 7,795, 1,654, 1,322, 72, 9, 9, 0; sign-off 0 router, 0 drc
+     - 18,619 (final, as run 29)
+     - 2,897 (final, as run 29)
+   * - 43
+     - reseq rebuilt from an empty build folder on a new build machine (8 threads)
+     - c6edfe3 (synthesis to views), b8d9295 (sign-off, ``make signoff-reseq``)
+     - GDS, views and a whole ``signoff run``: SIGNOFF OPEN (routing, lvs, electrical), 24
+       passed, as run 34
+     - +25.6 after the tree (run 34: +25.6); +8.3 in the final report; +6.1 (sign-off, as run
+       34)
+     - 0
+     - +29.1 at SS after the tree; +26.3 at SS in the final report; +5.7 at FF (sign-off, as run
+       34)
+     - 0 (M2 60.0%, M4 57.2% of the tracks, 383,856 um, as in run 34)
+     - 31 router markers after 14 iterations (30,108, 14,219, 13,605, 3,711, 1,541, 901, 694,
+       574, 429, 351, 193, 79, 32, 31, 31), as in run 34; sign-off 0 drc
+     - 25,779 (final, as run 34)
+     - 3,580 (final, as run 34)
+   * - 44
+     - fdr_top from synthesis on runs 42 and 43's views, with setup repaired to 20 ps in the flow
+       and 25 ps in the ECO
+     - effffdf (synthesis to placement), 6bfa822 (tree onwards; the flow as at 801bc7e)
+     - detailed route; its ECO's whole route was still running at the end of the records
+     - -58.0 after the tree (as run 41); +11.0 at global route (run 41: -21.0); -2.5 routed (run
+       41: -41.3)
+     - -231.1 after the tree
+     - +12.5 at SS and +8.6 at FF after the tree; +10.4 at SS and +9.7 at FF at global route;
+       +6.7 at SS and -3.6 at FF routed
+     - 0 (8.6% of the tracks, 456,411 um)
+     - 0 router markers (7,570, 969, 401, 16, 0)
+     - 31,495 after the tree
+     - 4,182 after the tree
+   * - 45
+     - reseq: run 43's routed database through the ECO with slew repaired 20% and hold 5 ps inside
+       the limits, routed again on the kept wires (a branch of the flow, 6 threads)
+     - cbb35b8 on the branch ``eco-incr`` (the flow as at 801bc7e, with the ECO's extraction in
+       its own session and ``ECO_ROUTE_INCREMENTAL``)
+     - GDS, views and a whole ``signoff run`` (not recorded): SIGNOFF OPEN (routing, lvs,
+       electrical), 25 passed
+     - +6.2 routed, +6.9 after the ECO; +8.5 in the route stage report
+     - 0
+     - +25.9 at SS and +5.5 at FF after the ECO
+     - not rerun (run 43's global route)
+     - 22 router markers after the ECO's route (3,908, 1,060, 886, 333, 168, 121, 128, 122, 116,
+       107, 87, 67, 26, 22, 22; run 43: 31); sign-off 0 drc, 4 shorts, 12 slow pins (worst 347.9
+       ps; run 43: 58, 393 ps)
+     - 25,826
+     - 3,585
 
 Records of the runs that decided something:
 
@@ -523,6 +582,10 @@ Records of the runs that decided something:
   <r09_fourth_pass.rst>`__ (runs 34 to 38)
 - `Fifth pass: the top rebuilt on the reseq of run 34, its clock leaves, the reseq's ECO route
   <r10_fifth_pass.rst>`__ (runs 39 to 41)
+- `Sixth pass: the partitions rebuilt from committed files on a new build machine, the top's
+  setup margins <r11_sixth_pass.rst>`__ (runs 42 to 44)
+- `Seventh pass: the top's tree and route with the new setup margins, the reseq's ECO route on
+  kept wires <r12_seventh_pass.rst>`__ (runs 44 and 45)
 
 ``runs/signoff.csv`` holds the figures of each whole sign-off run, written by
 ``signoff run --record`` (``make signoff``).
