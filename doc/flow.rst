@@ -497,9 +497,11 @@ x 60 to 82 um, y 62 to 84 um in global placement (``flow/reseq/relief.tcl``,
 64 iterations; the ``reseq`` cuts it at 14 (``DETAILED_ROUTE_END_ITERATION``),
 so that a route that stalls still ends with its database and marker report.
 
-The ECO stage (``flow/lib/eco_route.tcl``) runs in a session of its own on
-the detailed route's database (kept as ``5_2_route_drt.odb``). It extracts
-it, reads the SPEF at both corners (the top also at the typical one), reads
+The ECO stage runs on the detailed route's database (kept as
+``5_2_route_drt.odb``) in two sessions of its own. The first extracts it
+(``flow/lib/eco_extract.tcl``), since extraction drops the router's patches
+from the database that it reads. The second (``flow/lib/eco_route.tcl``)
+reads the SPEF at both corners (the top also at the typical one), reads
 the mode file again so that its port budgets are measured on the extracted
 clock tree, and repairs slew, load and hold, and setup where the level asks
 for it, legalizing only the new and resized cells (every other cell is
@@ -520,13 +522,15 @@ plus the mean latency of the partition's final report) come more than 10 ps
 before the top's register mean, inside an incremental global route of its
 own: in run 37 its new nets, made ahead of the ECO's incremental route, got
 no guides and 29 came out of the route without wires. The ``reseq``'s ECO
-(``flow/reseq/eco.mk``, read for that stage alone) only reports: run 40
-repaired its slow pins and drew its route again, which held at 53 to 72
-markers from the eighteenth iteration on, against the 31 of the route it
-replaced. The router would not reroute a few nets beside the
-routed ones in a new session, so a database that changed is routed again
-whole from fresh guides. One that needs nothing is copied unchanged, because
-extraction drops the router's patches. Every level is repaired this way;
+(``flow/reseq/eco.mk``, read for that stage alone) repairs its slow pins and
+routes on the kept wires (``ECO_ROUTE_INCREMENTAL``). The incremental global
+route destroys the wires of the nets that the repair touched, and the
+detailed router routes those and repairs the markers left around them. The
+route is kept only if it ends with no more markers than the one it started
+from (FLW 995). On run 43's route this gave 22 markers where there had been
+31 (run 45), where run 40's whole new route after the same repair had held
+at 53 to 72. Other levels still draw a changed database's whole route again
+from fresh guides, and copy one that needs nothing unchanged. Every level is repaired this way;
 up to run 28 the ``reseq`` and the top only reported, and kept 103 and 13
 slow pins once routed. Filler cells then close the rows. The final stage writes the
 database, netlist, DEF and SPEF, and merges the GDS, where the fake macros
