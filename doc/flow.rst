@@ -126,6 +126,14 @@ routing. Two rules keep its demand down.
   Read multiplexers placed beside the read pins had their wires cross the
   macro row. A hard blockage was tried and left cells too far from a legal
   site for the legalizer.
+- Each macro's 64 write mask inputs are tied high and two data inputs tied
+  low, one tie cell per pin, in the top third of its pin edge. Placed above
+  the macro row, those 528 tie cells sent as many wires down the channels,
+  where only M3 and M5 run north and south, and run 45's route kept 15 of
+  its 22 markers at the north-east corners of three window macros, on write
+  mask nets among others. Each tie cell of a macro pin now stands in the
+  channel level with its pin, on the first sites past the row halo
+  (``flow/reseq/global_place.tcl``).
 
 Macros
 ~~~~~~
@@ -501,7 +509,11 @@ The ECO stage runs on the detailed route's database (kept as
 ``5_2_route_drt.odb``) in two sessions of its own. The first extracts it
 (``flow/lib/eco_extract.tcl``), since extraction drops the router's patches
 from the database that it reads. The second (``flow/lib/eco_route.tcl``)
-reads the SPEF at both corners (the top also at the typical one), reads
+reads the SPEF at both corners (the top also at the typical one) over
+placement estimates, so that the nets that the repair makes get a wire load
+(read alone, the SPEF left them none: on run 45's ``reseq`` the 47 nets of
+the repair's buffers had 0.00 fF of wire each, and one of them came out of
+the route at 347.9 ps against the 320 ps slew limit), reads
 the mode file again so that its port budgets are measured on the extracted
 clock tree, and repairs slew, load and hold, and setup where the level asks
 for it, legalizing only the new and resized cells (every other cell is

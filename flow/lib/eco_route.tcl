@@ -57,6 +57,15 @@ proc report_slack { when } {
 }
 
 define_process_corner -ext_model_index 0 X
+# The extracted SPEF covers the nets of the route only. Read alone, it left every net that the
+# repair below creates with no wire at all: on the reseq of run 45, the 47 nets of the repair's
+# buffers were sized on their pins' load (0.00 fF of wire each), and one of them (net7327,
+# 13 loads) came out of the route at 36.8 fF and 347.9 ps against the 320 ps limit. With
+# placement estimates set first, the same repair on the same database gave its 51 new nets 0.30
+# to 20.24 fF of wire (median 9.54 fF), while the SPEF read over the estimates stands for every
+# net of the route: the routed slacks read the same either way (setup +6.2 ps, hold +26.3 ps at
+# SS; +220.8 ps and +5.7 ps at FF).
+estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_drt.spef
 }
