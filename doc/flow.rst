@@ -525,8 +525,9 @@ clock gate enables repaired to 10 ps read -6.3 ps in sign-off). The top's
 flow repairs setup to 20 ps after the tree and at global route
 (``SETUP_SLACK_MARGIN``). Run 44 carried these margins through the top's
 detailed route (+11.0 ps at SS at global route, -2.5 ps on the extracted
-route ahead of the ECO, ``runs/r12_seventh_pass.rst``), and no top with them
-has been signed off yet. A level's clock
+route ahead of the ECO, ``runs/r12_seventh_pass.rst``), +14.9 ps after the
+ECO, and its sign-off passes slack with +8.3 ps at SS on the first of the
+three enables (``runs/r13_eighth_pass.rst``). A level's clock
 step on the extracted wires (``ECO_CLOCK_TCL``) can run ahead of the repair:
 the top's (``flow/fdr_top/eco_clock.tcl``) delays leaves more than 25 ps
 before ``clk``'s median, and partitions whose flip-flops (clock pin arrival

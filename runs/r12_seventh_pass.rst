@@ -116,8 +116,9 @@ extraction had found 49 and repaired them with a 20% margin. All twelve are
 loads of one net, ``net7327``, driven by ``wire7329``, a buffer that this
 ECO inserted: OpenSTA on the final netlist and SPEF reads the same 347.9 ps
 at ``_23899_/A``, and the net has 13 loads and 36.8 fF on its routed wires.
-The net did not exist in the SPEF that the repair read, so its load came
-from the incremental global route's estimate (not read back in this run).
+The net did not exist in the SPEF that the repair read. (The eighth pass
+found that the repair saw no wire on it at all, 0.00 fF, rather than an
+estimate from the incremental global route: ``r13_eighth_pass.rst``.)
 A repair of the ECO's own new nets on their
 routed wires needs a second pass of repair and route.
 

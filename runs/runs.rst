@@ -537,17 +537,22 @@ repository that the run read; a run on a scratch copy says what it changed.
    * - 44
      - fdr_top from synthesis on runs 42 and 43's views, with setup repaired to 20 ps in the flow
        and 25 ps in the ECO
-     - effffdf (synthesis to placement), 6bfa822 (tree onwards; the flow as at 801bc7e)
-     - detailed route; its ECO's whole route was still running at the end of the records
+     - effffdf (synthesis to placement), 6bfa822 (tree to detailed route), 4a115ad (ECO onwards;
+       the flow as at 801bc7e)
+     - GDS and a whole ``signoff run --record``: SIGNOFF FAIL, 27 passed; slack failed only on
+       its pending row, removed after it (``--only slack``: PASS); drc and levels open on the
+       ``reseq``'s rows
      - -58.0 after the tree (as run 41); +11.0 at global route (run 41: -21.0); -2.5 routed (run
-       41: -41.3)
-     - -231.1 after the tree
+       41: -41.3); +14.9 after the ECO; +4.6 final; +8.3 in sign-off; flat -20.1
+     - -231.1 after the tree; 0 in sign-off
      - +12.5 at SS and +8.6 at FF after the tree; +10.4 at SS and +9.7 at FF at global route;
-       +6.7 at SS and -3.6 at FF routed
+       +6.7 at SS and -3.6 at FF routed; +10.4 at SS and +6.3 at FF after the ECO; +0.4 at FF
+       in sign-off and flat
      - 0 (8.6% of the tracks, 456,411 um)
-     - 0 router markers (7,570, 969, 401, 16, 0)
-     - 31,495 after the tree
-     - 4,182 after the tree
+     - 0 router markers (7,570, 969, 401, 16, 0; the ECO's whole route 7,777, 965, 434, 6, 4,
+       1, 1, 0); sign-off drc: the ``reseq``'s 2 markers
+     - 33,829 final
+     - 4,378 final
    * - 45
      - reseq: run 43's routed database through the ECO with slew repaired 20% and hold 5 ps inside
        the limits, routed again on the kept wires (a branch of the flow, 6 threads)
@@ -564,6 +569,31 @@ repository that the run read; a run on a scratch copy says what it changed.
        ps; run 43: 58, 393 ps)
      - 25,826
      - 3,585
+   * - 46
+     - reseq from placement with the tie cells of the window macro pins in the channels
+       (a branch of the flow, its own build folder, 6 threads)
+     - 05f07b0 on the branch ``eco-incr`` (merged in 853a018)
+     - detailed route, still running at the end of the records (26,260, 11,259, 11,579, 2,698
+       markers after iterations 0 to 3; run 43: 30,108, 14,219, 13,605, 3,711)
+     - +29.9 after the tree; +10.2 at global route (run 43: +0.4)
+     - 0
+     - +25.4 at SS after the tree; +28.6 at SS and +10.1 at FF at global route
+     - 0 (50.7% of the resources, 358,935 um; run 43: 54.1%, 383,856 um)
+     - not finished
+     - 25,628 after the tree
+     - 3,558 after the tree
+   * - 47
+     - flow_slice's ECO again on the merged flow (extraction in its own session, SPEF over
+       placement estimates), then ``signoff run --record``
+     - 853a018
+     - ECO, still running at the end of the records
+     - not yet
+     - not yet
+     - not yet
+     - run 42's
+     - not yet
+     - not yet
+     - not yet
 
 Records of the runs that decided something:
 
@@ -586,6 +616,8 @@ Records of the runs that decided something:
   setup margins <r11_sixth_pass.rst>`__ (runs 42 to 44)
 - `Seventh pass: the top's tree and route with the new setup margins, the reseq's ECO route on
   kept wires <r12_seventh_pass.rst>`__ (runs 44 and 45)
+- `Eighth pass: the top's ECO and sign-off, tie cells in the reseq's channels, wire loads in the
+  ECO <r13_eighth_pass.rst>`__ (runs 44, 46 and 47)
 
 ``runs/signoff.csv`` holds the figures of each whole sign-off run, written by
 ``signoff run --record`` (``make signoff``).
