@@ -23,47 +23,46 @@ the flow and floorplan notes (`doc/flow.rst`, `doc/floorplan_top.rst`).
 ## Status
 
 The design is **not signed off as a whole**. `flow_slice` is signed off:
-its whole `signoff run` ends in SIGNOFF PASS (run 29, 27 checks passed).
-The `reseq` (run 34) ends in SIGNOFF OPEN with 24 checks passed: its
-detailed route, cut at 14 iterations, keeps 31 router markers, which leave 7
-signal shorts, and 58 pins stay over the slew limit because its ECO only
-reports; grid, drc, slack, IR and the rest pass. Redrawing its whole route
-after the slew repair (run 40) stalled at 53 to 72 markers and was stopped.
-The fifth pass (runs 39 to 41, `runs/r10_fifth_pass.rst`) rebuilt the top
-from synthesis on run 34's `reseq` views, with new clock steps. The top (run
-41) ends in SIGNOFF FAIL with 26 checks passed: slack misses by 6.3 ps at SS
-on three clock gate enables fed from input ports (`disp_ready[2]` and two
-more, 12.6 ps in all; its pending row was written after the run); two drc
-markers lie in the `reseq`'s own unfinished route; levels waits for the
-`reseq`; macros failed only on its pending row, which is removed since.
-Hold (+0.2 ps at FF), electrical, clocks, routing, IR and lvs pass.
-Across the hierarchy the clock arrival now spreads 89.7 ps at SS and 66.4
-ps at FF (limit 100 ps; run 38: 128.3 and 110.3), and flat timing misses
-setup by 4.7 ps at SS on one configuration read path. Every failure is a
-row in `signoff/pending`. A sixth pass (runs 42 and 43,
-`runs/r11_sixth_pass.rst`) began rebuilding the partitions from an empty
-build folder on a new build machine: every figure read equals runs 29's
-and 34's. `flow_slice` (run 42) reached its GDS with run 29's cells, area
-and shares, and its `signoff run` again ended in SIGNOFF PASS with run 29's
-recorded figures; the `reseq` (run 43) ended at run 34's 31 router markers
-and its `signoff run` in SIGNOFF OPEN with run 34's 24 passed checks and
-recorded figures. The top's flow now repairs setup to 20 ps and its ECO
-to 25 ps (for the three enables). The seventh pass (runs 44 and 45,
-`runs/r12_seventh_pass.rst`) took the top on runs 42 and 43's views with
-these margins through its detailed route (0 markers, setup -2.5 ps at SS on
-its extracted route, run 41: -41.3 ps); its ECO, final and sign-off are not
-done, so the top's figures below still come from run 41, and the
-partitions' from runs 29 and 34, which runs 42 and 43 repeat. A trial of
-the `reseq`'s ECO with its slow pins repaired and routed on the kept wires
-(run 45, not in the flow) brought its markers from 31 to 22, its shorts
-from 5 to 4 and its slow pins from 58 to 12. Figures come from the runs that `runs/runs.rst`
-names: sign-off of `flow_slice` at fee7dae (its drc row removed as in
-120e205), of the `reseq` at af375c3 (run 34, recorded in 86997ba), of the
-top at ac51d4b (run 41, built at 94869d5; recorded in the commit after
-it), and of run 45's `reseq` at cbb35b8 on the branch `eco-incr` (not
-recorded in `runs/signoff.csv`); run 44's figures come from its stage
-logs and reports, made at 6bfa822. The macros have typical views only, so every slack is an
-estimate.
+its whole `signoff run` ends in SIGNOFF PASS (run 29, 27 checks passed,
+repeated by run 42 from committed files). The `reseq` (run 34, repeated by
+run 43) ends in SIGNOFF OPEN with 24 checks passed: its detailed route, cut
+at 14 iterations, keeps 31 router markers, which leave signal shorts, and 58
+pins stay over the slew limit because that flow's ECO only reported; grid,
+drc, slack, IR and the rest pass. The top (run 44, built on runs 42 and 43's
+views with setup repaired 20 ps inside the limit in the flow and 25 ps in
+the ECO) ends with slack passing: setup +8.3 ps at SS (run 41: -6.3 ps) and
+hold +0.4 ps at FF. Its recorded `signoff run` ended in SIGNOFF FAIL with 27
+checks passed, slack failing only on its own pending row, which is removed
+since (`signoff run --only slack`: PASS, 36 of 36 items); drc keeps two
+markers of the `reseq`'s own route and levels waits for the `reseq`, both
+under pending rows. Flat timing across the hierarchy on run 44 misses setup
+by 20.1 ps at SS on `u_slice3`'s `slice_busy` loop through the top, which
+the top's own analysis sees only through the slices' timing views; the fast
+corner passes (hold +0.4 ps), and the clock arrival spreads 81.0 ps at SS
+and 70.7 ps at FF (limit 100 ps). Every failure is a row in
+`signoff/pending`.
+
+The flow changed after these runs (853a018, `runs/r13_eighth_pass.rst`):
+the `reseq`'s 528 tie cells of window macro pins now stand in the channels
+beside their pins instead of above the macro row, the ECO reads its SPEF
+over placement estimates so that the nets its repair makes carry a wire
+load, and the `reseq`'s ECO repairs its slow pins and routes on the kept
+wires. Run 46 (the `reseq` from placement with the tie cells moved) cut
+the global route demand from 543,000 to 508,597 (M5 by 20%) with no
+overflow and setup +10.2 ps at global route (run 43: +0.4 ps), and its
+detailed route stood at 2,698 markers after four iterations (run 43:
+3,711); it was still routing when this was written. Run 47 (`flow_slice`'s
+ECO on the new flow, then its recorded sign-off) was running too. No
+level has been signed off on the flow at 853a018 yet, and the top needs
+building again on the new partitions.
+
+Figures come from the runs that `runs/runs.rst` names: sign-off of
+`flow_slice` at fee7dae (run 29; its drc row removed as in 120e205), of the
+`reseq` at af375c3 (run 34, recorded in 86997ba), of the top's run 44 at
+4a115ad (built from effffdf and 6bfa822 with the flow as at 801bc7e;
+recorded in 0938a5b), its flat timing on the same databases at 4a115ad, and run 46's stage
+figures at 05f07b0 on the branch `eco-incr`. The macros have typical views
+only, so every slack is an estimate.
 
 ### RTL freeze
 
@@ -91,20 +90,20 @@ the 36 um north band and the 15 um ECO margin above the `reseq`
 
 | target | specification | measured | source |
 |---|---|---|---|
-| throughput | 1 descriptor a cycle (1,000 per kcycle) | 1,000 per kcycle | signoff bench, runs 29, 34 and 41 |
-| latency, ingress to dispatch | at most 11 cycles | 9 | signoff bench, runs 29, 34 and 41 |
-| main clock, setup at SS | 1.176 ns, slack >= 0 | flow_slice +47.4 ps; reseq +6.1 ps; fdr_top -6.3 ps (three clock gate enables behind input ports); flat -4.7 ps (one endpoint) | sign-off, runs 29, 34, 41; `scripts/flat_timing.sh`, run 41 |
-| hold at FF | slack >= 0 | flow_slice +5.7 ps; reseq +5.7 ps; fdr_top +0.2 ps; flat +0.2 ps | sign-off, runs 29, 34, 41; `scripts/flat_timing.sh`, run 41 |
-| clock skew across the hierarchy | at most 100 ps | 89.7 ps at SS, 66.4 ps at FF | `scripts/flat_timing.sh`, run 41 |
-| clock-pin slew | at most 60 ps at typical | flow_slice 44.5 ps; reseq 28.5 ps; fdr_top 36.5 ps | sign-off, runs 29, 34, 41 |
-| SLVT share | at most 28% of cells | flow_slice 20.3%, reseq 15.7%, fdr_top 6.1% | final reports, runs 29, 34, 41 |
-| hold buffers | under 10% of cell area | flow_slice 5.1%, reseq 4.4%, fdr_top 9.0% | final reports, runs 29, 34, 41 |
+| throughput | 1 descriptor a cycle (1,000 per kcycle) | 1,000 per kcycle | signoff bench, runs 29, 34 and 44 |
+| latency, ingress to dispatch | at most 11 cycles | 9 | signoff bench, runs 29, 34 and 44 |
+| main clock, setup at SS | 1.176 ns, slack >= 0 | flow_slice +47.4 ps; reseq +6.1 ps; fdr_top +8.3 ps; flat -20.1 ps (`u_slice3`'s `slice_busy` loop) | sign-off, runs 29, 34, 44; `scripts/flat_timing.sh`, run 44 |
+| hold at FF | slack >= 0 | flow_slice +5.7 ps; reseq +5.7 ps; fdr_top +0.4 ps; flat +0.4 ps | sign-off, runs 29, 34, 44; `scripts/flat_timing.sh`, run 44 |
+| clock skew across the hierarchy | at most 100 ps | 81.0 ps at SS, 70.7 ps at FF | `scripts/flat_timing.sh`, run 44 |
+| clock-pin slew | at most 60 ps at typical | flow_slice 44.5 ps; reseq 28.5 ps; fdr_top 36.4 ps | sign-off, runs 29, 34, 44 |
+| SLVT share | at most 28% of cells | flow_slice 20.3%, reseq 15.7%, fdr_top 6.0% | final reports, runs 29, 34, 44 |
+| hold buffers | under 10% of cell area | flow_slice 5.1%, reseq 4.4%, fdr_top 9.8% | final reports, runs 29, 34, 44 |
 | partition start utilization | 56% | flow_slice 56.4%, reseq 56.7% | `scripts/check_floorplan.py`, runs 26, 27 |
 | channels between partitions | at most 10 um | 9.924 to 9.972 um | `scripts/check_floorplan.py`, run 28 |
-| static IR drop | 2% top, 1% each partition | flow_slice 0.382%; reseq 0.324%; fdr_top 1.73% VDD, 1.79% VSS | sign-off, runs 29, 34, 41; `scripts/check_ir_split.py`, run 33 |
-| cells | 53,000 unique, about 116,000 placed | 15,943 + 22,892 + 21,693 synthesized; 18,619 + 25,779 + 33,334 placed | sign-off and final reports, runs 29, 34, 41 |
-| coverage (lines, branches) | 90%, 90% | flow_slice 100%, 100%; reseq 98.9%, 98.1%; fdr_top 99.7%, 99.6% | sign-off, runs 29, 34, 41 |
-| mutants (all, control) | 85%, 70% | flow_slice 100%, 95%; reseq 100%, 100%; fdr_top 96.7%, 100% | sign-off, runs 29, 34, 41 |
+| static IR drop | 2% top, 1% each partition | flow_slice 0.382%; reseq 0.324%; fdr_top 1.73% VDD, 1.79% VSS | sign-off, runs 29, 34, 44; `scripts/check_ir_split.py`, run 33 |
+| cells | 53,000 unique, about 116,000 placed | 15,943 + 22,892 + 21,693 synthesized; 18,619 + 25,779 + 33,829 placed | sign-off and final reports, runs 29, 34, 44 |
+| coverage (lines, branches) | 90%, 90% | flow_slice 100%, 100%; reseq 98.9%, 98.1%; fdr_top 99.7%, 99.6% | sign-off, runs 29, 34, 44 |
+| mutants (all, control) | 85%, 70% | flow_slice 100%, 95%; reseq 100%, 100%; fdr_top 96.7%, 100% | sign-off, runs 29, 34, 44 |
 
 ## Closed and open
 
@@ -129,20 +128,23 @@ Closed:
 - The `reseq` (run 34): slack (+6.1 ps setup, +5.7 ps hold), drc, IR, clocks
   and the function checks pass; scan shift of its final netlist passes (8
   chains, 3,067 flip-flops).
-- The top (run 41, rebuilt from synthesis on run 34's `reseq` views): hold
-  at every corner, electrical (worst 310 ps against 320), clocks (pin slew
-  36.5 ps), routing (no marker), IR (1.73% and 1.79%), lvs and macros (the
-  `reseq`'s abstract in its database is its LEF) pass in sign-off. Its ECO
+- The top (run 44, on runs 42 and 43's views): slack (+8.3 ps setup at SS,
+  +0.4 ps hold at FF; the three clock gate enables behind input ports that
+  missed in run 41 carried over by the 20 ps setup margin of the flow and
+  the 25 ps of the ECO), electrical (worst 314.7 ps against 320), clocks
+  (pin slew 36.4 ps), routing (no marker), IR (1.73% and 1.79%), lvs and
+  macros pass in sign-off; 27 checks passed in the recorded run. Its ECO
   repairs slew, hold and setup inside margins, reads the typical corner, and
   reads the port budgets on the extracted wires.
-- Clock skew across the hierarchy (run 41, `scripts/flat_timing.sh`): 89.7
-  ps at SS and 66.4 ps at FF against 100 ps (run 38: 128.3 and 110.3). The
-  top's tree step now finds `axi_clk`'s ungated root, clones a slow leaf
+- Clock skew across the hierarchy (run 44, `scripts/flat_timing.sh`): 81.0
+  ps at SS and 70.7 ps at FF against 100 ps (run 38: 128.3 and 110.3). The
+  top's tree step finds `axi_clk`'s ungated root, clones a slow leaf
   once for each group of nearby pins, delays early leaves and hangs late
   ones on the net of their own tree that brings them nearest the median;
-  the ECO's clock step, set again, delays early leaves and early partitions
-  on the extracted route, inside an incremental route of its own so that
-  its new nets are routed (`runs/r10_fifth_pass.rst`).
+  the ECO's clock step delays early leaves and early partitions on the
+  extracted route, inside an incremental route of its own so that its new
+  nets are routed (`runs/r10_fifth_pass.rst`). Flat hold passes at both
+  corners and flat setup at FF.
 - The top's queue macros hung by measured arrival; its power grid (IR split
   holds, `scripts/check_ir_split.py`).
 - Project checks of the targets that `signoff` does not measure, each seen
@@ -150,52 +152,43 @@ Closed:
 
 Open (rows in `signoff/pending`):
 
-- `reseq`: its detailed route, cut at 14 iterations, keeps 31 router markers
-  (run 34; 429 and 445 in runs 27 and 31), 15 of them at x 40 to 60 um, y 70
-  to 80 um, and those leave 7 signal shorts. The crossbar's horizontal wires
-  fill the M2 and M4 tracks across the block's middle; holding back 30% of
-  M2 in global routing and a lower cell density at x 60 to 82 um moved the
-  peak west and brought the markers down, not to zero. 58 pins stay over the
-  slew limit at SS (worst 393 ps): its ECO reports only, since repairing them
-  and drawing the whole route again (run 40) stalled at 53 to 72 markers.
-- The top (run 41): setup misses by 6.3 ps at SS on three clock gate enables
-  fed from input ports (their budgets count from the registers' mean
-  arrival, the gates' clock pins lie about 300 ps earlier); two drc markers,
-  the `reseq`'s own (a clock wire over a VDD via stack, one of its 31 router
-  markers); levels waits for the `reseq`.
-- Flat timing (run 41): setup -4.7 ps at SS on one configuration read from a
-  `clk` register into the AXI slave's read data on `axi_clk` (the top's own
-  sign-off gives the same path +84.9 ps); hold passes flat at both corners,
-  by 0.2 ps at FF. The skew at SS now runs from `u_slice3`'s earliest
-  flip-flops (617.5 ps) to `axi_main_rst_q` (`rst_n` on `axi_clk`, 707.2
-  ps), which is placed beside the `rst_n` pin in the middle channel, 220 um
-  from the rest of its clock's tree.
+- `reseq`: its route of record (run 34, repeated by run 43), cut at 14
+  iterations, keeps 31 router markers, which leave signal shorts, and 58
+  pins stay over the slew limit at SS (worst 393 ps), since that flow's ECO
+  only reported. The route on kept wires after the slew repair (run 45)
+  brought these to 22 markers, 4 shorts and 12 slow pins; 15 of its markers
+  lay at the north-east corners of three window macros, where the channels
+  carried the wires of 528 tie cells placed above the macro row, and the 12
+  slow pins were the loads of one net that the repair made and sized with
+  no wire load. Both causes are changed in the flow at 853a018 (tie cells
+  in the channels, placement estimates under the ECO's SPEF), and run 46 on
+  it had not finished its route (`runs/r13_eighth_pass.rst`).
+- The top: two drc markers, the `reseq`'s own (a clock wire over a VDD via
+  stack, one of its 31 router markers of runs 34 and 43); levels waits for
+  the `reseq`.
+- Flat timing (run 44): setup -20.1 ps at SS on `u_slice3`'s `slice_busy`
+  loop, out of the slice through four top-level repeaters and a NOR2 and
+  back into the slice's write-buffer clock gate enable, whose clock arrives
+  196 ps before the launching register's (run 41: +7.0 ps; its -4.7 ps
+  configuration read no longer fails). The top's own sign-off reads the
+  slices as timing views and gives the top +8.3 ps, so its ECO does not
+  see this loop.
 - The ECO revision: with the completion ports moved east, its trial on run
   33's floorplan congests 3,036 gcells over the `reseq`'s west half and the
   north band west of it (2,249 on run 28's), with the margin above the
   `reseq` 92.9% used.
 - `make signoff` was not run as one command. The top's run 41 was made with
   make on run 34's `reseq` views while the `reseq`'s stamps were held (`make
-  -o`), since run 40 had changed its ECO settings. The build folder of those
-  runs is gone with its machine; the rebuild from committed files (runs 42
-  and 43) reproduced every figure that it read, to both partitions'
-  sign-off (`make signoff-flow_slice`, `make signoff-reseq`). The top on
-  their views (run 44) has reached its detailed route; its ECO, final and
-  sign-off are not done.
-- The top's new setup margins (20 ps in the flow, 25 ps in the ECO) are not
-  yet proven by a sign-off: run 44 reads +11.0 ps at SS at global route
-  (run 41: -21.0) and -2.5 ps on its extracted route (run 41: -41.3), ahead
-  of its ECO (`runs/r12_seventh_pass.rst`). `fdr_top:slack` stays open.
-- An ECO route that keeps the routed wires (branch `eco-incr`, not in the
-  flow, which still draws a changed block's whole route again) was tried on
-  `flow_slice` (one cell changed: clean in five iterations, slack within a
-  picosecond of the whole route's) and on the `reseq` with its slow pins
-  repaired (run 45): 22 router markers where its route had 31, 4 shorts
-  where it had 5, 12 pins over the slew limit where it had 58, SIGNOFF OPEN
-  with 25 checks passed (`signoff run` not recorded). Fifteen of the 22
-  markers lie at the north-east corners of three window macros. Taking it
-  into the flow changes every level's ECO stage, and the top would be built
-  again from its floorplan.
+  -o`); the rebuild from committed files (runs 42 and 43) reproduced every
+  figure that it read, to both partitions' sign-off, and the top's run 44
+  was made on their views from committed files. The flow at 853a018
+  changes every level's ECO stage and the `reseq` from placement: no level
+  has been signed off on it yet (runs 46 and 47 were running), and the top
+  must be built again on the new partitions. The ECO route on kept wires
+  (now the `reseq`'s) was tried on `flow_slice` with one cell changed
+  (clean in five iterations, slack within a picosecond of the whole
+  route's); `flow_slice` and the top still draw a changed block's whole
+  route again.
 - The cell counts are 14% over the unique estimate; the locked planned cell
   figures are twice the specification's estimates (`signoff/pending`).
 - Two mutant survivors, argued unreachable at the ports in
