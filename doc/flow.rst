@@ -565,7 +565,17 @@ without the case analysis on ``scan_en``, so that the views keep the scan
 arcs for the top's shift mode. With
 several corners loaded, every view gets the slow corner's clock-to-output,
 and with the driving cell every arc carries the clock port's driver, which
-hides about 25 ps of hold at the top. The views are
+hides about 25 ps of hold at the top. Every input pin of a Liberty view
+carries a slew limit of 256 ps, the cell libraries' 320 ps less 20% for the
+wire from the pin to the partition's first cell. ``write_timing_model``
+leaves the pins without one, so the top's repair and sign-off never limited
+the slew into a partition: on run 44 flat timing counted 294 input cells of
+the slices over 320 ps at SS (up to 693 ps) and 173 at FF, behind top wires
+that the top's sign-off passed. Read with the limit, the top's final
+database of run 44 shows 464 of the slices' input pins over 256 ps at SS.
+The views are computed with ideal input slews, so the top times a slow
+input as a sharp one and reads the delay of the partition's first cell
+short (run 44's ``slice_busy`` loop, ``runs/r13_eighth_pass.rst``). The views are
 ``PARTITION.lef`` and ``PARTITION_CORNER.lib`` in the results folder, where
 the top level looks for them.
 
@@ -633,7 +643,8 @@ check                           what it holds
                                 one sta session with every level's final netlist and SPEF
                                 (``read_spef -path`` for each partition instance), and the
                                 spread of clock arrival over every register of the
-                                hierarchy, at most 100 ps
+                                hierarchy, at most 100 ps, and every pin of the hierarchy
+                                over its library's slew limit, counted by level
 ``make eco-trial-fdr_top``      global route of the ECO revision's completion nets on the
                                 base floorplan, with its overflow and track use
 ==============================  ===========================================================

@@ -113,6 +113,6 @@ if [ "$status" -ne 0 ] || [ ! -s "$out/figures.txt" ]; then
 fi
 cat "$out/figures.txt"
 if ! grep -q '^verdict  *PASS$' "$out/figures.txt"; then
-  echo "flat_timing: $corner corner misses its slack or skew limit" >&2
+  echo "flat_timing: $corner corner misses its slack, skew or slew limit" >&2
   exit 2
 fi

@@ -370,6 +370,38 @@ if { [info exists means(clk)] && [info exists means(axi_clk)] } {
   figure clock_mean_difference_ps.clk_axi_clk [format %.1f [expr { $means(clk) - $means(axi_clk) }]]
 }
 
+# SLEW
+# Each level's sign-off checks the slew limits of its own cells, and the partitions' timing views
+# carried no limit on their input pins, so a slow wire from the top into a partition's first
+# cell was seen by neither (run 44: 294 such cells over 320 ps at SS, up to 693 ps). Every pin
+# over its library's limit is counted here by the level that holds it.
+set slew_report $report_dir/max_slew.rpt
+report_check_types -max_slew -violators -digits 1 > $slew_report
+foreach level $levels {
+  set slew_over($level) 0
+}
+set slew_pins 0
+set slew_worst 0.0
+set slew_stream [open $slew_report]
+while { [gets $slew_stream text] >= 0 } {
+  if { [regexp {^\s*$|^max slew$|^Pin\s+Limit\s+Slew\s+Slack$|^-+$} $text] } {
+    continue
+  }
+  if { ![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \(VIOLATED\)$} $text -> pin limit slew slack] } {
+    close $slew_stream
+    error "flat_timing: unread line in $slew_report: $text"
+  }
+  incr slew_pins
+  incr slew_over([level_of $pin])
+  set slew_worst [expr { max($slew_worst, $slew) }]
+}
+close $slew_stream
+figure max_slew_pins_over $slew_pins
+foreach level $levels {
+  figure max_slew_pins_over.$level $slew_over($level)
+}
+figure max_slew_worst_ps [format %.1f $slew_worst]
+
 # The two clocks exchange data every cycle, so skew across the hierarchy is the spread of
 # every register clock pin of both.
 lassign [spread $all_arrivals] count early late
@@ -378,7 +410,7 @@ set limit $::env(FLAT_SKEW_LIMIT)
 figure clock_skew_ps [format %.1f $skew]
 figure clock_skew_limit_ps $limit
 figure clock_skew_check [expr { $skew <= $limit ? "PASS" : "FAIL" }]
-figure verdict [expr { $skew <= $limit && $wns(setup) >= 0 && $wns(hold) >= 0 ? "PASS" : "FAIL" }]
+figure verdict [expr { $skew <= $limit && $wns(setup) >= 0 && $wns(hold) >= 0 && $slew_pins == 0 ? "PASS" : "FAIL" }]
 
 puts $stream ""
 dict for { clock pins } $macro_pins {

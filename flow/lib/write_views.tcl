@@ -23,8 +23,29 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 set design [[ord::get_db_block] getName]
-write_timing_model -library_name ${design}_$scene -cell_name $design \
-  $::env(VIEW_DIR)/${design}_$scene.lib
+set view $::env(VIEW_DIR)/${design}_$scene.lib
+write_timing_model -library_name ${design}_$scene -cell_name $design $view
+
+# INPUT SLEW LIMIT
+# write_timing_model gives the view's input pins no slew limit, so neither the top's repair nor
+# its sign-off limited the slew that reaches a partition's first cells: flat timing of the top's
+# run 44 read 294 cells at the slices' inputs over the 320 ps limit at SS, up to 693 ps, behind
+# top-level wires that the top's own sign-off passed. Every input pin of the view gets 256 ps,
+# the cell libraries' 320 ps less 20% for the wire inside the partition from the pin to its
+# first cell, which the view does not show.
+set view_input_slew 256
+set stream [open $view]
+set text [read $stream]
+close $stream
+set inputs [regsub -all {(\n(\s*)direction : input;)} $text "\\1\n\\2max_transition : $view_input_slew;" text]
+set pins [regexp -all {\n\s*pin\("[^"]*"\) \{\n\s*direction : input;} $text]
+if { $pins == 0 || $inputs < $pins } {
+  utl::error FLW 939 "views: $inputs input directions for $pins input pins in $view"
+}
+set stream [open $view w]
+puts -nonewline $stream $text
+close $stream
+utl::info FLW 948 "views: slew limit $view_input_slew ps on $inputs input pins and buses of $view"
 
 if { [info exists ::env(VIEW_LEF)] } {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
