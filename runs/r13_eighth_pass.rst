@@ -173,6 +173,44 @@ A detailed route continued on run 45's routed ``reseq`` (up to 40
 iterations, to see whether the iterations past the cut at 14 clear its 22
 markers) was stopped in its first iteration to give its threads to run 46.
 
+Slew into the partitions
+------------------------
+
+The top's analysis reads each partition as its Liberty view, and
+``write_timing_model`` writes the views' setup constraints at one input
+slew (the view's mode file has no driving cell) and gives their input pins
+no slew limit. Run 44's ``slice_busy`` loop enters ``u_slice3`` at
+``req_valid`` with 139 ps of slew, and in flat timing the slice's input
+buffer takes 138 ps behind it. A session on the top's final database (slow
+corner) read the slew at every input pin of the five partition instances:
+720 of 1,796 over 40 ps, 641 over 100 ps and 293 over 320 ps, the worst
+689.5 ps at ``u_slice3/req_key[24]``. A flat count of the pins over their
+library's limit, added to ``flow/lib/flat_timing.tcl`` (run on the same
+databases with ``scripts/flat_timing.sh``, not through make), confirms them
+at the first cells inside the slices::
+
+    corner  pins over   fdr_top  u_slice0  u_slice1  u_slice2  u_slice3  u_reseq  worst
+    SS      352         0        33        42        105       114       58       693.4 ps
+    FF      173         0        19        10        53        91        0        625.4 ps
+
+The ``reseq``'s 58 at SS are its own slow pins (``reseq:electrical``); the
+others are hold and input buffers at the slices' request inputs
+(``u_slice3/hold3174/A`` on ``req_key[24]`` the worst), which no sign-off
+of either level limits. The views' input pins now carry a 256 ps limit
+(``flow/lib/write_views.tcl``); read with it, the same top database shows
+464 of the slices' input pins over the limit, so the top's repair and its
+sign-off's electrical check see them from its next build on.
+
+A ``make flat-timing-slow`` started to take these figures ran the
+``flow_slice`` ECO stage of the merged flow, since the target depends on
+every level's stamps, in the same build folder as run 47's make. It was
+stopped after 30 minutes in its own ECO route, and a ``make
+flat-timing-fast`` behind it within seconds. Between them they cleared the
+stage's filler outputs, which run 47 writes after its route anyway, and
+the extracted SPEF of the routed database, which run 47's ECO session had
+read at its start; that session went on. Its log ``5_2_eco.log`` was truncated by the
+second session's, so run 47's repair figures are read from its reports.
+
 The flow on the main line (run 47)
 ----------------------------------
 
@@ -190,4 +228,5 @@ Next
 
 - Run 46 through its ECO, final, views and sign-off; run 47's sign-off.
 - The top rebuilt on both.
-- ``u_slice3``'s ``slice_busy`` loop in flat timing (-20.1 ps at SS).
+- ``u_slice3``'s ``slice_busy`` loop in flat timing (-20.1 ps at SS), and the
+  slices' input slews, on the top built with the views' input limit.

@@ -37,12 +37,19 @@ since (`signoff run --only slack`: PASS, 36 of 36 items); drc keeps two
 markers of the `reseq`'s own route and levels waits for the `reseq`, both
 under pending rows. Flat timing across the hierarchy on run 44 misses setup
 by 20.1 ps at SS on `u_slice3`'s `slice_busy` loop through the top, which
-the top's own analysis sees only through the slices' timing views; the fast
-corner passes (hold +0.4 ps), and the clock arrival spreads 81.0 ps at SS
-and 70.7 ps at FF (limit 100 ps). Every failure is a row in
+the top's own analysis sees only through the slices' timing views; hold
+holds flat at both corners (+0.4 ps at FF), and the clock arrival spreads
+81.0 ps at SS and 70.7 ps at FF (limit 100 ps). A flat count of slew limits,
+added to the flat timing after the run, finds 352 pins over the 320 ps
+limit at SS (up to 693 ps) and 173 at FF: the `reseq`'s own 58 at SS and,
+at both corners, input cells of the slices behind top-level wires that
+neither level's sign-off limited, because the partitions' timing views had
+no slew limit on their input pins. They have one now (256 ps), which the
+top's next build will repair to. Every failure is a row in
 `signoff/pending`.
 
-The flow changed after these runs (853a018, `runs/r13_eighth_pass.rst`):
+The flow changed after these runs (853a018 and b6734fb, `runs/r13_eighth_pass.rst`):
+the partitions' views carry the input slew limit, and
 the `reseq`'s 528 tie cells of window macro pins now stand in the channels
 beside their pins instead of above the macro row, the ECO reads its SPEF
 over placement estimates so that the nets its repair makes carry a wire
@@ -53,7 +60,7 @@ overflow and setup +10.2 ps at global route (run 43: +0.4 ps), and its
 detailed route stood at 2,698 markers after four iterations (run 43:
 3,711); it was still routing when this was written. Run 47 (`flow_slice`'s
 ECO on the new flow, then its recorded sign-off) was running too. No
-level has been signed off on the flow at 853a018 yet, and the top needs
+level has been signed off on the flow since 853a018 yet, and the top needs
 building again on the new partitions.
 
 Figures come from the runs that `runs/runs.rst` names: sign-off of
@@ -172,7 +179,11 @@ Open (rows in `signoff/pending`):
   196 ps before the launching register's (run 41: +7.0 ps; its -4.7 ps
   configuration read no longer fails). The top's own sign-off reads the
   slices as timing views and gives the top +8.3 ps, so its ECO does not
-  see this loop.
+  see this loop. Flat slew (counted since b6734fb): 352 pins over the limit
+  at SS (58 in the `reseq`, 294 input cells of the slices, worst 693.4 ps)
+  and 173 at FF (625.4 ps), all at the slices' inputs but the `reseq`'s;
+  the views now limit their input pins to 256 ps, and no top has been
+  built with that yet.
 - The ECO revision: with the completion ports moved east, its trial on run
   33's floorplan congests 3,036 gcells over the `reseq`'s west half and the
   north band west of it (2,249 on run 28's), with the margin above the
