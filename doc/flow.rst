@@ -655,6 +655,12 @@ in ``tests/cases/`` and ``tests/scan_shift/``. ``make check-tests`` runs
 those cases and is part of CI. A miss of an own check goes into
 ``signoff/pending`` under a key without a colon, with its figure and cause.
 
+``make flat-timing-slow`` and ``make flat-timing-fast`` depend on every
+level's final stage, so they first rebuild whatever is out of date; on a
+build folder whose stamps no longer match the files (a flow change after
+the last build), call ``scripts/flat_timing.sh slow`` or ``fast``
+directly, and never beside another make in the same build folder.
+
 The flat timing reads the top's ``func.sdc`` in plain sta. There the port
 delays hang on the mean arrival of every register of the hierarchy, where
 the top's own runs take its own registers only, so port paths in the flat
