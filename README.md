@@ -222,10 +222,10 @@ Open (rows in `signoff/pending`):
     make check-tests             # the project checks on their bad and good inputs
     make model                   # the Murphi models (outside CI; needs rumur)
 
-CI (`.ci/run`) in a fresh clone of cbfe1dc with an empty HOME passed every
-step (10 passed, 0 failed), in about 26 minutes beside the top's ECO route
-(about 4.5 minutes alone, at 7006957). The commits after it change records
-and documents only.
+CI (`.ci/run`) in a fresh clone of 0400f39 with an empty HOME passed every
+step (10 passed, 0 failed), in about 25 minutes beside the `reseq`'s and
+`flow_slice`'s routes (about 4.5 minutes alone, at 7006957). The commits
+after it change records and documents only.
 
 `build/` is a scratch folder (a link to a cache folder on the build machine);
 everything in it is rebuilt from committed files.
