@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
-# Usage: tests/run_check_tests.sh [ir] [floorplan]   (both when none is named)
+# Usage: tests/run_check_tests.sh [ir] [floorplan] [flatslew]   (all when none is named)
 # Generated databases go to CHECK_TESTS_DIR, by default build/check_tests.
 set -u
 cd "$(dirname "$0")/.."
 
-groups=${*:-ir floorplan}
+groups=${*:-ir floorplan flatslew}
 out=${CHECK_TESTS_DIR:-build/check_tests}
 cases=tests/cases
 passed=0
@@ -83,6 +83,22 @@ if [[ " $groups " == *" floorplan "* ]]; then
     --config $cases/fdr_top_routing_m8.mk
   expect floorplan/missing_database fail "not found" \
     $floorplan --block fdr_top --db $databases/absent.odb --floorplan $databases/top_good_floorplan.odb
+fi
+
+# FLAT SLEW COUNT
+# The reader of the slew report in flow/lib/flat_timing.tcl, on written reports.
+if [[ " $groups " == *" flatslew "* ]]; then
+  count() {
+    SLEW_REPORT=$1 sta -no_init -no_splash -exit tests/flat_slew/count.tcl
+  }
+  expect flatslew/over pass "flat slew: 3 pins over, worst 625.4 ps, fdr_top 1, u_slice0 1, u_reseq 1" \
+    count $cases/flat_slew_over.rpt
+  expect flatslew/none pass "flat slew: 0 pins over" \
+    count $cases/flat_slew_none.rpt
+  expect flatslew/unread_line fail "unread line in $cases/flat_slew_unread.rpt" \
+    count $cases/flat_slew_unread.rpt
+  expect flatslew/missing_report fail "couldn't open" \
+    count $out/absent/max_slew.rpt
 fi
 
 echo "$passed passed, $failed failed"

@@ -377,30 +377,14 @@ if { [info exists means(clk)] && [info exists means(axi_clk)] } {
 # over its library's limit is counted here by the level that holds it.
 set slew_report $report_dir/max_slew.rpt
 report_check_types -max_slew -violators -digits 1 > $slew_report
-foreach level $levels {
-  set slew_over($level) 0
-}
-set slew_pins 0
-set slew_worst 0.0
-set slew_stream [open $slew_report]
-while { [gets $slew_stream text] >= 0 } {
-  if { [regexp {^\s*$|^max slew$|^Pin\s+Limit\s+Slew\s+Slack$|^-+$} $text] } {
-    continue
-  }
-  if { ![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \(VIOLATED\)$} $text -> pin limit slew slack] } {
-    close $slew_stream
-    error "flat_timing: unread line in $slew_report: $text"
-  }
-  incr slew_pins
-  incr slew_over([level_of $pin])
-  set slew_worst [expr { max($slew_worst, $slew) }]
-}
-close $slew_stream
+source [file join [file dirname [file normalize [info script]]] slew_count.tcl]
+set slew_counts [count_slew_report $slew_report $levels]
+set slew_pins [dict get $slew_counts pins]
 figure max_slew_pins_over $slew_pins
 foreach level $levels {
-  figure max_slew_pins_over.$level $slew_over($level)
+  figure max_slew_pins_over.$level [dict get $slew_counts over $level]
 }
-figure max_slew_worst_ps [format %.1f $slew_worst]
+figure max_slew_worst_ps [format %.1f [dict get $slew_counts worst]]
 
 # The two clocks exchange data every cycle, so skew across the hierarchy is the spread of
 # every register clock pin of both.
