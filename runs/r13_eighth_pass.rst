@@ -142,8 +142,10 @@ runs) took the ``reseq`` from placement:
      - +0.4 / +29.0 / +7.9 ps
      - +10.2 / +28.6 / +10.1 ps
    * - detailed route markers by iteration
-     - 30,108, 14,219, 13,605, 3,711, 1,541, ...
-     - 26,260, 11,259, 11,579, 2,698, ... (running)
+     - 30,108, 14,219, 13,605, 3,711, 1,541, 901, 694, 574, 429, 351, then 193, 79, 32,
+       31, 31
+     - 26,260, 11,259, 11,579, 2,698, 1,222, 520, 375, 271, 205, 124 (iterations 0 to 9;
+       running)
 
 Both global routes end with no overflow. The detailed route was still
 running when these records were written, at 31 to 39 minutes an
@@ -218,15 +220,27 @@ The branch ``eco-incr`` was merged (853a018): the ECO extracts in a session
 of its own, reads its SPEF over placement estimates, the ``reseq``'s ECO
 repairs its slow pins and routes on the kept wires, and the ``reseq``'s tie
 cells stand in the channels. This changes every level's ECO stage, so
-``flow_slice``'s ECO runs again (run 47, ``make final-flow_slice
+``flow_slice``'s ECO ran again (run 47, ``make final-flow_slice
 NUM_CORES=8`` at 853a018, then ``signoff run signoff/flow_slice.toml
---record``), and the top needs building again on the new partitions. Run
-47 was running when these records were written.
+--record`` at ca19fce). Its repair was run 42's (one slew pin, one buffer),
+the slacks after the ECO read the same to a tenth of a picosecond (setup
++47.6 ps, hold +17.4 ps at SS, +5.9 ps at FF), and the whole route ended
+with no marker::
+
+    SIGNOFF PASS flow_slice: 27 passed
+    figures: ... cell_area_um2=2897.4 ... setup_slack_ns=0.047397 hold_slack_ns=0.005723
+
+Its final report gives 18,619 cells, 20.3% SLVT and hold buffers at 5.1%
+of the cell area, as run 29. ``make views-flow_slice`` then wrote its three
+views with the 256 ps limit on each of their 156 input pins and buses
+(FLW 948). The top needs building again on the new partitions.
 
 Next
 ----
 
-- Run 46 through its ECO, final, views and sign-off; run 47's sign-off.
+- Run 46 through its ECO, final, views and sign-off (a waiting script runs
+  ``signoff run signoff/reseq.toml --out build/signoff/reseq46`` in the
+  branch's build folder after its make, not recorded).
 - The top rebuilt on both.
 - ``u_slice3``'s ``slice_busy`` loop in flat timing (-20.1 ps at SS), and the
   slices' input slews, on the top built with the views' input limit.

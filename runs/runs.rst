@@ -584,16 +584,28 @@ repository that the run read; a run on a scratch copy says what it changed.
      - 3,558 after the tree
    * - 47
      - flow_slice's ECO again on the merged flow (extraction in its own session, SPEF over
-       placement estimates), then ``signoff run --record``
-     - 853a018
-     - ECO, still running at the end of the records
-     - not yet
-     - not yet
-     - not yet
+       placement estimates), then ``signoff run --record`` and its views with the input slew limit
+     - 853a018 (ECO to final), ca19fce (sign-off and views)
+     - GDS, views and a whole ``signoff run --record``: SIGNOFF PASS, 27 passed
+     - +47.6 after the ECO (run 42: +47.6); +50.4 final; +47.4 in sign-off (run 29: +47.4)
+     - 0
+     - +17.4 at SS and +5.9 at FF after the ECO; +5.7 at FF in sign-off
      - run 42's
-     - not yet
-     - not yet
-     - not yet
+     - the ECO's whole route ended with 0 markers; sign-off drc passes
+     - 18,619 final
+     - 2,897
+   * - 46 (continued)
+     - reseq, run 46's detailed route as far as the end of the records
+     - 05f07b0 on the branch ``eco-incr``
+     - detailed route, iterations 0 to 9
+     - see row 46
+     - see row 46
+     - see row 46
+     - see row 46
+     - 26,260, 11,259, 11,579, 2,698, 1,222, 520, 375, 271, 205, 124 markers (run 43 at the
+       same iterations: 30,108, 14,219, 13,605, 3,711, 1,541, 901, 694, 574, 429, 351)
+     - see row 46
+     - see row 46
 
 Records of the runs that decided something:
 

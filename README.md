@@ -24,7 +24,8 @@ the flow and floorplan notes (`doc/flow.rst`, `doc/floorplan_top.rst`).
 
 The design is **not signed off as a whole**. `flow_slice` is signed off:
 its whole `signoff run` ends in SIGNOFF PASS (run 29, 27 checks passed,
-repeated by run 42 from committed files). The `reseq` (run 34, repeated by
+repeated by run 42 from committed files and by run 47 on the flow since
+853a018, with the same figures). The `reseq` (run 34, repeated by
 run 43) ends in SIGNOFF OPEN with 24 checks passed: its detailed route, cut
 at 14 iterations, keeps 31 router markers, which leave signal shorts, and 58
 pins stay over the slew limit because that flow's ECO only reported; grid,
@@ -57,14 +58,16 @@ load, and the `reseq`'s ECO repairs its slow pins and routes on the kept
 wires. Run 46 (the `reseq` from placement with the tie cells moved) cut
 the global route demand from 543,000 to 508,597 (M5 by 20%) with no
 overflow and setup +10.2 ps at global route (run 43: +0.4 ps), and its
-detailed route stood at 2,698 markers after four iterations (run 43:
-3,711); it was still routing when this was written. Run 47 (`flow_slice`'s
-ECO on the new flow, then its recorded sign-off) was running too. No
-level has been signed off on the flow since 853a018 yet, and the top needs
+detailed route stood at 124 markers after ten iterations (run 43: 351);
+it was still routing when this was written. Run 47 took `flow_slice`'s ECO
+through the new flow and its recorded sign-off ends in SIGNOFF PASS again
+(setup +47.4 ps, hold +5.7 ps), with views that carry the input slew limit.
+The `reseq` has not been signed off on the new flow yet, and the top needs
 building again on the new partitions.
 
 Figures come from the runs that `runs/runs.rst` names: sign-off of
-`flow_slice` at fee7dae (run 29; its drc row removed as in 120e205), of the
+`flow_slice` at fee7dae (run 29; its drc row removed as in 120e205; run 47
+at ca19fce, recorded in the commit after it), of the
 `reseq` at af375c3 (run 34, recorded in 86997ba), of the top's run 44 at
 4a115ad (built from effffdf and 6bfa822 with the flow as at 801bc7e;
 recorded in 0938a5b), its flat timing on the same databases at 4a115ad, and run 46's stage
@@ -126,8 +129,9 @@ Closed:
   tree, routing, an ECO stage on the extracted routed database (margins for
   slew, hold and setup taken from the level, constraints read again on the
   extracted wires), finishing and views, with content-hash stamps.
-- `flow_slice` is signed off (run 29, SIGNOFF PASS). Scan shift of its final
-  netlist passes (8 chains, 3,137 flip-flops).
+- `flow_slice` is signed off (run 29, SIGNOFF PASS; again in run 47 on the
+  flow since 853a018). Scan shift of its final netlist passes (8 chains,
+  3,137 flip-flops; run 29's netlist).
 - The supply bridges: a bridge no longer crosses another supply's rail via
   stack (the VDD-to-VSS short at four of the `reseq`'s window macros, found
   by the top's sign-off) and keeps a rail segment's only stack. The
@@ -193,9 +197,9 @@ Open (rows in `signoff/pending`):
   -o`); the rebuild from committed files (runs 42 and 43) reproduced every
   figure that it read, to both partitions' sign-off, and the top's run 44
   was made on their views from committed files. The flow at 853a018
-  changes every level's ECO stage and the `reseq` from placement: no level
-  has been signed off on it yet (runs 46 and 47 were running), and the top
-  must be built again on the new partitions. The ECO route on kept wires
+  changes every level's ECO stage and the `reseq` from placement:
+  `flow_slice` is signed off on it (run 47), the `reseq` (run 46) was still
+  routing, and the top must be built again on the new partitions. The ECO route on kept wires
   (now the `reseq`'s) was tried on `flow_slice` with one cell changed
   (clean in five iterations, slack within a picosecond of the whole
   route's); `flow_slice` and the top still draw a changed block's whole
@@ -222,9 +226,10 @@ Open (rows in `signoff/pending`):
     make check-tests             # the project checks on their bad and good inputs
     make model                   # the Murphi models (outside CI; needs rumur)
 
-CI (`.ci/run`) in a fresh clone of 0400f39 with an empty HOME passed every
-step (10 passed, 0 failed), in about 25 minutes beside the `reseq`'s and
-`flow_slice`'s routes (about 4.5 minutes alone, at 7006957). The commits
+CI (`.ci/run`) in a fresh clone of ca19fce with an empty HOME passed every
+step (10 passed, 0 failed; check tests 13 passed, the flat slew reader's
+four cases among them), in about 25 minutes beside the `reseq`'s route and
+`flow_slice`'s sign-off (about 4.5 minutes alone, at 7006957). The commits
 after it change records and documents only.
 
 `build/` is a scratch folder (a link to a cache folder on the build machine);
