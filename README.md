@@ -39,7 +39,7 @@ markers of the `reseq`'s own route and levels waits for the `reseq`, both
 under pending rows. Flat timing across the hierarchy on run 44 misses setup
 by 20.1 ps at SS on `u_slice3`'s `slice_busy` loop through the top, which
 the top's own analysis sees only through the slices' timing views; hold
-holds flat at both corners (+0.4 ps at FF), and the clock arrival spreads
+passes flat at both corners (+0.4 ps at FF), and the clock arrival spreads
 81.0 ps at SS and 70.7 ps at FF (limit 100 ps). A flat count of slew limits,
 added to the flat timing after the run, finds 352 pins over the 320 ps
 limit at SS (up to 693 ps) and 173 at FF: the `reseq`'s own 58 at SS and,
@@ -70,7 +70,8 @@ Figures come from the runs that `runs/runs.rst` names: sign-off of
 at ca19fce, recorded in the commit after it), of the
 `reseq` at af375c3 (run 34, recorded in 86997ba), of the top's run 44 at
 4a115ad (built from effffdf and 6bfa822 with the flow as at 801bc7e;
-recorded in 0938a5b), its flat timing on the same databases at 4a115ad, and run 46's stage
+recorded in 0938a5b), its flat timing on the same databases at 4a115ad
+(slack and skew) and b6734fb (slew count), and run 46's stage
 figures at 05f07b0 on the branch `eco-incr`. The macros have typical views
 only, so every slack is an estimate.
 
