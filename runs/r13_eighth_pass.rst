@@ -142,15 +142,28 @@ runs) took the ``reseq`` from placement:
      - +0.4 / +29.0 / +7.9 ps
      - +10.2 / +28.6 / +10.1 ps
    * - detailed route markers by iteration
-     - 30,108, 14,219, 13,605, 3,711, 1,541, 901, 694, 574, 429, 351, then 193, 79, 32,
-       31, 31
-     - 26,260, 11,259, 11,579, 2,698, 1,222, 520, 375, 271, 205, 124 (iterations 0 to 9;
-       running)
+     - 30,108, 14,219, 13,605, 3,711, 1,541, 901, 694, 574, 429, 351, 193, 79, 32, 31, 31
+       (4 h 58 min)
+     - 26,260, 11,259, 11,579, 2,698, 1,222, 520, 375, 271, 205, 124, 100, 72, 45, 25, 25
+       (4 h 28 min)
 
-Both global routes end with no overflow. The detailed route was still
-running when these records were written, at 31 to 39 minutes an
-iteration beside the top's runs; the rest of run 46 (ECO, final, views,
-sign-off) is for the next pass.
+Both global routes end with no overflow. The detailed route, cut at 14
+iterations as before, ended with 25 markers where run 43's had 31, and the
+window macros' north-east corners are clear. The 25 lie in four places:
+
+- 7 at ``u_window_p3_b0``'s pin edge (x 92.9 to 93.0 um, y 9.9 to 21.7
+  um): M4 wires of ``net7136``, ``net3994``, ``net4015`` and a read data
+  net across the macro's obstruction and its VSS pins;
+- 6 at one spot above the macro row (x 68.5 to 68.9 um, y 45.2 to 45.5
+  um), M1 to M3 around ``_17920_``;
+- 11 in the crossbar band (x 52 to 58 um, y 70 to 81 um), on M2 and M3;
+- 1 on M4 at (54.68, 85.03) um beside a clock net of ``gen_input[6]``.
+
+The routed database reads setup +14.5 ps and hold +27.7 ps at SS, hold
++7.2 ps at FF. The ECO then found 42 slew pins, inserted 44 buffers and
+resized one cell (45 cells changed), and began its route on the kept wires
+from the 25 markers; with the records written, that route, final, views and
+sign-off are for the next pass.
 
 Wire loads in the ECO
 ---------------------

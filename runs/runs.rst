@@ -595,15 +595,16 @@ repository that the run read; a run on a scratch copy says what it changed.
      - 18,619 final
      - 2,897
    * - 46 (continued)
-     - reseq, run 46's detailed route as far as the end of the records
+     - reseq, run 46's detailed route and the start of its ECO
      - 05f07b0 on the branch ``eco-incr``
-     - detailed route, iterations 0 to 9
+     - ECO route on the kept wires, running at the end of the records
+     - +14.5 routed
+     - 0
+     - +27.7 at SS and +7.2 at FF routed
      - see row 46
-     - see row 46
-     - see row 46
-     - see row 46
-     - 26,260, 11,259, 11,579, 2,698, 1,222, 520, 375, 271, 205, 124 markers (run 43 at the
-       same iterations: 30,108, 14,219, 13,605, 3,711, 1,541, 901, 694, 574, 429, 351)
+     - 25 router markers after the cut at 14 iterations (26,260, 11,259, 11,579, 2,698, 1,222,
+       520, 375, 271, 205, 124, 100, 72, 45, 25, 25; run 43: 31); none at the window macros'
+       north-east corners; the ECO found 42 slew pins and changed 45 cells
      - see row 46
      - see row 46
 

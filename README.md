@@ -58,8 +58,10 @@ load, and the `reseq`'s ECO repairs its slow pins and routes on the kept
 wires. Run 46 (the `reseq` from placement with the tie cells moved) cut
 the global route demand from 543,000 to 508,597 (M5 by 20%) with no
 overflow and setup +10.2 ps at global route (run 43: +0.4 ps), and its
-detailed route stood at 124 markers after ten iterations (run 43: 351);
-it was still routing when this was written. Run 47 took `flow_slice`'s ECO
+detailed route, cut at 14 iterations as before, ended with 25 markers
+(run 43: 31), none of them at the window macros' north-east corners; its
+ECO (42 slew pins, 45 cells changed) was routing on the kept wires when
+this was written. Run 47 took `flow_slice`'s ECO
 through the new flow and its recorded sign-off ends in SIGNOFF PASS again
 (setup +47.4 ps, hold +5.7 ps), with views that carry the input slew limit.
 The `reseq` has not been signed off on the new flow yet, and the top needs
