@@ -542,8 +542,12 @@ detailed router routes those and repairs the markers left around them. The
 route is kept only if it ends with no more markers than the one it started
 from (FLW 995). On run 43's route this gave 22 markers where there had been
 31 (run 45), where run 40's whole new route after the same repair had held
-at 53 to 72. Other levels still draw a changed database's whole route again
-from fresh guides, and copy one that needs nothing unchanged. Every level is repaired this way;
+at 53 to 72. The top's ECO routes on the kept wires too since run 48
+(``ECO_OVERRIDES_fdr_top`` in ``flow/fdr_top.mk``): run 44's detailed route
+ended with no marker, and its ECO, which drew the whole route again for 249
+changed cells, took 1 h 49 min. The margins above were set for the whole
+route and stay. ``flow_slice`` still draws a changed database's whole route
+again from fresh guides, and copies one that needs nothing unchanged. Every level is repaired this way;
 up to run 28 the ``reseq`` and the top only reported, and kept 103 and 13
 slow pins once routed. Filler cells then close the rows. The final stage writes the
 database, netlist, DEF and SPEF, and merges the GDS, where the fake macros
@@ -565,17 +569,28 @@ without the case analysis on ``scan_en``, so that the views keep the scan
 arcs for the top's shift mode. With
 several corners loaded, every view gets the slow corner's clock-to-output,
 and with the driving cell every arc carries the clock port's driver, which
-hides about 25 ps of hold at the top. Every input pin of a Liberty view
-carries a slew limit of 256 ps, the cell libraries' 320 ps less 20% for the
-wire from the pin to the partition's first cell. ``write_timing_model``
-leaves the pins without one, so the top's repair and sign-off never limited
-the slew into a partition: on run 44 flat timing counted 294 input cells of
-the slices over 320 ps at SS (up to 693 ps) and 173 at FF, behind top wires
-that the top's sign-off passed. Read with the limit, the top's final
-database of run 44 shows 464 of the slices' input pins over 256 ps at SS.
-The views are computed with ideal input slews, so the top times a slow
-input as a sharp one and reads the delay of the partition's first cell
-short (run 44's ``slice_busy`` loop, ``runs/r13_eighth_pass.rst``). The views are
+hides about 25 ps of hold at the top. ``write_timing_model`` gives each
+input pin scalar setup and hold constraints, taken at the input slew that
+the SDC sets, and without one at an ideal edge, so the top timed a slow input
+as a sharp one: on run 44, flat timing failed setup by 20.1 ps at SS on
+``u_slice3``'s ``slice_busy`` loop, whose ``req_valid`` arrived at 139 ps,
+where the top's sign-off on the views gave +8.3 ps
+(``runs/r13_eighth_pass.rst``). The tool also leaves the input pins without a
+slew limit, so the top's repair and sign-off never limited the slew into a
+partition: flat timing of run 44 counted 294 input cells of the slices over
+320 ps at SS (up to 693 ps) and 173 at FF, behind top wires that the top's
+sign-off passed. Each view is therefore characterized with a late input slew
+of 80 ps (``set_input_transition -max`` on every input but the clock), and
+every input pin carries the same 80 ps as its slew limit, which the top's
+repair and sign-off read: the setup constraints then hold for any slew that
+the top may deliver. On ``flow_slice``'s run 47 database at SS, 80 ps raised
+the setup constraints by 22.4 to 29.6 ps (at 120 ps: 29.8 to 44.8 ps); the
+hold constraints, the early case, stay at the ideal edge. On run 44's final
+database, the four slices' and the reseq's input pins had setup slack of
+46 ps and more at SS (a trial in OpenROAD with the views of runs 47 and 43),
+and 1,133 of their 1,791 data inputs were under 80 ps of slew (1,125 under
+60 ps), the other 658 over 80 ps. An earlier limit of 256 ps (the libraries' 320 ps less 20%) left the
+characterization ideal. The views are
 ``PARTITION.lef`` and ``PARTITION_CORNER.lib`` in the results folder, where
 the top level looks for them.
 

@@ -29,7 +29,10 @@ BACKEND_OVERRIDES_fdr_top = TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(QUEUE_LIB) \
 
 # The ECO's repair also reads the typical corner: run 33's sign-off missed hold there by 4.3 ps
 # on four AXI address inputs, which the slow and fast corners that the flow repairs pass.
-ECO_OVERRIDES_fdr_top = CORNERS='slow typ fast'
+# The ECO routes its changes on the kept wires, as the reseq's does (flow/reseq/eco.mk): run 44's
+# detailed route ended with no marker, and its ECO, which destroyed every wire for 249 changed
+# cells, took 1 h 49 min to route the whole top again.
+ECO_OVERRIDES_fdr_top = CORNERS='slow typ fast' ECO_ROUTE_INCREMENTAL=1
 
 TOP_VIEWS = $(FLOW_SLICE_VIEWS)/flow_slice.lef $(FLOW_SLICE_VIEWS)/flow_slice_slow.lib \
             $(FLOW_SLICE_VIEWS)/flow_slice_fast.lib \

@@ -12,6 +12,19 @@ read_db $::env(VIEW_DB)
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 
+# INPUT SLEW
+# write_timing_model gives each input pin scalar setup and hold constraints, taken at the input
+# slew that the SDC sets: without one, at an ideal edge. The top then reads a partition's input
+# as if its slew were zero. In flat timing of the top's run 44, u_slice3's req_valid arrived at
+# 139 ps and failed setup by 20.1 ps at SS, where the top's sign-off on the views gave +8.3 ps.
+# The views are therefore characterized at a late input slew of 80 ps, and the same 80 ps is the
+# input pins' slew limit below, so that the top's repair and sign-off keep every partition input
+# at or under the slew that its setup constraint allows for. On flow_slice's run 47 database at
+# SS, 80 ps raised the setup constraints by 22.4 to 29.6 ps (120 ps: 29.8 to 44.8). Hold
+# constraints stay at the ideal edge, the early case, which the -max alone leaves unchanged.
+set view_input_slew 80
+set_input_transition -max $view_input_slew [all_inputs -no_clocks]
+
 # A placed database has no extracted parasitics yet, so its early views use estimated wires.
 if { $::env(VIEW_SPEF) == "placement" } {
   source $::env(PLATFORM_DIR)/setRC.tcl
@@ -30,10 +43,9 @@ write_timing_model -library_name ${design}_$scene -cell_name $design $view
 # write_timing_model gives the view's input pins no slew limit, so neither the top's repair nor
 # its sign-off limited the slew that reaches a partition's first cells: flat timing of the top's
 # run 44 read 294 cells at the slices' inputs over the 320 ps limit at SS, up to 693 ps, behind
-# top-level wires that the top's own sign-off passed. Every input pin of the view gets 256 ps,
-# the cell libraries' 320 ps less 20% for the wire inside the partition from the pin to its
-# first cell, which the view does not show.
-set view_input_slew 256
+# top-level wires that the top's own sign-off passed. Every input pin of the view gets the slew
+# at which its constraints were characterized (above), well inside the cell libraries' 320 ps
+# with the wire inside the partition from the pin to its first cell.
 set stream [open $view]
 set text [read $stream]
 close $stream
