@@ -573,7 +573,8 @@ hides about 25 ps of hold at the top. ``write_timing_model`` gives each
 input pin scalar setup and hold constraints, taken at the input slew that
 the SDC sets, and without one at an ideal edge, so the top timed a slow input
 as a sharp one: on run 44, flat timing failed setup by 20.1 ps at SS on
-``u_slice3``'s ``slice_busy`` loop, whose ``req_valid`` arrived at 139 ps,
+``u_slice3``'s ``slice_busy`` loop, whose ``req_valid`` came over 27.2 fF
+of top wire at 226 ps of slew, so that the slice's input buffer took 138 ps,
 where the top's sign-off on the views gave +8.3 ps
 (``runs/r13_eighth_pass.rst``). The tool also leaves the input pins without a
 slew limit, so the top's repair and sign-off never limited the slew into a

@@ -15,8 +15,9 @@ read_sdc $::env(VIEW_SDC)
 # INPUT SLEW
 # write_timing_model gives each input pin scalar setup and hold constraints, taken at the input
 # slew that the SDC sets: without one, at an ideal edge. The top then reads a partition's input
-# as if its slew were zero. In flat timing of the top's run 44, u_slice3's req_valid arrived at
-# 139 ps and failed setup by 20.1 ps at SS, where the top's sign-off on the views gave +8.3 ps.
+# as if its slew were zero. In flat timing of the top's run 44, u_slice3's req_valid came over
+# 27.2 fF of top wire at 226 ps, its input buffer took 138 ps, and the path failed setup by
+# 20.1 ps at SS, where the top's sign-off on the views gave +8.3 ps.
 # The views are therefore characterized at a late input slew of 80 ps, and the same 80 ps is the
 # input pins' slew limit below, so that the top's repair and sign-off keep every partition input
 # at or under the slew that its setup constraint allows for. On flow_slice's run 47 database at
