@@ -47,6 +47,10 @@ export PLACE_DENSITY = 0.40
 # pass through to the partitions.
 export SCAN_CHAIN_MAP = clk {40 41 42 43 44 45 46 47 48} axi_clk {49}
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/global_place.tcl
+# The resizer keeps its whole buffer list in every stage that repairs (flow/fdr_top/buffer_sizes.tcl,
+# also sourced by the floorplan, tree, global route and ECO scripts of the top).
+export PRE_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/buffer_sizes.tcl
+export PRE_RESIZE_TCL = $(BLOCK_DIR)/buffer_sizes.tcl
 export SPARE_BUFFERS = 1150
 export SPARE_CELL = BUFx4_ASAP7_75t_R
 export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_R

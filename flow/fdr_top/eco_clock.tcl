@@ -1,3 +1,5 @@
+source $::env(BLOCK_DIR)/buffer_sizes.tcl
+
 # CLOCK BALANCE ON THE EXTRACTED ROUTE
 # Sourced by the ECO stage (flow/lib/eco_route.tcl) on the detailed route's extracted wires,
 # ahead of its repair. The tree step balanced the top on placement wires, and routed the arrivals

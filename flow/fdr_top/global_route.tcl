@@ -1,3 +1,5 @@
+source $::env(BLOCK_DIR)/buffer_sizes.tcl
+
 # M7 OVER THE RESEQ
 # The ECO revision's completion routes climb over the reseq on M7, so the base
 # may use at most 20% of M7 there. The global router loses 80% of its M7
