@@ -607,6 +607,45 @@ repository that the run read; a run on a scratch copy says what it changed.
        north-east corners; the ECO found 42 slew pins and changed 45 cells
      - see row 46
      - see row 46
+   * - 46 (finished)
+     - reseq, run 46's ECO again from its saved route (10 threads), then final, views in main's
+       build folder and ``signoff run --record``
+     - 05f07b0 on the branch ``eco-incr`` (ECO and final), ca76bf3 (views and sign-off)
+     - GDS, views and a whole ``signoff run --record``: SIGNOFF FAIL, 24 passed; electrical
+       failed only on its pending row, removed after it (``--only electrical``: PASS); routing
+       and lvs open
+     - +14.7 after the ECO; +18.9 final; +14.7 in sign-off (run 34: +6.1)
+     - 0
+     - +27.5 at SS and +7.2 at FF after the ECO; +7.2 at FF in sign-off (run 34: +5.7)
+     - see row 46
+     - 16 router markers after the ECO's route on the kept wires (3,164, 821, 682, 294, 175,
+       147, 134, 92, 78, 78, 55, 27, 25, 16, 16); sign-off 0 drc, 7 shorts, no slow pin
+     - 25,753 final
+     - 3,578 final
+   * - 48
+     - fdr_top to placement, a trial of the views characterized at 80 ps (run 47's slice
+       views, run 43's reseq with views written outside the build), 4 threads
+     - ca76bf3, ``make place-fdr_top TOP_VIEWS_FROM=placed`` with the views' folders named
+     - placement (replaced by run 49)
+     - +1.5 (ideal clocks)
+     - 0
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+   * - 49
+     - fdr_top from synthesis on runs 46 and 47's views characterized at 80 ps, the ECO routed
+       on the kept wires (8 threads)
+     - ca76bf3 (stopped in global placement, RSZ-2008), 2cb978d (again from synthesis)
+     - running at the end of the records
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
 
 Records of the runs that decided something:
 
@@ -631,6 +670,8 @@ Records of the runs that decided something:
   kept wires <r12_seventh_pass.rst>`__ (runs 44 and 45)
 - `Eighth pass: the top's ECO and sign-off, tie cells in the reseq's channels, wire loads in the
   ECO <r13_eighth_pass.rst>`__ (runs 44, 46 and 47)
+- `Ninth pass: views characterized at the input slew they allow, the reseq's ECO on run 46, the top
+  again <r14_ninth_pass.rst>`__ (runs 46, 48 and 49)
 
 ``runs/signoff.csv`` holds the figures of each whole sign-off run, written by
 ``signoff run --record`` (``make signoff``).

@@ -25,47 +25,36 @@ the flow and floorplan notes (`doc/flow.rst`, `doc/floorplan_top.rst`).
 The design is **not signed off as a whole**. `flow_slice` is signed off:
 its whole `signoff run` ends in SIGNOFF PASS (run 29, 27 checks passed,
 repeated by run 42 from committed files and by run 47 on the flow since
-853a018, with the same figures). The `reseq` (run 34, repeated by
-run 43) ends in SIGNOFF OPEN with 24 checks passed: its detailed route, cut
-at 14 iterations, keeps 31 router markers, which leave signal shorts, and 58
-pins stay over the slew limit because that flow's ECO only reported; grid,
-drc, slack, IR and the rest pass. The top (run 44, built on runs 42 and 43's
-views with setup repaired 20 ps inside the limit in the flow and 25 ps in
-the ECO) ends with slack passing: setup +8.3 ps at SS (run 41: -6.3 ps) and
-hold +0.4 ps at FF. Its recorded `signoff run` ended in SIGNOFF FAIL with 27
-checks passed, slack failing only on its own pending row, which is removed
-since (`signoff run --only slack`: PASS, 36 of 36 items); drc keeps two
-markers of the `reseq`'s own route and levels waits for the `reseq`, both
-under pending rows. Flat timing across the hierarchy on run 44 misses setup
-by 20.1 ps at SS on `u_slice3`'s `slice_busy` loop through the top, which
-the top's own analysis sees only through the slices' timing views; hold
-passes flat at both corners (+0.4 ps at FF), and the clock arrival spreads
-81.0 ps at SS and 70.7 ps at FF (limit 100 ps). A flat count of slew limits,
-added to the flat timing after the run, finds 352 pins over the 320 ps
-limit at SS (up to 693 ps) and 173 at FF: the `reseq`'s own 58 at SS and,
-at both corners, input cells of the slices behind top-level wires that
-neither level's sign-off limited, because the partitions' timing views had
-no slew limit on their input pins. They have one now (256 ps), which the
-top's next build will repair to. Every failure is a row in
-`signoff/pending`.
+853a018, with the same figures). The `reseq` of record is now run 46 (tie
+cells of the window macro pins in the channels beside their pins, its ECO's
+slew repair routed on the kept wires): its recorded `signoff run` ended in
+SIGNOFF FAIL with 24 checks passed, electrical failing only on its own
+pending row, which is removed since (`signoff run --only electrical`: PASS;
+run 34 had 58 pins over the slew limit). It stays open on routing and lvs:
+the detailed route, cut at 14 iterations, and the ECO's route leave 16
+router markers (run 34: 31) and 7 signal shorts, one chain of them through
+VSS; slack (+14.7 ps setup at SS, +7.2 ps hold at FF), drc, grid, IR and
+the rest pass. The top of record is still run 44, built on runs 42 and 43's
+views: slack passes in its sign-off (setup +8.3 ps at SS, hold +0.4 ps at
+FF), drc keeps two markers of run 43's `reseq` route and levels waits for
+the `reseq`. Flat timing across the hierarchy on run 44 misses setup by
+20.1 ps at SS on `u_slice3`'s `slice_busy` loop, and counts 352 pins over
+the slew limit at SS and 173 at FF (slice input cells behind top wires, and
+run 43's `reseq`); hold passes flat at both corners (+0.4 ps at FF), and the
+clock arrival spreads 81.0 ps at SS and 70.7 ps at FF (limit 100 ps).
 
-The flow changed after these runs (853a018 and b6734fb, `runs/r13_eighth_pass.rst`):
-the partitions' views carry the input slew limit, and
-the `reseq`'s 528 tie cells of window macro pins now stand in the channels
-beside their pins instead of above the macro row, the ECO reads its SPEF
-over placement estimates so that the nets its repair makes carry a wire
-load, and the `reseq`'s ECO repairs its slow pins and routes on the kept
-wires. Run 46 (the `reseq` from placement with the tie cells moved) cut
-the global route demand from 543,000 to 508,597 (M5 by 20%) with no
-overflow and setup +10.2 ps at global route (run 43: +0.4 ps), and its
-detailed route, cut at 14 iterations as before, ended with 25 markers
-(run 43: 31), none of them at the window macros' north-east corners; its
-ECO (42 slew pins, 45 cells changed) was routing on the kept wires when
-this was written. Run 47 took `flow_slice`'s ECO
-through the new flow and its recorded sign-off ends in SIGNOFF PASS again
-(setup +47.4 ps, hold +5.7 ps), with views that carry the input slew limit.
-The `reseq` has not been signed off on the new flow yet, and the top needs
-building again on the new partitions.
+The cause of the flat misses is in the partitions' timing views: they were
+characterized at an ideal input edge and had no slew limit on their inputs,
+so the top timed and repaired a slow partition input as a sharp one. Since
+ca76bf3 every view is characterized at an 80 ps late input slew and limits
+every input pin to the same 80 ps (`runs/r14_ninth_pass.rst`); a trial
+placement of the top on such views (run 48) had every partition input at
+or under 64.1 ps. The top is being built again on them (run 49, from
+synthesis at 2cb978d, its ECO routed on the kept wires), and its
+resizer keeps its whole buffer list, without which run 49's first start
+stopped in global placement (RSZ-2008) on the `reseq`'s 25.2 fF
+`drop_seq[0]` input. Run 49 was in its clock tree stage when this was
+written. Every failure is a row in `signoff/pending`.
 
 Figures come from the runs that `runs/runs.rst` names: sign-off of
 `flow_slice` at fee7dae (run 29; its drc row removed as in 120e205; run 47
@@ -73,8 +62,9 @@ at ca19fce, recorded in the commit after it), of the
 `reseq` at af375c3 (run 34, recorded in 86997ba), of the top's run 44 at
 4a115ad (built from effffdf and 6bfa822 with the flow as at 801bc7e;
 recorded in 0938a5b), its flat timing on the same databases at 4a115ad
-(slack and skew) and b6734fb (slew count), and run 46's stage
-figures at 05f07b0 on the branch `eco-incr`. The macros have typical views
+(slack and skew) and b6734fb (slew count), and of the `reseq`'s run 46 at
+ca76bf3 (routed, ECO and final at 05f07b0 on the branch `eco-incr`;
+recorded in 5c84ce8). The macros have typical views
 only, so every slack is an estimate.
 
 ### RTL freeze
@@ -103,20 +93,20 @@ the 36 um north band and the 15 um ECO margin above the `reseq`
 
 | target | specification | measured | source |
 |---|---|---|---|
-| throughput | 1 descriptor a cycle (1,000 per kcycle) | 1,000 per kcycle | signoff bench, runs 29, 34 and 44 |
-| latency, ingress to dispatch | at most 11 cycles | 9 | signoff bench, runs 29, 34 and 44 |
-| main clock, setup at SS | 1.176 ns, slack >= 0 | flow_slice +47.4 ps; reseq +6.1 ps; fdr_top +8.3 ps; flat -20.1 ps (`u_slice3`'s `slice_busy` loop) | sign-off, runs 29, 34, 44; `scripts/flat_timing.sh`, run 44 |
-| hold at FF | slack >= 0 | flow_slice +5.7 ps; reseq +5.7 ps; fdr_top +0.4 ps; flat +0.4 ps | sign-off, runs 29, 34, 44; `scripts/flat_timing.sh`, run 44 |
+| throughput | 1 descriptor a cycle (1,000 per kcycle) | 1,000 per kcycle | signoff bench, runs 29, 46 and 44 |
+| latency, ingress to dispatch | at most 11 cycles | 9 | signoff bench, runs 29, 46 and 44 |
+| main clock, setup at SS | 1.176 ns, slack >= 0 | flow_slice +47.4 ps; reseq +14.7 ps; fdr_top +8.3 ps; flat -20.1 ps (`u_slice3`'s `slice_busy` loop) | sign-off, runs 29, 46, 44; `scripts/flat_timing.sh`, run 44 |
+| hold at FF | slack >= 0 | flow_slice +5.7 ps; reseq +7.2 ps; fdr_top +0.4 ps; flat +0.4 ps | sign-off, runs 29, 46, 44; `scripts/flat_timing.sh`, run 44 |
 | clock skew across the hierarchy | at most 100 ps | 81.0 ps at SS, 70.7 ps at FF | `scripts/flat_timing.sh`, run 44 |
-| clock-pin slew | at most 60 ps at typical | flow_slice 44.5 ps; reseq 28.5 ps; fdr_top 36.4 ps | sign-off, runs 29, 34, 44 |
-| SLVT share | at most 28% of cells | flow_slice 20.3%, reseq 15.7%, fdr_top 6.0% | final reports, runs 29, 34, 44 |
-| hold buffers | under 10% of cell area | flow_slice 5.1%, reseq 4.4%, fdr_top 9.8% | final reports, runs 29, 34, 44 |
+| clock-pin slew | at most 60 ps at typical | flow_slice 44.5 ps; reseq 26.5 ps; fdr_top 36.4 ps | sign-off, runs 29, 46, 44 |
+| SLVT share | at most 28% of cells | flow_slice 20.3%, reseq 15.7%, fdr_top 6.0% | final reports, runs 29, 46, 44 |
+| hold buffers | under 10% of cell area | flow_slice 5.1%, reseq 4.4%, fdr_top 9.8% | final reports, runs 29, 46, 44 |
 | partition start utilization | 56% | flow_slice 56.4%, reseq 56.7% | `scripts/check_floorplan.py`, runs 26, 27 |
 | channels between partitions | at most 10 um | 9.924 to 9.972 um | `scripts/check_floorplan.py`, run 28 |
-| static IR drop | 2% top, 1% each partition | flow_slice 0.382%; reseq 0.324%; fdr_top 1.73% VDD, 1.79% VSS | sign-off, runs 29, 34, 44; `scripts/check_ir_split.py`, run 33 |
-| cells | 53,000 unique, about 116,000 placed | 15,943 + 22,892 + 21,693 synthesized; 18,619 + 25,779 + 33,829 placed | sign-off and final reports, runs 29, 34, 44 |
-| coverage (lines, branches) | 90%, 90% | flow_slice 100%, 100%; reseq 98.9%, 98.1%; fdr_top 99.7%, 99.6% | sign-off, runs 29, 34, 44 |
-| mutants (all, control) | 85%, 70% | flow_slice 100%, 95%; reseq 100%, 100%; fdr_top 96.7%, 100% | sign-off, runs 29, 34, 44 |
+| static IR drop | 2% top, 1% each partition | flow_slice 0.382%; reseq 0.309%; fdr_top 1.73% VDD, 1.79% VSS | sign-off, runs 29, 46, 44; `scripts/check_ir_split.py`, run 33 |
+| cells | 53,000 unique, about 116,000 placed | 15,943 + 22,892 + 21,693 synthesized; 18,619 + 25,753 + 33,829 placed | sign-off and final reports, runs 29, 46, 44 |
+| coverage (lines, branches) | 90%, 90% | flow_slice 100%, 100%; reseq 98.9%, 98.1%; fdr_top 99.7%, 99.6% | sign-off, runs 29, 46, 44 |
+| mutants (all, control) | 85%, 70% | flow_slice 100%, 95%; reseq 100%, 100%; fdr_top 96.7%, 100% | sign-off, runs 29, 46, 44 |
 
 ## Closed and open
 
@@ -139,9 +129,15 @@ Closed:
   stack (the VDD-to-VSS short at four of the `reseq`'s window macros, found
   by the top's sign-off) and keeps a rail segment's only stack. The
   `reseq`'s grid passes again (run 34).
-- The `reseq` (run 34): slack (+6.1 ps setup, +5.7 ps hold), drc, IR, clocks
-  and the function checks pass; scan shift of its final netlist passes (8
-  chains, 3,067 flip-flops).
+- The `reseq` (run 46): slack (+14.7 ps setup at SS, +7.2 ps hold at FF),
+  electrical (no pin over the slew limit; run 34 had 58), drc, IR, clocks
+  and the function checks pass. Its ECO repairs slew and hold and routes
+  them on the kept wires. Scan shift of its final netlist passes (`make
+  scan-shift-reseq`: 8 chains, 3,067 flip-flops, 0 problems).
+- The partitions' timing views are characterized at an 80 ps late input
+  slew and limit every input pin to 80 ps (ca76bf3), so that the top's
+  repair and sign-off keep each partition input inside the slew its setup
+  constraint was taken at.
 - The top (run 44, on runs 42 and 43's views): slack (+8.3 ps setup at SS,
   +0.4 ps hold at FF; the three clock gate enables behind input ports that
   missed in run 41 carried over by the 20 ps setup margin of the flow and
@@ -166,31 +162,26 @@ Closed:
 
 Open (rows in `signoff/pending`):
 
-- `reseq`: its route of record (run 34, repeated by run 43), cut at 14
-  iterations, keeps 31 router markers, which leave signal shorts, and 58
-  pins stay over the slew limit at SS (worst 393 ps), since that flow's ECO
-  only reported. The route on kept wires after the slew repair (run 45)
-  brought these to 22 markers, 4 shorts and 12 slow pins; 15 of its markers
-  lay at the north-east corners of three window macros, where the channels
-  carried the wires of 528 tie cells placed above the macro row, and the 12
-  slow pins were the loads of one net that the repair made and sized with
-  no wire load. Both causes are changed in the flow at 853a018 (tie cells
-  in the channels, placement estimates under the ECO's SPEF), and run 46 on
-  it had not finished its route (`runs/r13_eighth_pass.rst`).
-- The top: two drc markers, the `reseq`'s own (a clock wire over a VDD via
-  stack, one of its 31 router markers of runs 34 and 43); levels waits for
-  the `reseq`.
+- `reseq` (run 46): its detailed route, cut at 14 iterations, and the
+  ECO's route on the kept wires leave 16 router markers and 7 signal
+  shorts: 6 markers in the crossbar band above the macro row, 5 where three
+  signals touch a VSS rail at (68.5, 44) um, and 6 at the pin edges of two
+  window macros (`runs/r14_ninth_pass.rst`). Its input buffer of
+  `drop_seq[0]` stands 89 um from the pin, which presents 25.2 fF to the
+  top.
+- The top: run 44 is built on run 43's `reseq` and on views characterized
+  at an ideal input edge. Its sign-off keeps two drc markers of that
+  `reseq`'s own route (a clock wire over a VDD via stack), and levels waits
+  for the `reseq`. Run 49, on runs 46 and 47's views, was building.
 - Flat timing (run 44): setup -20.1 ps at SS on `u_slice3`'s `slice_busy`
   loop, out of the slice through four top-level repeaters and a NOR2 and
   back into the slice's write-buffer clock gate enable, whose clock arrives
-  196 ps before the launching register's (run 41: +7.0 ps; its -4.7 ps
-  configuration read no longer fails). The top's own sign-off reads the
-  slices as timing views and gives the top +8.3 ps, so its ECO does not
-  see this loop. Flat slew (counted since b6734fb): 352 pins over the limit
-  at SS (58 in the `reseq`, 294 input cells of the slices, worst 693.4 ps)
-  and 173 at FF (625.4 ps), all at the slices' inputs but the `reseq`'s;
-  the views now limit their input pins to 256 ps, and no top has been
-  built with that yet.
+  196 ps before the launching register's; the slice's input buffer took
+  138 ps behind 226 ps of input slew, which the views, taken at an ideal
+  edge, did not show. Flat slew (counted since b6734fb): 352 pins over the
+  limit at SS (58 in run 43's `reseq`, 294 input cells of the slices, worst
+  693.4 ps) and 173 at FF (625.4 ps). The views since ca76bf3 address both;
+  no top built on them has been timed flat yet.
 - The ECO revision: with the completion ports moved east, its trial on run
   33's floorplan congests 3,036 gcells over the `reseq`'s west half and the
   north band west of it (2,249 on run 28's), with the margin above the
@@ -201,11 +192,10 @@ Open (rows in `signoff/pending`):
   figure that it read, to both partitions' sign-off, and the top's run 44
   was made on their views from committed files. The flow at 853a018
   changes every level's ECO stage and the `reseq` from placement:
-  `flow_slice` is signed off on it (run 47), the `reseq` (run 46) was still
-  routing, and the top must be built again on the new partitions. The ECO route on kept wires
-  (now the `reseq`'s) was tried on `flow_slice` with one cell changed
-  (clean in five iterations, slack within a picosecond of the whole
-  route's); `flow_slice` and the top still draw a changed block's whole
+  `flow_slice` is signed off on it (run 47) and the `reseq` recorded on it
+  (run 46); the top must be built again on the new partitions and views
+  (run 49). The ECO route on kept wires is the `reseq`'s and, since
+  ca76bf3, the top's; `flow_slice` still draws a changed block's whole
   route again.
 - The cell counts are 14% over the unique estimate; the locked planned cell
   figures are twice the specification's estimates (`signoff/pending`).
