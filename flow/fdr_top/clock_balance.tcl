@@ -1,5 +1,3 @@
-source $::env(BLOCK_DIR)/buffer_sizes.tcl
-
 # TAPS OF CLK ONLY
 # The queue macros are clocked by clk, but the shared tap list holds both clocks' trees, and one
 # queue macro was hung on axi_clk's tree (run 25: -111 ps of hold at FF at its read address).

@@ -1,5 +1,4 @@
 source $::env(FLOW_LIB)/prepare_floorplan.tcl
-source $::env(BLOCK_DIR)/buffer_sizes.tcl
 
 # DIE
 # Four slices and the reseq in a row with channels between them and a margin
