@@ -181,10 +181,21 @@ stops (the tool's own comment calls this an internal error of its
 algorithm). Two trials ran the same stage from the same database with 4
 threads each: with ``set_opt_config -disable_buffer_pruning true`` it
 passed both timing-driven repairs (2,155 and 954 buffers) in 4 minutes 47
-seconds, and the control stopped again with the same message. Every
-top-level stage that repairs now keeps the whole buffer list
-(``flow/fdr_top/buffer_sizes.tcl``, 2cb978d), and run 49 started again
-from synthesis at 2cb978d. An input buffer 89 um from its pin is the
+seconds, and the control stopped again with the same message. At 2cb978d
+every top-level stage that repairs kept the whole buffer list
+(``flow/fdr_top/buffer_sizes.tcl``), and run 49 started again from
+synthesis. Its floorplan stage then stopped with signal 11 in
+``repair_timing`` (the floorplan's move sequence ``unbuffer, sizeup, swap,
+vt_swap``). Trials on the placed top of run 48 (one thread each) showed
+that this build's ``repair_timing`` crashes at once whenever the option is
+set, with that sequence and with the default one, and runs when the option
+is set and cleared again, as in the control. At 8153c8c the option is set
+for global placement and ``repair_design`` only: ``buffer_sizes.tcl`` wraps
+``repair_timing`` so that it clears the option for the call and sets it
+again after (a trial ran ``repair_design``, ``repair_timing -setup`` and
+``-hold`` in one session without a crash), and only global placement,
+resizing, global route and the ECO source it. Run 49 started a third time,
+from synthesis at 8153c8c. An input buffer 89 um from its pin is the
 ``reseq``'s own placement, left for its next build.
 
 ``make scan-shift-reseq`` on run 46's final netlist: PASS, 8 chains, 3,067
