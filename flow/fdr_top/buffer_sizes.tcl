@@ -8,17 +8,22 @@
 # drop_seq[0]'s driver. The same stage with the whole list passed both timing-driven repairs
 # (a trial at 4 threads, the control stopping again).
 #
-# With the whole list, repair_timing of this OpenROAD build stops at once with signal 11 (the
-# top's floorplan stage, and trials on the placed top with the default and the floorplan's move
-# sequence); with the option set and cleared again it runs. So the list stays whole for global
-# placement and repair_design, and repair_timing runs on the pruned list.
-log_cmd set_opt_config -disable_buffer_pruning true
-if { [info commands repair_timing_whole_list] == "" } {
-  rename repair_timing repair_timing_whole_list
-  proc repair_timing { args } {
-    set_opt_config -disable_buffer_pruning false
-    set code [catch { uplevel 1 [list repair_timing_whole_list {*}$args] } result options]
-    set_opt_config -disable_buffer_pruning true
+# With the whole list, repair_timing of this OpenROAD build stops at once with signal 11 (trials
+# on the placed top, with the floorplan's move sequence and with the default one; set and cleared
+# again, it runs). The setting is also written into the database, so a later stage's
+# repair_timing crashed on it (run 49's detailed placement). The list is therefore whole only
+# inside repair_design and inside global placement (flow/fdr_top/pre_global_place.tcl, cleared
+# again in flow/fdr_top/global_place.tcl), and cleared everywhere else.
+proc whole_buffer_list { whole } {
+  log_cmd set_opt_config -disable_buffer_pruning [expr { $whole ? "true" : "false" }]
+}
+whole_buffer_list 0
+if { [info commands repair_design_pruned_list] == "" } {
+  rename repair_design repair_design_pruned_list
+  proc repair_design { args } {
+    whole_buffer_list 1
+    set code [catch { uplevel 1 [list repair_design_pruned_list {*}$args] } result options]
+    whole_buffer_list 0
     return -options $options $result
   }
 }

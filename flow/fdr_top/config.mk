@@ -49,7 +49,7 @@ export SCAN_CHAIN_MAP = clk {40 41 42 43 44 45 46 47 48} axi_clk {49}
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/global_place.tcl
 # The resizer keeps its whole buffer list for global placement and repair_design
 # (flow/fdr_top/buffer_sizes.tcl, also sourced by the top's global route and ECO scripts).
-export PRE_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/buffer_sizes.tcl
+export PRE_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/pre_global_place.tcl
 export PRE_RESIZE_TCL = $(BLOCK_DIR)/buffer_sizes.tcl
 export SPARE_BUFFERS = 1150
 export SPARE_CELL = BUFx4_ASAP7_75t_R

@@ -1,3 +1,6 @@
+# The whole buffer list of global placement (flow/fdr_top/pre_global_place.tcl) ends here.
+whole_buffer_list 0
+
 source $::env(FLOW_LIB)/stitch_scan.tcl
 
 # SPARE BUFFERS
