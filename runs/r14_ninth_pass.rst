@@ -195,7 +195,31 @@ for global placement and ``repair_design`` only: ``buffer_sizes.tcl`` wraps
 again after (a trial ran ``repair_design``, ``repair_timing -setup`` and
 ``-hold`` in one session without a crash), and only global placement,
 resizing, global route and the ECO source it. Run 49 started a third time,
-from synthesis at 8153c8c. An input buffer 89 um from its pin is the
+from synthesis at 8153c8c, and its detailed placement's ``repair_timing``
+(``flow/lib/finish_place.tcl``, which does not source the script) crashed
+the same way: the setting is written into the database
+(``report_opt_config`` on ``3_4_place_resized.odb``: true). At a2cdb67 the
+setting is set only for the call inside a wrapper of ``repair_design`` and
+for global placement (``flow/fdr_top/pre_global_place.tcl``, cleared first
+thing in ``flow/fdr_top/global_place.tcl``), and cleared whenever
+``buffer_sizes.tcl`` is sourced; a trial ran ``repair_design`` and then
+``repair_timing -setup`` in one session without a crash, with the setting
+false at the end.
+
+Run 49's fourth start, from synthesis at a2cdb67 (8 threads), placed the
+top in 14 minutes. Global placement's two timing-driven repairs found 581
+and 559 slew pins and inserted 2,155 and 954 buffers; resizing then found
+152 and inserted 234. The trial session on its placed database (slow
+corner, placement wires, ideal clocks, the views of runs 46 and 47):
+
+- worst setup slack +32.8 ps (run 48's trial: +1.5 ps), no failing
+  endpoint, no slew violation;
+- every partition data input at or under 64.9 ps (``u_slice2/req_key[25]``);
+  ``u_reseq/drop_seq[0]`` at 48.9 ps; ``u_slice3/req_valid`` at 40.9 ps and
+  +183.3 ps of slack before the clock tree.
+
+The clock tree stage was running when these records were written; the
+build folder keeps the stages done. An input buffer 89 um from its pin is the
 ``reseq``'s own placement, left for its next build.
 
 ``make scan-shift-reseq`` on run 46's final netlist: PASS, 8 chains, 3,067

@@ -638,9 +638,10 @@ repository that the run read; a run on a scratch copy says what it changed.
      - fdr_top from synthesis on runs 46 and 47's views characterized at 80 ps, the ECO routed
        on the kept wires (8 threads)
      - ca76bf3 (stopped in global placement, RSZ-2008), 2cb978d (stopped in the floorplan's
-       ``repair_timing``, signal 11), 8153c8c (again from synthesis)
-     - running at the end of the records
-     - not recorded
+       ``repair_timing``, signal 11), 8153c8c (stopped in detailed placement's
+       ``repair_timing``, signal 11), a2cdb67 (again from synthesis)
+     - placed; the clock tree running at the end of the records
+     - +32.8 at placement (ideal clocks, trial session)
      - not recorded
      - not recorded
      - not recorded

@@ -50,7 +50,8 @@ ca76bf3 every view is characterized at an 80 ps late input slew and limits
 every input pin to the same 80 ps (`runs/r14_ninth_pass.rst`); a trial
 placement of the top on such views (run 48) had every partition input at
 or under 64.1 ps. The top is being built again on them (run 49, from
-synthesis at 8153c8c, its ECO routed on the kept wires), and its
+synthesis at a2cdb67, its ECO routed on the kept wires; placed with
+setup +32.8 ps and every partition input at or under 64.9 ps), and its
 resizer keeps its whole buffer list for placement and `repair_design`,
 without which run 49's first start stopped in global placement (RSZ-2008)
 on the `reseq`'s 25.2 fF `drop_seq[0]` input (with it, this OpenROAD
