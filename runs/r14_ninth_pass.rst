@@ -224,3 +224,6 @@ build folder keeps the stages done. An input buffer 89 um from its pin is the
 
 ``make scan-shift-reseq`` on run 46's final netlist: PASS, 8 chains, 3,067
 scan flip-flops, 0 problems (102 s).
+
+``doc/pictures/fdr_top_placed.png`` is redrawn from run 49's placed
+database (``make pictures`` draws the same from ``build/fdr_top/base_placed.odb``).
