@@ -494,7 +494,15 @@ ten minutes. With the macros hung on nearby taps its worst hold at global
 route is -6.3 ps, and without the repair the routed ``reseq`` kept 103 slow
 pins and -11.1 ps of hold, so from the next pass on it runs again. Slew and load are repaired 20% inside their limits at every stage
 (``SLEW_MARGIN``, ``CAP_MARGIN``), because routed wires came out longer than
-their estimates (run 20: five pins at 360 ps against 320). The ``reseq`` also gives its router more of M3 and M5, holds back
+their estimates (run 20: five pins at 360 ps against 320). At the top, the
+resizer keeps its whole buffer list inside ``repair_design`` and global
+placement (``flow/fdr_top/buffer_sizes.tcl``, ``pre_global_place.tcl``):
+with the list pruned to a few sizes, no buffer could drive the ``reseq``'s
+``drop_seq[0]`` input (25.2 fF in run 46's views) within the views' 80 ps
+limit, and global placement stopped with RSZ-2008. ``repair_timing`` of the
+installed OpenROAD crashes (signal 11) with the whole list, and the setting
+is written into the database, so it is set only for those calls and cleared
+before each database is written (``runs/r14_ninth_pass.rst``). The ``reseq`` also gives its router more of M3 and M5, holds back
 30% of M2 (its crossbar's horizontal wires had filled the M2 and M4 tracks
 that the router counts, and the detailed route stalled), hands a few
 overflows that are left after 100 rounds to the detailed router
