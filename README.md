@@ -221,11 +221,11 @@ Open (rows in `signoff/pending`):
     make check-tests             # the project checks on their bad and good inputs
     make model                   # the Murphi models (outside CI; needs rumur)
 
-CI (`.ci/run`) in a fresh clone of ca19fce with an empty HOME passed every
-step (10 passed, 0 failed; check tests 13 passed, the flat slew reader's
-four cases among them), in about 25 minutes beside the `reseq`'s route and
-`flow_slice`'s sign-off (about 4.5 minutes alone, at 7006957). The commits
-after it change records and documents only.
+CI (`.ci/run`) in a fresh clone of a2cdb67 with an empty HOME passed every
+step (10 passed, 0 failed), in about 20 minutes beside the top's clock
+tree and a trial route of the `reseq` (about 4.5 minutes alone, at
+7006957); ca76bf3 passed the same way. The commits after a2cdb67 change
+records, documents and pictures only.
 
 `build/` is a scratch folder (a link to a cache folder on the build machine);
 everything in it is rebuilt from committed files.
