@@ -227,3 +227,15 @@ scan flip-flops, 0 problems (102 s).
 
 ``doc/pictures/fdr_top_placed.png`` is redrawn from run 49's placed
 database (``make pictures`` draws the same from ``build/fdr_top/base_placed.odb``).
+
+Left running
+------------
+
+- Run 49's clock tree stage (``make final-fdr_top NUM_CORES=8`` at
+  a2cdb67). The next stages resume from the build folder's stamps.
+- A trial of a second ECO pass on run 46's routed ``reseq``, outside the
+  flow and the build folder (6 threads): the ECO's extraction and repair on
+  the ECO's own result (2 cells changed), then its route on the kept wires
+  from the 16 markers: 318, 177, 133, 57, 42 markers after iterations 0 to
+  4 when these records were written. It asks whether more iterations on
+  the kept wires clear the markers that the cut at 14 leaves.
