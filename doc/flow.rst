@@ -168,6 +168,10 @@ partition       ports                                                           
                 ``rel_*``, ``ev_*`` and the scan ports
 ==============  ==============================================================  ======  =====
 
+The ``reseq``'s east and west pins start 2 um above the window macro row:
+beside the row no cell can stand, and run 46, whose pins started at the
+die's south edge, had 80 port buffers more than 20 um from their pins.
+
 Power grid
 ----------
 
@@ -271,8 +275,14 @@ Placement
 Global placement is timing- and routability-driven at a target density of
 0.62. The scan chains are stitched right after it, so that the repair of
 slew, capacitance and fanout that follows also buffers the chains and the
-``scan_en`` tree. After legal placement, setup is repaired once more and the
-cells are legalized again. Hold is left to the clock tree stage, where the
+``scan_en`` tree. Before that, in the ``reseq`` and the top, every port
+buffer that stands more than 15 um from its pin moves beside it
+(``flow/lib/port_buffers.tcl``), so that the block's user drives only the
+stub to the buffer: the global placer sets a port buffer where its loads
+pull it, and run 49 had the top's ``in_valid`` buffer 137 um from its pin,
+its worst setup path at global route. ``scripts/port_wires.tcl`` lists each
+port's farthest cell from the pin. After legal placement, setup is repaired
+once more and the cells are legalized again. Hold is left to the clock tree stage, where the
 clock arrivals are known.
 
 Scan

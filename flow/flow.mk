@@ -28,7 +28,10 @@ FLOORPLAN_INPUTS = $(LEVEL_INPUTS) flow/common/floorplan.mk $(LEVEL_HOOKS) \
                    flow/lib/floorplan_util.tcl flow/lib/bridge_macro_supplies.tcl
 PLACE_INPUTS = $(LEVEL_INPUTS) flow/common/place.mk $(LEVEL_HOOKS) \
                flow/lib/stitch_scan.tcl flow/lib/finish_place.tcl \
-               flow/lib/pin_padding.tcl
+               flow/lib/pin_padding.tcl $(PLACE_LIBS_$(1))
+# Library scripts that only some levels' hooks read.
+PLACE_LIBS_reseq := flow/lib/port_buffers.tcl
+PLACE_LIBS_fdr_top := flow/lib/port_buffers.tcl
 CHECK_INPUTS = flow/$(1)/func.sdc flow/$(1)/shift.sdc flow/lib/check_placed.tcl
 
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

@@ -1,6 +1,10 @@
 # The whole buffer list of global placement (flow/fdr_top/pre_global_place.tcl) ends here.
 whole_buffer_list 0
 
+# Port buffers move beside their pins before the scan chains are stitched by location.
+source $::env(FLOW_LIB)/port_buffers.tcl
+pull_port_buffers 15.0
+
 source $::env(FLOW_LIB)/stitch_scan.tcl
 
 # SPARE BUFFERS

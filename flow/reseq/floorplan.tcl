@@ -70,10 +70,15 @@ for { set bit 0 } { $bit < $bits } { incr bit } {
 }
 pin_row top [expr { $die_x1 + 1.0 }] [expr { $die_x2 - 1.0 }] $completion
 
-pin_row right [expr { $die_y1 + 2.0 }] [expr { $die_y2 - 2.0 }] {eg_valid eg_ready eg_data[*]}
+# The west and east pins start 2 um above the window macro row. Beside the row the global placer
+# found no room for a port's buffer, and run 46 had 80 port buffers more than 20 um from their
+# pins (drop_seq[0]'s 106 um), the pin's wire left to the top.
+set row_top [expr { double([[[lindex $windows 0] getBBox] yMax]) / $dbu }]
+set pins_y1 [expr { $row_top + 2.0 }]
+pin_row right $pins_y1 [expr { $die_y2 - 2.0 }] {eg_valid eg_ready eg_data[*]}
 
-set west_split [expr { $die_y1 + 0.55 * ($die_y2 - $die_y1) }]
-pin_row left [expr { $die_y1 + 2.0 }] $west_split {issue_valid issue_port[*] drop_*}
+set west_split [expr { $pins_y1 + 0.6 * ($die_y2 - $pins_y1) }]
+pin_row left $pins_y1 $west_split {issue_valid issue_port[*] drop_*}
 pin_row left $west_split [expr { $west_split + 1.0 }] {clk}
 pin_row left [expr { $west_split + 1.0 }] [expr { $die_y2 - 2.0 }] {rst_n rel_valid rel_port[*] ev_* scan_en scan_in[*] scan_out[*]}
 

@@ -30,6 +30,9 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 935 "$moved cells moved out of the window channels"
 
+source $::env(FLOW_LIB)/port_buffers.tcl
+pull_port_buffers 15.0
+
 # TIE CELLS OF THE WINDOW MACROS
 # Every window macro has its 64 write mask inputs tied high and two data inputs tied low, each
 # pin by a tie cell of its own, in the top third of its pin edge. Placed above the macro row,
