@@ -1,3 +1,5 @@
+# The top's global route hook sources buffer_sizes.tcl, which calls the flow's log_cmd.
+source $::env(SCRIPTS_DIR)/util.tcl
 read_db $::env(TRIAL_DB)
 source $::env(FASTROUTE_TCL)
 
