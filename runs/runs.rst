@@ -640,14 +640,70 @@ repository that the run read; a run on a scratch copy says what it changed.
      - ca76bf3 (stopped in global placement, RSZ-2008), 2cb978d (stopped in the floorplan's
        ``repair_timing``, signal 11), 8153c8c (stopped in detailed placement's
        ``repair_timing``, signal 11), a2cdb67 (again from synthesis)
-     - placed; the clock tree running at the end of the records
-     - +32.8 at placement (ideal clocks, trial session)
+     - global route, then lost with its build machine in detailed route
+     - +32.8 at placement (ideal clocks, trial session); -16.6 after the tree (run 44: -58.0);
+       -48.3 at global route (run 44: +11.0), from the ``in_valid`` input buffer 137 um from
+       its pin
+     - not recorded
+     - +11.0 at SS and +10.0 at FF at global route
+     - 0 (8.57% of the resources)
+     - not reached
      - not recorded
      - not recorded
+   * - 50
+     - reseq from the floorplan with the west and east pins above the window row and the port
+       buffers beside their pins (a branch with its own build folder, 6 threads)
+     - a branch of a2cdb67, lost with its build machine (the change is 39f76b1's, written again)
+     - global route, then lost in detailed route
+     - +15.4 at global route (run 46: +10.2)
+     - 0
+     - +28.4 at SS and +9.9 at FF at global route
+     - 0 (demand 495,919, run 46: 508,597; 347,837 um)
+     - not reached
      - not recorded
      - not recorded
+   * - 51
+     - flow_slice from an empty build folder on a new build machine (4 threads), then its
+       ``signoff run --record``
+     - 39f76b1 (the flow_slice's inputs as at 853a018)
+     - GDS, views and a whole ``signoff run --record``: SIGNOFF PASS, 27 passed
+     - +31.1 after the tree; +48.6 routed; +47.4 in sign-off (as runs 29, 42 and 47)
+     - 0
+     - +24.9 at SS after the tree; +6.5 at FF routed; +5.7 at FF in sign-off
      - not recorded
-     - not recorded
+     - 0 router markers (7,766, 1,686, 1,279, 100, 19, 14, 14, 0; the ECO's whole route 7,795,
+       1,654, 1,349, 72, 9, 9, 0); sign-off drc passes
+     - 18,543 after the tree
+     - 2,897.4 in sign-off
+   * - 52
+     - reseq from an empty build folder with the side pins above the window row and the port
+       buffers beside their pins (6 threads)
+     - 39f76b1
+     - ECO route on the kept wires, running at the end of the records
+     - +37.7 after the tree (run 46: +29.9); +12.2 at global route (+10.2); +24.4 routed
+       (+14.5)
+     - 0
+     - +26.9 at SS after the tree; +28.1 at SS and +10.0 at FF at global route; +12.9 at SS and
+       -2.0 at FF routed (the ECO's repair: 6 hold buffers)
+     - 0 (demand 499,923, run 46: 508,597; 350,013 um)
+     - 2 router markers after 14 iterations (24,426, 10,701, 10,143, 2,071, 667, 347, 234, 176,
+       141, 78, 21, 18, 18, 2, 2; run 46: 25), both M4 spacing between VDD and a clock root
+       wire; the ECO found 28 slew pins and changed 37 cells
+     - 25,559 after the tree
+     - 3,558.5 after the tree
+   * - 53
+     - fdr_top from synthesis on runs 51 and 52's views after their clock trees, a trial of the
+       port buffers beside their pins (4 threads)
+     - 39f76b1
+     - detailed route, stopped for the top on the routed views
+     - +18.3 after the tree (run 49: -16.6); +11.6 at global route (run 49: -48.3)
+     - 0 after the tree
+     - +9.2 at SS and -8.2 at FF after the tree; +10.2 at SS and -5.1 at FF at global route
+       (633 hold buffers)
+     - 0 (8.57% of the resources, 456,325 um)
+     - 7,804 router markers after iteration 0
+     - 32,104 after the tree
+     - 4,215.6 after the tree
 
 Records of the runs that decided something:
 
@@ -674,6 +730,8 @@ Records of the runs that decided something:
   ECO <r13_eighth_pass.rst>`__ (runs 44, 46 and 47)
 - `Ninth pass: views characterized at the input slew they allow, the reseq's ECO on run 46, the top
   again <r14_ninth_pass.rst>`__ (runs 46, 48 and 49)
+- `Tenth pass: port buffers beside their pins, the reseq's side pins above the window row, every
+  level again on a new build machine <r15_tenth_pass.rst>`__ (runs 49 to 53)
 
 ``runs/signoff.csv`` holds the figures of each whole sign-off run, written by
 ``signoff run --record`` (``make signoff``).

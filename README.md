@@ -24,50 +24,51 @@ the flow and floorplan notes (`doc/flow.rst`, `doc/floorplan_top.rst`).
 
 The design is **not signed off as a whole**. `flow_slice` is signed off:
 its whole `signoff run` ends in SIGNOFF PASS (run 29, 27 checks passed,
-repeated by run 42 from committed files and by run 47 on the flow since
-853a018, with the same figures). The `reseq` of record is now run 46 (tie
-cells of the window macro pins in the channels beside their pins, its ECO's
-slew repair routed on the kept wires): its recorded `signoff run` ended in
-SIGNOFF FAIL with 24 checks passed, electrical failing only on its own
-pending row, which is removed since (`signoff run --only electrical`: PASS;
-run 34 had 58 pins over the slew limit). It stays open on routing and lvs:
-the detailed route, cut at 14 iterations, and the ECO's route leave 16
-router markers (run 34: 31) and 7 signal shorts, one chain of them through
-VSS; slack (+14.7 ps setup at SS, +7.2 ps hold at FF), drc, grid, IR and
-the rest pass. The top of record is still run 44, built on runs 42 and 43's
-views: slack passes in its sign-off (setup +8.3 ps at SS, hold +0.4 ps at
-FF), drc keeps two markers of run 43's `reseq` route and levels waits for
-the `reseq`. Flat timing across the hierarchy on run 44 misses setup by
-20.1 ps at SS on `u_slice3`'s `slice_busy` loop, and counts 352 pins over
-the slew limit at SS and 173 at FF (slice input cells behind top wires, and
-run 43's `reseq`); hold passes flat at both corners (+0.4 ps at FF), and the
-clock arrival spreads 81.0 ps at SS and 70.7 ps at FF (limit 100 ps).
+repeated by runs 42 and 47 with the same figures). The `reseq` of record
+is run 46: its recorded `signoff run` ended in SIGNOFF FAIL, open on
+routing and lvs (16 router markers and 7 signal shorts left by the
+detailed route cut at 14 iterations and the ECO's route); slack (+14.7 ps
+setup at SS, +7.2 ps hold at FF), electrical, drc, grid, IR and the rest
+pass. The top of record is run 44, built on runs 42 and 43's views: slack
+passes in its sign-off (setup +8.3 ps at SS, hold +0.4 ps at FF), drc
+keeps two markers of run 43's `reseq` route and levels waits for the
+`reseq`. Flat timing on run 44 misses setup by 20.1 ps at SS on
+`u_slice3`'s `slice_busy` loop and counts 352 pins over the slew limit at
+SS and 173 at FF; the partitions' views have since been characterized at
+the 80 ps input slew they allow (ca76bf3), which no routed top has been
+timed flat on yet.
 
-The cause of the flat misses is in the partitions' timing views: they were
-characterized at an ideal input edge and had no slew limit on their inputs,
-so the top timed and repaired a slow partition input as a sharp one. Since
-ca76bf3 every view is characterized at an 80 ps late input slew and limits
-every input pin to the same 80 ps (`runs/r14_ninth_pass.rst`); a trial
-placement of the top on such views (run 48) had every partition input at
-or under 64.1 ps. The top is being built again on them (run 49, from
-synthesis at a2cdb67, its ECO routed on the kept wires; placed with
-setup +32.8 ps and every partition input at or under 64.9 ps), and its
-resizer keeps its whole buffer list for placement and `repair_design`,
-without which run 49's first start stopped in global placement (RSZ-2008)
-on the `reseq`'s 25.2 fF `drop_seq[0]` input (with it, this OpenROAD
-build's `repair_timing` crashes, so that runs on the pruned list). Run 49 was in its clock tree stage when this was
-written. Every failure is a row in `signoff/pending`.
+The build machine was replaced twice since run 46, and each time the
+build folder went with it: run 49 (the top on the new views) and run 50
+(a trial of the `reseq`'s pins) were lost in detailed route, before
+their records landed (`runs/r15_tenth_pass.rst`). Run 49's global route
+read setup -48.3 ps at SS, from the top's `in_valid` input buffer standing
+137 um from its pin. Since 39f76b1 a port buffer of the `reseq` or the top
+more than 15 um from its pin moves beside it after global placement, and
+the `reseq`'s side pins start above its window macro row (run 46 had 80
+ports with a cell more than 20 um from the pin, run 52 none). Every level
+was started again from an empty build folder on that flow:
+
+- `flow_slice` (run 51) repeats run 42 figure for figure through its
+  detailed route and its ECO's repair.
+- The `reseq` (run 52): global route demand 499,923 (run 46: 508,597),
+  setup +12.2 ps at SS at global route (+10.2 ps), and 18 router markers
+  after 13 detailed route iterations (run 46: 25 after 14).
+- The top (run 53), a trial on the partitions' views after their clock
+  trees: setup +18.3 ps at SS after the tree (run 49: -16.6 ps) and
+  +11.6 ps at global route (run 49: -48.3 ps).
+
+Every failure is a row in `signoff/pending`.
 
 Figures come from the runs that `runs/runs.rst` names: sign-off of
 `flow_slice` at fee7dae (run 29; its drc row removed as in 120e205; run 47
-at ca19fce, recorded in the commit after it), of the
-`reseq` at af375c3 (run 34, recorded in 86997ba), of the top's run 44 at
-4a115ad (built from effffdf and 6bfa822 with the flow as at 801bc7e;
+at ca19fce), of the `reseq` at ca76bf3 (run 46, routed, ECO and final at
+05f07b0 on the branch `eco-incr`; recorded in 5c84ce8), of the top's run 44
+at 4a115ad (built from effffdf and 6bfa822 with the flow as at 801bc7e;
 recorded in 0938a5b), its flat timing on the same databases at 4a115ad
-(slack and skew) and b6734fb (slew count), and of the `reseq`'s run 46 at
-ca76bf3 (routed, ECO and final at 05f07b0 on the branch `eco-incr`;
-recorded in 5c84ce8). The macros have typical views
-only, so every slack is an estimate.
+(slack and skew) and b6734fb (slew count); runs 51 to 53 ran on the flow
+of 39f76b1. The macros have typical views only, so every slack is an
+estimate.
 
 ### RTL freeze
 
@@ -125,7 +126,8 @@ Closed:
   slew, hold and setup taken from the level, constraints read again on the
   extracted wires), finishing and views, with content-hash stamps.
 - `flow_slice` is signed off (run 29, SIGNOFF PASS; again in run 47 on the
-  flow since 853a018). Scan shift of its final netlist passes (8 chains,
+  flow since 853a018, and in run 51 from an empty build folder on a new
+  build machine at 39f76b1, with the same figures). Scan shift of its final netlist passes (8 chains,
   3,137 flip-flops; run 29's netlist).
 - The supply bridges: a bridge no longer crosses another supply's rail via
   stack (the VDD-to-VSS short at four of the `reseq`'s window macros, found
@@ -136,6 +138,14 @@ Closed:
   and the function checks pass. Its ECO repairs slew and hold and routes
   them on the kept wires. Scan shift of its final netlist passes (`make
   scan-shift-reseq`: 8 chains, 3,067 flip-flops, 0 problems).
+- Port buffers stand beside their pins (39f76b1): in the `reseq` and the
+  top a port buffer more than 15 um from its pin moves beside it after
+  global placement, and the `reseq`'s side pins start above its window
+  macro row. Run 52's placed `reseq` has no port with a cell more than 20
+  um from its pin (run 46: 80 ports), run 53's placed top 3 (at most 25.6
+  um); run 53's global route reads setup +11.6 ps at SS where run 49's read
+  -48.3 ps behind the `in_valid` buffer 137 um from its pin
+  (`scripts/port_wires.tcl`).
 - The partitions' timing views are characterized at an 80 ps late input
   slew and limit every input pin to 80 ps (ca76bf3), so that the top's
   repair and sign-off keep each partition input inside the slew its setup
@@ -168,13 +178,17 @@ Open (rows in `signoff/pending`):
   ECO's route on the kept wires leave 16 router markers and 7 signal
   shorts: 6 markers in the crossbar band above the macro row, 5 where three
   signals touch a VSS rail at (68.5, 44) um, and 6 at the pin edges of two
-  window macros (`runs/r14_ninth_pass.rst`). Its input buffer of
-  `drop_seq[0]` stands 89 um from the pin, which presents 25.2 fF to the
-  top.
+  window macros (`runs/r14_ninth_pass.rst`). Run 52, with the side pins
+  above the window row and the port buffers beside their pins, ended its
+  detailed route with 2 markers (a clock root wire against VDD on M4,
+  twice); its ECO's route on the kept wires was running when this was
+  written, and its sign-off is still to come.
 - The top: run 44 is built on run 43's `reseq` and on views characterized
   at an ideal input edge. Its sign-off keeps two drc markers of that
   `reseq`'s own route (a clock wire over a VDD via stack), and levels waits
-  for the `reseq`. Run 49, on runs 46 and 47's views, was building.
+  for the `reseq`. Run 49, on runs 46 and 47's views, was lost with its
+  build machine; the top is to be built again on runs 51 and 52's routed
+  views (run 53 was a trial on their views after the clock trees).
 - Flat timing (run 44): setup -20.1 ps at SS on `u_slice3`'s `slice_busy`
   loop, out of the slice through four top-level repeaters and a NOR2 and
   back into the slice's write-buffer clock gate enable, whose clock arrives
@@ -183,11 +197,12 @@ Open (rows in `signoff/pending`):
   edge, did not show. Flat slew (counted since b6734fb): 352 pins over the
   limit at SS (58 in run 43's `reseq`, 294 input cells of the slices, worst
   693.4 ps) and 173 at FF (625.4 ps). The views since ca76bf3 address both;
-  no top built on them has been timed flat yet.
+  no top built on them has been routed and timed flat yet.
 - The ECO revision: with the completion ports moved east, its trial on run
-  33's floorplan congests 3,036 gcells over the `reseq`'s west half and the
-  north band west of it (2,249 on run 28's), with the margin above the
-  `reseq` 92.9% used.
+  53's placed top congests 2,639 gcells, most of them at x 400 to 500 um,
+  y 150 to 218 um, over the `reseq`'s west half and the band above it
+  (run 33's floorplan: 3,036), with the margin above the `reseq` 94.5%
+  used (`make eco-trial-fdr_top`, 8e2231d).
 - `make signoff` was not run as one command. The top's run 41 was made with
   make on run 34's `reseq` views while the `reseq`'s stamps were held (`make
   -o`); the rebuild from committed files (runs 42 and 43) reproduced every
@@ -195,8 +210,10 @@ Open (rows in `signoff/pending`):
   was made on their views from committed files. The flow at 853a018
   changes every level's ECO stage and the `reseq` from placement:
   `flow_slice` is signed off on it (run 47) and the `reseq` recorded on it
-  (run 46); the top must be built again on the new partitions and views
-  (run 49). The ECO route on kept wires is the `reseq`'s and, since
+  (run 46); the top must be built again on the new partitions and views.
+  The build folder was lost with its machine twice; `flow_slice` was
+  rebuilt from committed files on the next machine to its SIGNOFF PASS
+  (run 51), and the `reseq` (run 52) and the top follow. The ECO route on kept wires is the `reseq`'s and, since
   ca76bf3, the top's; `flow_slice` still draws a changed block's whole
   route again.
 - The cell counts are 14% over the unique estimate; the locked planned cell
