@@ -182,7 +182,8 @@ database (a script outside the repository) gave:
 
 The ``in_valid`` path of run 49 is no longer among the worst. Its detailed
 route read 7,804 markers after the first iteration (run 44: 7,570); it was
-stopped for the top on the routed views.
+stopped in the second, 2 h 16 min after the route began, to leave the cores to the
+``reseq``'s ECO.
 
 The ECO revision's route trial on run 53
 -----------------------------------------

@@ -695,7 +695,7 @@ repository that the run read; a run on a scratch copy says what it changed.
      - fdr_top from synthesis on runs 51 and 52's views after their clock trees, a trial of the
        port buffers beside their pins (4 threads)
      - 39f76b1
-     - detailed route, stopped for the top on the routed views
+     - detailed route, stopped in its second iteration to leave the cores to the reseq's ECO
      - +18.3 after the tree (run 49: -16.6); +11.6 at global route (run 49: -48.3)
      - 0 after the tree
      - +9.2 at SS and -8.2 at FF after the tree; +10.2 at SS and -5.1 at FF at global route

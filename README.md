@@ -238,10 +238,9 @@ Open (rows in `signoff/pending`):
     make check-tests             # the project checks on their bad and good inputs
     make model                   # the Murphi models (outside CI; needs rumur)
 
-CI (`.ci/run`) in a fresh clone of a2cdb67 with an empty HOME passed every
-step (10 passed, 0 failed), in about 20 minutes beside the top's clock
-tree and a trial route of the `reseq` (about 4.5 minutes alone, at
-7006957); ca76bf3 passed the same way. The commits after a2cdb67 change
+CI (`.ci/run`) in a fresh clone of 8e2231d with an empty HOME passed every
+step (10 passed, 0 failed), in about 25 minutes beside the `reseq`'s ECO
+route and the top's detailed route. The commits after 8e2231d change
 records, documents and pictures only.
 
 `build/` is a scratch folder (a link to a cache folder on the build machine);
