@@ -208,3 +208,29 @@ floorplan gave 3,036 and run 28's 2,249.
 
 ``doc/pictures/reseq_placed.png`` and ``doc/pictures/fdr_top_placed.png``
 are redrawn from runs 52 and 53's placed databases (``make pictures``).
+
+Run 52's two markers after the cut at 14 iterations, both M4 spacing
+between VDD and a clock root wire (from ``5_route_drc.rpt``)::
+
+    violation type: Metal Spacing
+        srcs: net:VDD net:clknet_0_gen_input\[12\].u_input.gated_clk
+        bbox = (47.0000, 85.0320) - (47.1040, 85.0380) on Layer M4
+    violation type: Metal Spacing
+        srcs: net:VDD net:clknet_0_gen_input\[11\].u_input.gated_clk
+        bbox = (47.0000, 86.6160) - (47.1040, 86.6580) on Layer M4
+
+The ECO's session on the extracted route read setup +24.4 ps and hold
++12.9 ps at SS, setup +229.7 ps and hold -2.0 ps at FF (run 46: +14.5 ps
+setup routed); it inserted 31 buffers on 28 slew nets and 6 hold buffers
+(37 cells new, resized or moved) and routed them on the kept wires from
+the 2 markers: 2,076, 576, 437, 178, 88 and 51 markers after iterations
+0 to 5 (run 46's ECO route: 3,164, 821, 682, 294, 175, 147). It was still
+running when these records were written.
+
+Left running
+------------
+
+- Run 52's ECO route, then its final stage and views (``make
+  views-reseq NUM_CORES=6``), then the top from its floorplan on runs 51
+  and 52's routed views (``make final-fdr_top NUM_CORES=8``) beside
+  ``make signoff-reseq``. The build folder keeps the stages done.
