@@ -97,12 +97,19 @@ pins, written again after run 50's branch was lost), and the top (run 53)
 started from synthesis on the partitions' views after their clock trees,
 as a trial of the port buffers at the top.
 
-``flow_slice`` (run 51) repeats run 42 figure for figure so far: after the
+``flow_slice`` (run 51) repeats run 42: after the
 tree setup +31.1 ps and hold +24.9 ps at SS, skew 28.8 ps, 18,543 cells,
 SLVT 20.4%, hold buffers 5.0%; detailed route 7,766, 1,686, 1,279, 100,
 19, 14, 14, 0 markers; its ECO read setup +48.6 ps and hold +17.8 ps at
 SS and hold +6.5 ps at FF on the extracted route and made the one repair
-of runs 29 and 42.
+of runs 29 and 42, then drew the whole route again (7,795, 1,654, 1,349,
+72, 9, 9, 0 markers; run 42's record gives 1,322 for the third). ``make
+signoff-flow_slice SIGNOFF_JOBS=4`` on it ended::
+
+    SIGNOFF PASS flow_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+with setup +47.4 ps and hold +5.7 ps, 2,897.4 um2 of cells and 205,460 um
+of wire: run 29's figures, so ``runs/signoff.csv`` did not change.
 
 The ``reseq`` (run 52), against run 46 (which had the side pins from the
 south edge and no port buffer move):
