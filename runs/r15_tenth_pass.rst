@@ -226,6 +226,14 @@ between VDD and a clock root wire (from ``5_route_drc.rpt``)::
         srcs: net:VDD net:clknet_0_gen_input\[11\].u_input.gated_clk
         bbox = (47.0000, 86.6160) - (47.1040, 86.6580) on Layer M4
 
+The VDD strap on M5 there runs at x 46.99 to 47.11 um and steps down to
+the M2 rails at every row through via stacks (the rails at y 85.04 and
+86.66 um); the two clock root wires pass those stacks' M4 landings, the
+kind of fault that the top's sign-off found in run 43's ``reseq``
+(``fdr_top:drc``). A session on the routed database (a script outside
+the repository) read the strap and the rails; the via shapes were not
+listed.
+
 The ECO's session on the extracted route read setup +24.4 ps and hold
 +12.9 ps at SS, setup +229.7 ps and hold -2.0 ps at FF (run 46: +14.5 ps
 setup routed); it inserted 31 buffers on 28 slew nets and 6 hold buffers
