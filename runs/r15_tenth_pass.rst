@@ -238,9 +238,11 @@ The ECO's session on the extracted route read setup +24.4 ps and hold
 +12.9 ps at SS, setup +229.7 ps and hold -2.0 ps at FF (run 46: +14.5 ps
 setup routed); it inserted 31 buffers on 28 slew nets and 6 hold buffers
 (37 cells new, resized or moved) and routed them on the kept wires from
-the 2 markers: 2,076, 576, 437, 178, 88 and 51 markers after iterations
-0 to 5 (run 46's ECO route: 3,164, 821, 682, 294, 175, 147). It was still
-running when these records were written.
+the 2 markers: 2,076, 576, 437, 178, 88, 51, 40 and 40 markers after
+iterations 0 to 7 (run 46's ECO route: 3,164, 821, 682, 294, 175, 147,
+134, 92), the later iterations taking 12 to over 50 minutes each. It was
+in its ninth iteration (12 markers at 70% of it) when these records were
+written.
 
 Left running
 ------------

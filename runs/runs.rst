@@ -597,8 +597,8 @@ repository that the run read; a run on a scratch copy says what it changed.
    * - 46 (continued)
      - reseq, run 46's detailed route and the start of its ECO
      - 05f07b0 on the branch ``eco-incr``
-     - ECO route on the kept wires (2,076, 576, 437, 178, 88, 51 markers after iterations 0 to
-       5), running at the end of the records
+     - ECO route on the kept wires (2,076, 576, 437, 178, 88, 51, 40, 40 markers after
+       iterations 0 to 7), running at the end of the records
      - +14.5 routed
      - 0
      - +27.7 at SS and +7.2 at FF routed
@@ -680,8 +680,8 @@ repository that the run read; a run on a scratch copy says what it changed.
      - reseq from an empty build folder with the side pins above the window row and the port
        buffers beside their pins (6 threads)
      - 39f76b1
-     - ECO route on the kept wires (2,076, 576, 437, 178, 88, 51 markers after iterations 0 to
-       5), running at the end of the records
+     - ECO route on the kept wires (2,076, 576, 437, 178, 88, 51, 40, 40 markers after
+       iterations 0 to 7), running at the end of the records
      - +37.7 after the tree (run 46: +29.9); +12.2 at global route (+10.2); +24.4 routed
        (+14.5)
      - 0

@@ -54,8 +54,8 @@ was started again from an empty build folder on that flow:
 - The `reseq` (run 52): global route demand 499,923 (run 46: 508,597),
   setup +12.2 ps at SS at global route (+10.2 ps), and 2 router markers
   after the 14 detailed route iterations (run 46: 25), both a clock root
-  wire against VDD on M4; its ECO's route on the kept wires (51 markers
-  after 6 iterations) was running when this was written.
+  wire against VDD on M4; its ECO's route on the kept wires (40 markers
+  after 8 iterations) was running when this was written.
 - The top (run 53), a trial on the partitions' views after their clock
   trees: setup +18.3 ps at SS after the tree (run 49: -16.6 ps) and
   +11.6 ps at global route (run 49: -48.3 ps).
