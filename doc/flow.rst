@@ -554,7 +554,18 @@ before the top's register mean, inside an incremental global route of its
 own: in run 37 its new nets, made ahead of the ECO's incremental route, got
 no guides and 29 came out of the route without wires. The ``reseq``'s ECO
 (``flow/reseq/eco.mk``, read for that stage alone) repairs its slow pins and
-routes on the kept wires (``ECO_ROUTE_INCREMENTAL``). The incremental global
+routes on the kept wires (``ECO_ROUTE_INCREMENTAL``). Its slew margin is 10%
+since run 54: on kept wires the routed nets keep their slew, and run 52's
+extracted route had 1 pin over 320 ps and 44 over 288 ps, where a 20% margin
+put 31 buffers on 28 nets and the route after it read 2,076 markers after its
+first iteration (run 54, at 10%: 8 buffers on 8 nets and 6 hold buffers, 14
+cells new or moved against 37). Its clock step (``flow/reseq/eco_clock.tcl``)
+reads the detailed route's markers and releases each net under a non-default
+rule that a marker sets against a supply: the net loses the rule and its
+wires, and the incremental route draws it again at the default spacing. Run
+52's route ended with two such markers, clock root wires under the tree's
+double spacing passing the M4 landings of a VDD strap's via stacks, which the
+last iterations did not move (the partition's clock wires stay on M4). The incremental global
 route destroys the wires of the nets that the repair touched, and the
 detailed router routes those and repairs the markers left around them. The
 route is kept only if it ends with no more markers than the one it started

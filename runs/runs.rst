@@ -680,8 +680,9 @@ repository that the run read; a run on a scratch copy says what it changed.
      - reseq from an empty build folder with the side pins above the window row and the port
        buffers beside their pins (6 threads)
      - 39f76b1
-     - ECO route on the kept wires (2,076, 576, 437, 178, 88, 51, 40, 40 markers after
-       iterations 0 to 7), running at the end of the records
+     - detailed route; its ECO's route on the kept wires (2,076, 576, 437, 178, 88, 51, 40, 40
+       markers after iterations 0 to 7) ended with its session in the ninth iteration; the ECO
+       again on this route is run 54
      - +37.7 after the tree (run 46: +29.9); +12.2 at global route (+10.2); +24.4 routed
        (+14.5)
      - 0
@@ -706,6 +707,34 @@ repository that the run read; a run on a scratch copy says what it changed.
      - 7,804 router markers after iteration 0
      - 32,104 after the tree
      - 4,215.6 after the tree
+   * - 54
+     - reseq's ECO on run 52's detailed route, with the clock step that draws clock root wires
+       against a supply again at default spacing and the slew margin at 10% (8 threads), then
+       final, views and ``signoff run --record``
+     - 1e69276
+     - GDS, views and a whole ``signoff run --record``: SIGNOFF PASS, 27 passed (a first run
+       failed routing and lvs on their pending rows alone, removed after it)
+     - +24.4 routed; +23.9 after the ECO; +25.5 final; +13.9 in sign-off (run 46: +14.7)
+     - 0
+     - -2.0 at FF routed; +20.5 at SS and +4.2 at FF after the ECO; +7.5 at FF in sign-off (run
+       46: +7.2)
+     - run 52's
+     - 0 router markers after the ECO's route on the kept wires (866, 253, 214, 91, 21, 16, 16,
+       0; run 52's ECO at a 20% margin: 2,076, 576, 437); sign-off drc, routing and lvs pass
+     - 25,621 final
+     - 3,565.9 in sign-off
+   * - 55
+     - fdr_top from its floorplan on runs 51 and 54's routed views (8 threads to the tree, 14
+       from global route)
+     - 1e69276
+     - clock tree, running at the end of the records
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+     - not recorded
 
 Records of the runs that decided something:
 
@@ -734,6 +763,8 @@ Records of the runs that decided something:
   again <r14_ninth_pass.rst>`__ (runs 46, 48 and 49)
 - `Tenth pass: port buffers beside their pins, the reseq's side pins above the window row, every
   level again on a new build machine <r15_tenth_pass.rst>`__ (runs 49 to 53)
+- `Eleventh pass: the reseq signed off (its clock root wires against the supply, the ECO's slew
+  margin), the top on the routed views <r16_eleventh_pass.rst>`__ (runs 52, 54 and 55)
 
 ``runs/signoff.csv`` holds the figures of each whole sign-off run, written by
 ``signoff run --record`` (``make signoff``).

@@ -32,15 +32,15 @@ flow_slice,wire_length_um,205463
 reseq,bench_cycles,13693
 reseq,bench_descriptors_per_kcycle,1000
 reseq,bench_latency_cycles,9
-reseq,cell_area_um2,3578.14
+reseq,cell_area_um2,3565.92
 reseq,core_area_um2,9815.26
 reseq,die_area_um2,10694.7
 reseq,excepted_endpoints,0
 reseq,exceptions,2
-reseq,hold_slack_ns,0.007163
+reseq,hold_slack_ns,0.007497
 reseq,period_ns,1.176
-reseq,power_mw,49.7723
-reseq,setup_slack_ns,0.01468
+reseq,power_mw,49.76
+reseq,setup_slack_ns,0.013934
 reseq,synth_cells,22892
 reseq,timed_endpoints,13742
-reseq,wire_length_um,303689
+reseq,wire_length_um,298884

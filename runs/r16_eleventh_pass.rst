@@ -1,0 +1,127 @@
+Eleventh pass: the reseq signed off (its clock root wires against the supply, the ECO's slew margin), the top on the routed views
+==================================================================================================================================
+
+Runs 52 (the end of its ECO), 54 and 55. The RTL did not change. The build
+folder of runs 51 to 53 was kept on the same machine: run 52's detailed
+route (``5_2_route_drt.odb``, 2 markers) was there, and its ECO's route,
+which had been in its ninth iteration, had ended with the session before
+it finished (no ECO stamp).
+
+Run 52's ECO, read again
+------------------------
+
+The ECO of run 52 changed 37 cells and its route on the kept wires went
+2,076, 576, 437, 178, 88, 51, 40 and 40 markers after iterations 0 to 7,
+from a route that had 2. Two things were read on run 52's detailed route
+before it ran again.
+
+Slew on the extracted route (a session outside the repository with the
+ECO's own reading: SPEF over placement estimates, sign-off mode file),
+counting pins over a limit lowered on the whole design:
+
+=================  ======================
+limit (ps)         pins over it (SS, FF)
+=================  ======================
+320 (the limit)    1 (320.1 ps)
+304 (5% inside)    15
+288 (10% inside)   44
+272                141
+256 (20% inside)   259
+=================  ======================
+
+On kept wires a routed net keeps its slew, so the 20% margin, set in run
+40 for a whole new route, repaired 28 nets that no route would redraw.
+
+The two markers (``5_route_drc.rpt``) are M4 spacing between VDD and the
+root nets of two input units' gated clocks, ``clknet_0_gen_input[11]``
+and ``[12].u_input.gated_clk``, at x 47.0 um. Each root buffer
+(``clkbuf_0_...``, a BUFx8 at x 56.4 and 57.9 um) drives BUFx12 branch
+buffers at x 31 to 37 um and 81 to 85 um, so the root wire crosses the
+block's middle on M4 and passes the VDD strap's via stacks at x 47 um.
+The root nets carry the tree's non-default rule (double spacing), and the
+partition's clock wires stay on M4, so where the other M4 wires pass
+between the stacks' landings a root wire cannot.
+
+The ECO again (run 54)
+----------------------
+
+At 1e69276 the ``reseq``'s ECO repairs slew 10% inside the limit (was
+20%) and runs a clock step of its own (``flow/reseq/eco_clock.tcl``,
+``ECO_CLOCK_TCL``): it reads the detailed route's markers, and each net
+under a non-default rule that a marker sets against a supply loses the
+rule and its wires, for the incremental route to draw again at the
+default spacing. An unread report line stops the stage (FLW 951), as a
+copy of the report with one line added did. ``make views-reseq
+NUM_CORES=8`` ran the ECO, final and views from run 52's route::
+
+    [INFO FLW-0992] routed: slow setup worst slack 24.4 ps
+    [INFO FLW-0992] routed: slow hold worst slack 12.9 ps
+    [INFO FLW-0992] routed: fast setup worst slack 229.7 ps
+    [INFO FLW-0992] routed: fast hold worst slack -2.0 ps
+    [INFO FLW-0955] eco clock: 2 markers read, 2 clock nets released
+    [INFO RSZ-0034] Found 8 slew violations.
+    [INFO RSZ-0038] Inserted 8 buffers in 8 nets.
+    [INFO RSZ-0046] Found 6 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 6 hold buffers.
+    [INFO FLW-0993] eco: 14 cells new, resized or moved
+    [INFO FLW-0997] eco: incremental route from 2 markers
+    [INFO FLW-0998] eco: wires of 0 nets destroyed, 30 nets without wires
+    [INFO FLW-0992] after eco: slow setup worst slack 23.9 ps
+    [INFO FLW-0992] after eco: slow hold worst slack 20.5 ps
+    [INFO FLW-0992] after eco: fast setup worst slack 229.5 ps
+    [INFO FLW-0992] after eco: fast hold worst slack 4.2 ps
+
+The route on the kept wires, markers after each iteration (run 52's ECO,
+at 20% and without the clock step, in brackets)::
+
+    866 (2,076)  253 (576)  214 (437)  91 (178)  21 (88)  16 (51)  16 (40)  0 (40)
+
+in 1 h 13 min of detailed route. The final stage report: setup +25.5 ps
+and hold +23.5 ps at SS, hold +7.5 ps at FF, skew 43.8 ps at SS, 25,621
+cells, 3,565.9 um2, SLVT 15.8%, hold buffers 4.3% of the cell area.
+
+``make signoff-reseq SIGNOFF_JOBS=6`` first ended::
+
+    FAIL  lvs          7 of 8 items passed, 147 s
+            fail pending/*: nothing fails under the pending row reseq:lvs: remove the row
+    FAIL  routing      6 of 7 items passed, 315 s
+            fail pending/*: nothing fails under the pending row reseq:routing: remove the row
+
+Both rows were removed from ``signoff/pending`` and the whole run made
+again with ``--record``::
+
+    PASS  lvs          7 of 7 items passed, 197 s
+    PASS  slack        36 of 36 items passed, 267 s
+    PASS  routing      6 of 6 items passed, 750 s
+    PASS  drc          3 of 3 items passed, 1099 s
+    SIGNOFF PASS reseq: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures against run 46's recorded sign-off (``runs/signoff.csv``):
+
+=================================  ==============  ==============
+figure                             run 46          run 54
+=================================  ==============  ==============
+verdict                            FAIL            PASS
+setup at SS (ps)                   +14.7           +13.9
+hold at FF (ps)                    +7.2            +7.5
+router markers                     16              0
+cell area (um2)                    3,578.1         3,565.9
+wire (um)                          303,689         298,884
+power (mW)                         49.77           49.76
+=================================  ==============  ==============
+
+Its sign-off reads clock-pin slew 35.6 ps, skew 40.6 ps and IR drop
+0.316%. The routing check notes that nets with a non-default rule were
+held to the LEF's spacing, not to that rule's. ``make scan-shift-reseq``
+on the final netlist: 8 chains, 3,067 scan flip-flops, 0 problems.
+``doc/pictures/reseq_final.png`` is redrawn from run 54's final database.
+
+The top on the routed views (run 55)
+------------------------------------
+
+With runs 51 and 54's routed views, ``make final-fdr_top NUM_CORES=8``
+started the top from its floorplan (its synthesis and its floorplan
+inputs unchanged, the views' content new), beside the ``reseq``'s
+sign-off. Its detailed route is to run with 14 threads once the cores
+are free: the make is stopped at the start of global route and started
+again with ``NUM_CORES=14`` (the stages done are kept).

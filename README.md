@@ -22,14 +22,12 @@ the flow and floorplan notes (`doc/flow.rst`, `doc/floorplan_top.rst`).
 
 ## Status
 
-The design is **not signed off as a whole**. `flow_slice` is signed off:
-its whole `signoff run` ends in SIGNOFF PASS (run 29, 27 checks passed,
-repeated by runs 42 and 47 with the same figures). The `reseq` of record
-is run 46: its recorded `signoff run` ended in SIGNOFF FAIL, open on
-routing and lvs (16 router markers and 7 signal shorts left by the
-detailed route cut at 14 iterations and the ECO's route); slack (+14.7 ps
-setup at SS, +7.2 ps hold at FF), electrical, drc, grid, IR and the rest
-pass. The top of record is run 44, built on runs 42 and 43's views: slack
+The design is **not signed off as a whole**. Both partitions are signed
+off. `flow_slice`'s whole `signoff run` ends in SIGNOFF PASS (run 29, 27
+checks passed, repeated by runs 42, 47 and 51 with the same figures). The
+`reseq`'s recorded `signoff run` ends in SIGNOFF PASS (run 54, 27 checks
+passed: setup +13.9 ps at SS, hold +7.5 ps at FF, no router marker). The
+top of record is still run 44, built on runs 42 and 43's views: slack
 passes in its sign-off (setup +8.3 ps at SS, hold +0.4 ps at FF), drc
 keeps two markers of run 43's `reseq` route and levels waits for the
 `reseq`. Flat timing on run 44 misses setup by 20.1 ps at SS on
@@ -39,37 +37,38 @@ the 80 ps input slew they allow (ca76bf3), which no routed top has been
 timed flat on yet.
 
 The build machine was replaced twice since run 46, and each time the
-build folder went with it: run 49 (the top on the new views) and run 50
-(a trial of the `reseq`'s pins) were lost in detailed route, before
-their records landed (`runs/r15_tenth_pass.rst`). Run 49's global route
-read setup -48.3 ps at SS, from the top's `in_valid` input buffer standing
-137 um from its pin. Since 39f76b1 a port buffer of the `reseq` or the top
-more than 15 um from its pin moves beside it after global placement, and
-the `reseq`'s side pins start above its window macro row (run 46 had 80
-ports with a cell more than 20 um from the pin, run 52 none). Every level
-was started again from an empty build folder on that flow:
+build folder went with it (`runs/r15_tenth_pass.rst`). Since 39f76b1 a
+port buffer of the `reseq` or the top more than 15 um from its pin moves
+beside it after global placement, and the `reseq`'s side pins start above
+its window macro row. Every level was started again from an empty build
+folder on that flow:
 
 - `flow_slice` (run 51) repeats run 42 figure for figure and ends its
   recorded `signoff run` in SIGNOFF PASS with run 29's figures.
-- The `reseq` (run 52): global route demand 499,923 (run 46: 508,597),
-  setup +12.2 ps at SS at global route (+10.2 ps), and 2 router markers
-  after the 14 detailed route iterations (run 46: 25), both a clock root
-  wire against VDD on M4; its ECO's route on the kept wires (40 markers
-  after 8 iterations) was running when this was written.
-- The top (run 53), a trial on the partitions' views after their clock
-  trees: setup +18.3 ps at SS after the tree (run 49: -16.6 ps) and
-  +11.6 ps at global route (run 49: -48.3 ps).
+- The `reseq` (run 52, its ECO again in run 54): global route demand
+  499,923 (run 46: 508,597) and 2 router markers after the 14 detailed
+  route iterations (run 46: 25), both a clock root wire under the tree's
+  double spacing against a VDD via stack on M4. Since 1e69276 the
+  `reseq`'s ECO draws such a wire again at default spacing and repairs
+  slew 10% inside the limit (was 20%); run 54's ECO changed 14 cells
+  (run 52's: 37) and its route on the kept wires ended with no marker
+  after 8 iterations (`runs/r16_eleventh_pass.rst`).
+- The top (run 55) was started from its floorplan on runs 51 and 54's
+  routed views and was in its clock tree stage when this was written
+  (run 53, a trial on the views after the partitions' trees, read setup
+  +11.6 ps at SS at global route).
 
 Every failure is a row in `signoff/pending`.
 
 Figures come from the runs that `runs/runs.rst` names: sign-off of
 `flow_slice` at fee7dae (run 29; its drc row removed as in 120e205; run 47
-at ca19fce), of the `reseq` at ca76bf3 (run 46, routed, ECO and final at
-05f07b0 on the branch `eco-incr`; recorded in 5c84ce8), of the top's run 44
+at ca19fce), of the `reseq` at 1e69276 (run 54: run 52's route at 39f76b1,
+then ECO, final, views and sign-off at 1e69276, its two pending rows
+removed as in the commit that records it), of the top's run 44
 at 4a115ad (built from effffdf and 6bfa822 with the flow as at 801bc7e;
 recorded in 0938a5b), its flat timing on the same databases at 4a115ad
 (slack and skew) and b6734fb (slew count); runs 51 to 53 ran on the flow
-of 39f76b1. The macros have typical views only, so every slack is an
+of 39f76b1, runs 54 and 55 on that of 1e69276. The macros have typical views only, so every slack is an
 estimate.
 
 ### RTL freeze
@@ -98,20 +97,20 @@ the 36 um north band and the 15 um ECO margin above the `reseq`
 
 | target | specification | measured | source |
 |---|---|---|---|
-| throughput | 1 descriptor a cycle (1,000 per kcycle) | 1,000 per kcycle | signoff bench, runs 29, 46 and 44 |
-| latency, ingress to dispatch | at most 11 cycles | 9 | signoff bench, runs 29, 46 and 44 |
-| main clock, setup at SS | 1.176 ns, slack >= 0 | flow_slice +47.4 ps; reseq +14.7 ps; fdr_top +8.3 ps; flat -20.1 ps (`u_slice3`'s `slice_busy` loop) | sign-off, runs 29, 46, 44; `scripts/flat_timing.sh`, run 44 |
-| hold at FF | slack >= 0 | flow_slice +5.7 ps; reseq +7.2 ps; fdr_top +0.4 ps; flat +0.4 ps | sign-off, runs 29, 46, 44; `scripts/flat_timing.sh`, run 44 |
+| throughput | 1 descriptor a cycle (1,000 per kcycle) | 1,000 per kcycle | signoff bench, runs 29, 54 and 44 |
+| latency, ingress to dispatch | at most 11 cycles | 9 | signoff bench, runs 29, 54 and 44 |
+| main clock, setup at SS | 1.176 ns, slack >= 0 | flow_slice +47.4 ps; reseq +13.9 ps; fdr_top +8.3 ps; flat -20.1 ps (`u_slice3`'s `slice_busy` loop) | sign-off, runs 29, 54, 44; `scripts/flat_timing.sh`, run 44 |
+| hold at FF | slack >= 0 | flow_slice +5.7 ps; reseq +7.5 ps; fdr_top +0.4 ps; flat +0.4 ps | sign-off, runs 29, 54, 44; `scripts/flat_timing.sh`, run 44 |
 | clock skew across the hierarchy | at most 100 ps | 81.0 ps at SS, 70.7 ps at FF | `scripts/flat_timing.sh`, run 44 |
-| clock-pin slew | at most 60 ps at typical | flow_slice 44.5 ps; reseq 26.5 ps; fdr_top 36.4 ps | sign-off, runs 29, 46, 44 |
-| SLVT share | at most 28% of cells | flow_slice 20.3%, reseq 15.7%, fdr_top 6.0% | final reports, runs 29, 46, 44 |
-| hold buffers | under 10% of cell area | flow_slice 5.1%, reseq 4.4%, fdr_top 9.8% | final reports, runs 29, 46, 44 |
+| clock-pin slew | at most 60 ps at typical | flow_slice 44.5 ps; reseq 35.6 ps; fdr_top 36.4 ps | sign-off, runs 29, 54, 44 |
+| SLVT share | at most 28% of cells | flow_slice 20.3%, reseq 15.8%, fdr_top 6.0% | final reports, runs 29, 54, 44 |
+| hold buffers | under 10% of cell area | flow_slice 5.1%, reseq 4.3%, fdr_top 9.8% | final reports, runs 29, 54, 44 |
 | partition start utilization | 56% | flow_slice 56.4%, reseq 56.7% | `scripts/check_floorplan.py`, runs 26, 27 |
 | channels between partitions | at most 10 um | 9.924 to 9.972 um | `scripts/check_floorplan.py`, run 28 |
-| static IR drop | 2% top, 1% each partition | flow_slice 0.382%; reseq 0.309%; fdr_top 1.73% VDD, 1.79% VSS | sign-off, runs 29, 46, 44; `scripts/check_ir_split.py`, run 33 |
-| cells | 53,000 unique, about 116,000 placed | 15,943 + 22,892 + 21,693 synthesized; 18,619 + 25,753 + 33,829 placed | sign-off and final reports, runs 29, 46, 44 |
-| coverage (lines, branches) | 90%, 90% | flow_slice 100%, 100%; reseq 98.9%, 98.1%; fdr_top 99.7%, 99.6% | sign-off, runs 29, 46, 44 |
-| mutants (all, control) | 85%, 70% | flow_slice 100%, 95%; reseq 100%, 100%; fdr_top 96.7%, 100% | sign-off, runs 29, 46, 44 |
+| static IR drop | 2% top, 1% each partition | flow_slice 0.382%; reseq 0.316%; fdr_top 1.73% VDD, 1.79% VSS | sign-off, runs 29, 54, 44; `scripts/check_ir_split.py`, run 33 |
+| cells | 53,000 unique, about 116,000 placed | 15,943 + 22,892 + 21,693 synthesized; 18,619 + 25,621 + 33,829 placed | sign-off and final reports, runs 29, 54, 44 |
+| coverage (lines, branches) | 90%, 90% | flow_slice 100%, 100%; reseq 98.9%, 98.1%; fdr_top 99.7%, 99.6% | sign-off, runs 29, 54, 44 |
+| mutants (all, control) | 85%, 70% | flow_slice 100%, 95%; reseq 100%, 100%; fdr_top 96.7%, 100% | sign-off, runs 29, 54, 44 |
 
 ## Closed and open
 
@@ -135,11 +134,13 @@ Closed:
   stack (the VDD-to-VSS short at four of the `reseq`'s window macros, found
   by the top's sign-off) and keeps a rail segment's only stack. The
   `reseq`'s grid passes again (run 34).
-- The `reseq` (run 46): slack (+14.7 ps setup at SS, +7.2 ps hold at FF),
-  electrical (no pin over the slew limit; run 34 had 58), drc, IR, clocks
-  and the function checks pass. Its ECO repairs slew and hold and routes
-  them on the kept wires. Scan shift of its final netlist passes (`make
-  scan-shift-reseq`: 8 chains, 3,067 flip-flops, 0 problems).
+- The `reseq` is signed off (run 54, SIGNOFF PASS, 27 checks passed:
+  setup +13.9 ps at SS, hold +7.5 ps at FF, no router marker, no short).
+  Its ECO repairs slew 10% inside the limit and hold, draws the clock root
+  wires that the detailed route left against a supply again at default
+  spacing (`flow/reseq/eco_clock.tcl`), and routes on the kept wires. Scan
+  shift of its final netlist passes (`make scan-shift-reseq`: 8 chains,
+  3,067 flip-flops, 0 problems, run 54's netlist).
 - Port buffers stand beside their pins (39f76b1): in the `reseq` and the
   top a port buffer more than 15 um from its pin moves beside it after
   global placement, and the `reseq`'s side pins start above its window
@@ -176,21 +177,13 @@ Closed:
 
 Open (rows in `signoff/pending`):
 
-- `reseq` (run 46): its detailed route, cut at 14 iterations, and the
-  ECO's route on the kept wires leave 16 router markers and 7 signal
-  shorts: 6 markers in the crossbar band above the macro row, 5 where three
-  signals touch a VSS rail at (68.5, 44) um, and 6 at the pin edges of two
-  window macros (`runs/r14_ninth_pass.rst`). Run 52, with the side pins
-  above the window row and the port buffers beside their pins, ended its
-  detailed route with 2 markers (a clock root wire against VDD on M4,
-  twice); its ECO's route on the kept wires was running when this was
-  written, and its sign-off is still to come.
-- The top: run 44 is built on run 43's `reseq` and on views characterized
-  at an ideal input edge. Its sign-off keeps two drc markers of that
-  `reseq`'s own route (a clock wire over a VDD via stack), and levels waits
-  for the `reseq`. Run 49, on runs 46 and 47's views, was lost with its
-  build machine; the top is to be built again on runs 51 and 52's routed
-  views (run 53 was a trial on their views after the clock trees).
+- The top: run 44 is built on run 43's `reseq`, never signed off, and on
+  views characterized at an ideal input edge. Its sign-off keeps two drc
+  markers of that `reseq`'s own route (a clock wire over a VDD via stack,
+  the fault that run 54's ECO now repairs), and levels fails on that
+  `reseq`. Run 55, the top on runs 51 and 54's routed views, was in its
+  clock tree stage when this was written; its sign-off and flat timing
+  are to come.
 - Flat timing (run 44): setup -20.1 ps at SS on `u_slice3`'s `slice_busy`
   loop, out of the slice through four top-level repeaters and a NOR2 and
   back into the slice's write-buffer clock gate enable, whose clock arrives
@@ -199,7 +192,7 @@ Open (rows in `signoff/pending`):
   edge, did not show. Flat slew (counted since b6734fb): 352 pins over the
   limit at SS (58 in run 43's `reseq`, 294 input cells of the slices, worst
   693.4 ps) and 173 at FF (625.4 ps). The views since ca76bf3 address both;
-  no top built on them has been routed and timed flat yet.
+  no top built on them has been routed and timed flat yet (run 55 is to be).
 - The ECO revision: with the completion ports moved east, its trial on run
   53's placed top congests 2,639 gcells, most of them at x 400 to 500 um,
   y 150 to 218 um, over the `reseq`'s west half and the band above it
@@ -215,7 +208,8 @@ Open (rows in `signoff/pending`):
   (run 46); the top must be built again on the new partitions and views.
   The build folder was lost with its machine twice; `flow_slice` was
   rebuilt from committed files on the next machine to its SIGNOFF PASS
-  (run 51), and the `reseq` (run 52) and the top follow. The ECO route on kept wires is the `reseq`'s and, since
+  (run 51), the `reseq` to its SIGNOFF PASS (runs 52 and 54), and the top
+  follows (run 55). The ECO route on kept wires is the `reseq`'s and, since
   ca76bf3, the top's; `flow_slice` still draws a changed block's whole
   route again.
 - The cell counts are 14% over the unique estimate; the locked planned cell
