@@ -189,3 +189,18 @@ for { set round 0 } { $round < 8 } { incr round } {
 utl::info FLW 918 "eco clocks: $partition_delays delay buffers ahead of partition clock drivers"
 global_route -end_incremental
 eco_clock_spread "after the clock steps"
+
+# PARASITICS AGAIN
+# The buffers above are made with database calls inside an incremental global route of their
+# own, and the ECO's repair that follows stopped on them at once (run 55: "[ERROR EST-0104]
+# inconsistent parasitics state"; the ECO has read placement estimates under the SPEF since
+# 853a018, and no top ran its ECO between). A session on run 55's detailed route gave the same
+# error with the clock step alone before the repair, none without it, and none with the ECO's
+# reading set again after it. So it is set again here: placement estimates for every net (the
+# new ones among them), the detailed route's SPEF over them, and the mode file read again, so
+# that its port budgets count from the clock arrivals that the steps above made.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_drt.spef
+}
+constrain
