@@ -552,7 +552,10 @@ before ``clk``'s median, and partitions whose flip-flops (clock pin arrival
 plus the mean latency of the partition's final report) come more than 10 ps
 before the top's register mean, inside an incremental global route of its
 own: in run 37 its new nets, made ahead of the ECO's incremental route, got
-no guides and 29 came out of the route without wires. The ``reseq``'s ECO
+no guides and 29 came out of the route without wires. After its buffers it reads
+the ECO's parasitics (placement estimates, then the SPEF) and the mode file
+again (6b4dac9): without that, the repair after it stopped at once on run
+55 (EST-0104, inconsistent parasitics state). The ``reseq``'s ECO
 (``flow/reseq/eco.mk``, read for that stage alone) repairs its slow pins and
 routes on the kept wires (``ECO_ROUTE_INCREMENTAL``). Its slew margin is 10%
 since run 54: on kept wires the routed nets keep their slew, and run 52's

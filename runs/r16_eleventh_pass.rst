@@ -120,8 +120,70 @@ The top on the routed views (run 55)
 ------------------------------------
 
 With runs 51 and 54's routed views, ``make final-fdr_top NUM_CORES=8``
-started the top from its floorplan (its synthesis and its floorplan
-inputs unchanged, the views' content new), beside the ``reseq``'s
-sign-off. Its detailed route is to run with 14 threads once the cores
-are free: the make is stopped at the start of global route and started
-again with ``NUM_CORES=14`` (the stages done are kept).
+started the top from its floorplan at 1e69276 (its synthesis and its
+floorplan inputs unchanged, the views' content new), beside the
+``reseq``'s sign-off. The make was stopped as its global route began and
+started again with ``NUM_CORES=14`` once the cores were free (the stages
+done are kept). Placement 8 minutes, the tree 55 minutes, global route 8
+minutes, detailed route 54 minutes.
+
+The tree's figures read the tree step's report (sign-off mode file, scan
+enable held low), against run 53 on the views after the partitions' trees:
+
+==========================================  ==============  ==============
+figure                                      run 53          run 55
+==========================================  ==============  ==============
+partition insertion delay in the slow view  319.9 / 268.2   294.4 / 262.9
+(slices / reseq, ps)
+setup at SS after the tree (ps)             +18.3           -7.7 (6 endpoints)
+hold at SS / FF after the tree (ps)         +9.2 / -8.2     -38.7 / -49.7 (1 endpoint)
+hold at SS / FF, scan enable free (ps)      not recorded    +29.3 / +2.3
+skew at SS after the tree (ps)              not recorded    186.2
+cells after the tree                        32,104          32,635
+global route overflow                       0 (8.57%)       0 (8.49%, 451,772 um)
+slew repair at global route                 101 nets        69 nets (90 buffers)
+hold buffers at global route                633             165
+setup at SS at global route (ps)            +11.6           -5.8
+hold at SS / FF at global route (ps)        +10.2 / -5.1    +16.2 / -11.9
+==========================================  ==============  ==============
+
+The worst paths at global route (``5_1_grt_paths.rpt``):
+
+- setup -5.8 ps at SS: ``cpl_valid[0]`` through its port buffer into
+  ``u_reseq``, whose clock pin arrives at 414.9 ps behind the balance
+  step's five delay buffers, where the view asks 163.3 ps of setup; the
+  input's budget counts from the registers' mean arrival;
+- hold -11.9 ps at FF: ``rst_n`` into ``axi_main_rst_q``, clocked through
+  ``leaf_clone_0`` (205.9 ps in that one buffer, a clone that the tree
+  step made; why it takes so long was not read) 650.6 ps after the edge, against a budget
+  counted from the mean.
+
+The repairs at global route ended with "Unable to repair all setup
+violations" and "Unable to repair all hold checks within margin". The
+detailed route had no overflow to start from and ended with no marker::
+
+    7,530  819  332  6  0
+
+The ECO's session read the extracted route at setup +36.8 ps and hold
+-1.0 ps at SS, hold -9.8 ps at TT and -35.2 ps at FF. Its clock step put
+87 delay buffers ahead of early leaves and 1 ahead of ``u_slice0``'s
+clock driver (its flip-flops 27.0 ps before the top's register mean),
+and the repair then stopped at once::
+
+    [ERROR EST-0104] inconsistent parasitics state
+    Error: eco_route.tcl, 111 EST-0104
+
+The ECO has read placement estimates under the SPEF since 853a018, and
+no top had run its ECO since (run 49 was lost, run 53 stopped in detailed
+route). Three sessions on run 55's detailed route (scripts outside the
+repository, slow corner only) gave: an empty incremental global route
+ahead of the repair, no error; the top's clock step ahead of it, EST-0104;
+the clock step, then placement estimates and the SPEF read again, no
+error. At 6b4dac9 the top's clock step reads the ECO's parasitics and the
+mode file again after its buffers, and ``make final-fdr_top
+NUM_CORES=14`` took the ECO up again from extraction. Its repair session
+ended with signal 11 in its first timing update, before any step of the
+project's ran (in OpenSTA's arrival search, ``enqueueRefPinInputDelays``,
+on one of its 14 threads); the same script had passed that point at 14
+threads in the first attempt, and the three sessions above at 4. The ECO
+was started again with ``NUM_CORES=8``.

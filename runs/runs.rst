@@ -726,15 +726,18 @@ repository that the run read; a run on a scratch copy says what it changed.
    * - 55
      - fdr_top from its floorplan on runs 51 and 54's routed views (8 threads to the tree, 14
        from global route)
-     - 1e69276
-     - clock tree, running at the end of the records
-     - not recorded
-     - not recorded
-     - not recorded
-     - not run
-     - not run
-     - not recorded
-     - not recorded
+     - 1e69276 (to the detailed route), 6b4dac9 (ECO)
+     - ECO, stopped at its first repair (EST-0104) at 1e69276, running again at 6b4dac9 at the
+       end of the records
+     - -7.7 after the tree (run 53: +18.3); -5.8 at global route (+11.6); +36.8 routed
+     - -12.9 after the tree
+     - -38.7 at SS and -49.7 at FF after the tree on one endpoint (scan enable free: +29.3 and
+       +2.3); +16.2 at SS and -11.9 at FF at global route (165 hold buffers); -1.0 at SS and
+       -35.2 at FF routed
+     - 0 (8.49% of the resources, 451,772 um)
+     - 0 router markers (7,530, 819, 332, 6, 0)
+     - 32,635 after the tree
+     - 4,279.3 after the tree
 
 Records of the runs that decided something:
 

@@ -53,10 +53,14 @@ folder on that flow:
   slew 10% inside the limit (was 20%); run 54's ECO changed 14 cells
   (run 52's: 37) and its route on the kept wires ended with no marker
   after 8 iterations (`runs/r16_eleventh_pass.rst`).
-- The top (run 55) was started from its floorplan on runs 51 and 54's
-  routed views and was in its clock tree stage when this was written
-  (run 53, a trial on the views after the partitions' trees, read setup
-  +11.6 ps at SS at global route).
+- The top (run 55), from its floorplan on runs 51 and 54's routed views:
+  setup -5.8 ps at SS and hold -11.9 ps at FF at global route (one input
+  path each), detailed route with no marker (7,530, 819, 332, 6, 0). Its
+  ECO stopped at its first repair (EST-0104, inconsistent parasitics
+  state) after the top's clock step; since 6b4dac9 the clock step reads
+  the ECO's parasitics again, and the ECO (132 hold buffers, 22 slew
+  buffers, no setup path under its 25 ps margin) was routing when this was
+  written.
 
 Every failure is a row in `signoff/pending`.
 
@@ -68,7 +72,8 @@ removed as in the commit that records it), of the top's run 44
 at 4a115ad (built from effffdf and 6bfa822 with the flow as at 801bc7e;
 recorded in 0938a5b), its flat timing on the same databases at 4a115ad
 (slack and skew) and b6734fb (slew count); runs 51 to 53 ran on the flow
-of 39f76b1, runs 54 and 55 on that of 1e69276. The macros have typical views only, so every slack is an
+of 39f76b1, run 54 and run 55 to its detailed route on that of 1e69276,
+run 55's ECO on that of 6b4dac9. The macros have typical views only, so every slack is an
 estimate.
 
 ### RTL freeze
@@ -182,8 +187,8 @@ Open (rows in `signoff/pending`):
   markers of that `reseq`'s own route (a clock wire over a VDD via stack,
   the fault that run 54's ECO now repairs), and levels fails on that
   `reseq`. Run 55, the top on runs 51 and 54's routed views, was in its
-  clock tree stage when this was written; its sign-off and flat timing
-  are to come.
+  ECO's route when this was written; its sign-off and flat timing are to
+  come.
 - Flat timing (run 44): setup -20.1 ps at SS on `u_slice3`'s `slice_busy`
   loop, out of the slice through four top-level repeaters and a NOR2 and
   back into the slice's write-buffer clock gate enable, whose clock arrives
@@ -234,10 +239,11 @@ Open (rows in `signoff/pending`):
     make check-tests             # the project checks on their bad and good inputs
     make model                   # the Murphi models (outside CI; needs rumur)
 
-CI (`.ci/run`) in a fresh clone of 8e2231d with an empty HOME passed every
-step (10 passed, 0 failed), in about 25 minutes beside the `reseq`'s ECO
-route and the top's detailed route. The commits after 8e2231d change
-records, documents and pictures only.
+CI (`.ci/run`) in a fresh clone of e86e75e with an empty HOME passed every
+step (10 passed, 0 failed), in about 19 minutes beside the top's clock tree
+stage. After it, 6b4dac9 changes the top's ECO clock step, which CI does not
+run; a fresh clone of the commit that records this run again (see the runs'
+records).
 
 `build/` is a scratch folder (a link to a cache folder on the build machine);
 everything in it is rebuilt from committed files.
