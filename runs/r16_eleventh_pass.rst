@@ -187,3 +187,33 @@ project's ran (in OpenSTA's arrival search, ``enqueueRefPinInputDelays``,
 on one of its 14 threads); the same script had passed that point at 14
 threads in the first attempt, and the three sessions above at 4. The ECO
 was started again with ``NUM_CORES=8``.
+
+The third attempt passed the repair. On the extracted route, after the
+clock step (its figures as in the first attempt)::
+
+    [INFO RSZ-0034] Found 21 slew violations.
+    [INFO RSZ-0038] Inserted 22 buffers in 21 nets.
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0046] Found 136 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 132 hold buffers.
+    [INFO FLW-0993] eco: 242 cells new, resized or moved
+    [INFO FLW-0997] eco: incremental route from 0 markers
+    [INFO FLW-0998] eco: wires of 0 nets destroyed, 452 nets without wires
+
+The hold repair took the worst endpoint (a scan input,
+``u_dispatch.g_core[0].word[24]`` SI, -17.5 ps) to +8.1 ps against its
+8 ps target. The route on the kept wires read 1,530 markers after its
+first iteration (34 minutes), 173 of them M2 shorts and 166 M1 spacing.
+Run 44's ECO, which drew the whole route again for 249 cells, took
+1 h 49 min. If this route ends with any marker, the ECO keeps the
+detailed route's database without the repair (FLW 995), whose hold reads
+-35.2 ps at FF.
+
+Left running
+------------
+
+- Run 55's ECO route, then the top's final stage (``make final-fdr_top
+  NUM_CORES=8`` at 6b4dac9). Then the top's sign-off (``signoff run
+  signoff/fdr_top.toml --out build/signoff/fdr_top -j 8 --record``) and
+  flat timing (``make flat-timing-slow flat-timing-fast``) are to run on
+  it. The build folder keeps the stages done.

@@ -727,8 +727,9 @@ repository that the run read; a run on a scratch copy says what it changed.
      - fdr_top from its floorplan on runs 51 and 54's routed views (8 threads to the tree, 14
        from global route)
      - 1e69276 (to the detailed route), 6b4dac9 (ECO)
-     - ECO, stopped at its first repair (EST-0104) at 1e69276, running again at 6b4dac9 at the
-       end of the records
+     - ECO: stopped at its first repair (EST-0104) at 1e69276; at 6b4dac9 a segmentation fault
+       in the first timing update at 14 threads, then at 8 threads its route on the kept wires
+       (1,530 markers after iteration 0), running at the end of the records
      - -7.7 after the tree (run 53: +18.3); -5.8 at global route (+11.6); +36.8 routed
      - -12.9 after the tree
      - -38.7 at SS and -49.7 at FF after the tree on one endpoint (scan enable free: +29.3 and

@@ -29,8 +29,8 @@ checks passed, repeated by runs 42, 47 and 51 with the same figures). The
 passed: setup +13.9 ps at SS, hold +7.5 ps at FF, no router marker). The
 top of record is still run 44, built on runs 42 and 43's views: slack
 passes in its sign-off (setup +8.3 ps at SS, hold +0.4 ps at FF), drc
-keeps two markers of run 43's `reseq` route and levels waits for the
-`reseq`. Flat timing on run 44 misses setup by 20.1 ps at SS on
+keeps two markers of run 43's `reseq` route and levels fails on that
+`reseq`, which was never signed off. Flat timing on run 44 misses setup by 20.1 ps at SS on
 `u_slice3`'s `slice_busy` loop and counts 352 pins over the slew limit at
 SS and 173 at FF; the partitions' views have since been characterized at
 the 80 ps input slew they allow (ca76bf3), which no routed top has been
@@ -239,11 +239,9 @@ Open (rows in `signoff/pending`):
     make check-tests             # the project checks on their bad and good inputs
     make model                   # the Murphi models (outside CI; needs rumur)
 
-CI (`.ci/run`) in a fresh clone of e86e75e with an empty HOME passed every
-step (10 passed, 0 failed), in about 19 minutes beside the top's clock tree
-stage. After it, 6b4dac9 changes the top's ECO clock step, which CI does not
-run; a fresh clone of the commit that records this run again (see the runs'
-records).
+CI (`.ci/run`) in a fresh clone of 3375f7c with an empty HOME passed every
+step (10 passed, 0 failed), in about 22 minutes beside the top's ECO route.
+The commits after 3375f7c change records only.
 
 `build/` is a scratch folder (a link to a cache folder on the build machine);
 everything in it is rebuilt from committed files.
