@@ -155,8 +155,15 @@ The worst paths at global route (``5_1_grt_paths.rpt``):
   input's budget counts from the registers' mean arrival;
 - hold -11.9 ps at FF: ``rst_n`` into ``axi_main_rst_q``, clocked through
   ``leaf_clone_0`` (205.9 ps in that one buffer, a clone that the tree
-  step made; why it takes so long was not read) 650.6 ps after the edge, against a budget
-  counted from the mean.
+  step made) 650.6 ps after the edge, against a budget counted from the
+  mean. Read on the detailed route's database (a session outside the
+  repository): ``leaf_clone_0`` stands at (210.4, 3.5) um beside the one
+  register it clocks, ``axi_main_rst_q``, and hangs on
+  ``clknet_2_3_0_axi_clk_regs``, whose driver stands at (429.8, 3.8) um,
+  so its input wire runs about 220 um along the south edge. The clone
+  takes that register's clock pin a long way from its tree; this is for the
+  next pass's tree step to answer (hang such a clone on a nearer net of its
+  tree, or set the register nearer), and was not changed in this one.
 
 The repairs at global route ended with "Unable to repair all setup
 violations" and "Unable to repair all hold checks within margin". The
