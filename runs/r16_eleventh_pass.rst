@@ -216,11 +216,21 @@ Run 44's ECO, which drew the whole route again for 249 cells, took
 detailed route's database without the repair (FLW 995), whose hold reads
 -35.2 ps at FF.
 
+The route on the kept wires ended with no marker after 7 iterations
+(1,530, 516, 499, 5, 1, 1, 0; 1 h 21 min), so the repair was kept. After
+the ECO, on its own extraction: setup +25.6 ps at SS, hold +13.2 ps at SS,
++8.5 ps at TT and -3.9 ps at FF. The final stage report (sign-off mode
+file, scan enable held low): setup +36.5 ps at SS, hold +9.9 ps at SS and
+-9.2 ps at FF on 43 endpoints (-86.9 ps in all; +10.3 ps with scan enable
+free), skew 216.1 ps at SS and 201.5 ps at FF, clock-pin slew 41.2 ps at
+SS, 33,153 cells, 4,341.3 um2, hold buffers 7.4% of the cell area. Hold at
+FF misses in the final report; which endpoints, and why the ECO's repair
+to +8.1 ps did not hold them, was not read before the end of the pass.
+
 Left running
 ------------
 
-- Run 55's ECO route, then the top's final stage (``make final-fdr_top
-  NUM_CORES=8`` at 6b4dac9). Then the top's sign-off (``signoff run
-  signoff/fdr_top.toml --out build/signoff/fdr_top -j 8 --record``) and
-  flat timing (``make flat-timing-slow flat-timing-fast``) are to run on
-  it. The build folder keeps the stages done.
+- The top's sign-off on run 55 (``signoff run signoff/fdr_top.toml --out
+  build/signoff/fdr_top -j 8 --record``), started at the end of the pass;
+  its verdict is not recorded. Flat timing (``make flat-timing-slow
+  flat-timing-fast``) is still to run on run 55.

@@ -727,18 +727,20 @@ repository that the run read; a run on a scratch copy says what it changed.
      - fdr_top from its floorplan on runs 51 and 54's routed views (8 threads to the tree, 14
        from global route)
      - 1e69276 (to the detailed route), 6b4dac9 (ECO)
-     - ECO: stopped at its first repair (EST-0104) at 1e69276; at 6b4dac9 a segmentation fault
-       in the first timing update at 14 threads, then at 8 threads its route on the kept wires
-       (1,530 markers after iteration 0), running at the end of the records
-     - -7.7 after the tree (run 53: +18.3); -5.8 at global route (+11.6); +36.8 routed
+     - GDS (final stage): the ECO stopped at its first repair (EST-0104) at 1e69276; at 6b4dac9
+       a segmentation fault in the first timing update at 14 threads, then at 8 threads the
+       repair and its route on the kept wires; sign-off not recorded
+     - -7.7 after the tree (run 53: +18.3); -5.8 at global route (+11.6); +36.8 routed; +36.5
+       final
      - -12.9 after the tree
      - -38.7 at SS and -49.7 at FF after the tree on one endpoint (scan enable free: +29.3 and
        +2.3); +16.2 at SS and -11.9 at FF at global route (165 hold buffers); -1.0 at SS and
-       -35.2 at FF routed
+       -35.2 at FF routed; +9.9 at SS and -9.2 at FF (43 endpoints) final
      - 0 (8.49% of the resources, 451,772 um)
-     - 0 router markers (7,530, 819, 332, 6, 0)
-     - 32,635 after the tree
-     - 4,279.3 after the tree
+     - 0 router markers (7,530, 819, 332, 6, 0; the ECO's route on the kept wires 1,530, 516,
+       499, 5, 1, 1, 0)
+     - 33,153 final
+     - 4,341.3 final
 
 Records of the runs that decided something:
 

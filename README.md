@@ -58,9 +58,10 @@ folder on that flow:
   path each), detailed route with no marker (7,530, 819, 332, 6, 0). Its
   ECO stopped at its first repair (EST-0104, inconsistent parasitics
   state) after the top's clock step; since 6b4dac9 the clock step reads
-  the ECO's parasitics again, and the ECO (132 hold buffers, 22 slew
-  buffers, no setup path under its 25 ps margin) was routing when this was
-  written.
+  the ECO's parasitics again. The ECO (132 hold buffers, 22 slew buffers)
+  routed on the kept wires to no marker. Final report: setup +36.5 ps at
+  SS, hold -9.2 ps at FF on 43 endpoints (scan enable held low). Its
+  sign-off was started at the end of the pass and is not recorded.
 
 Every failure is a row in `signoff/pending`.
 
@@ -186,9 +187,9 @@ Open (rows in `signoff/pending`):
   views characterized at an ideal input edge. Its sign-off keeps two drc
   markers of that `reseq`'s own route (a clock wire over a VDD via stack,
   the fault that run 54's ECO now repairs), and levels fails on that
-  `reseq`. Run 55, the top on runs 51 and 54's routed views, was in its
-  ECO's route when this was written; its sign-off and flat timing are to
-  come.
+  `reseq`. Run 55, the top on runs 51 and 54's routed views, is routed
+  with no marker but misses hold at FF by 9.2 ps in its final report; its
+  sign-off and flat timing are to come.
 - Flat timing (run 44): setup -20.1 ps at SS on `u_slice3`'s `slice_busy`
   loop, out of the slice through four top-level repeaters and a NOR2 and
   back into the slice's write-buffer clock gate enable, whose clock arrives
