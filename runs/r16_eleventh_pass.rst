@@ -232,5 +232,19 @@ Left running
 
 - The top's sign-off on run 55 (``signoff run signoff/fdr_top.toml --out
   build/signoff/fdr_top -j 8 --record``), started at the end of the pass;
-  its verdict is not recorded. Flat timing (``make flat-timing-slow
+  its verdict is not recorded. Its log, read while it ran 25 minutes in,
+  showed these checks failed (the rest that had finished passed, routing
+  and ir among them)::
+
+    FAIL  electrical   slew/func/SS: 6 pins over; worst leaf_clone_0/A 0.3998 ns (at most 0.32),
+                       leaf_clone_2/A 0.3676 ns
+    FAIL  slack        hold/func/FF: -0.002696 ns, u_delay_line.g_stage[0].word[59] to
+                       u_delay_line.g_stage[1].word[59]; 3 of 10257 endpoints miss
+    FAIL  macros       lef/flow_slice, lef/reseq: 11 differences from the LEF that the layout
+                       was made with (obstructions on the threshold-voltage layers and 6 more)
+    FAIL  lvs          shorts: VSS to the inside of u_reseq to
+                       u_registers.g_counter[25].u_gate.enable
+
+  The slew misses are the clone of the hold path above, at the end of its
+  220 um wire. None of the four has been worked on. Flat timing (``make flat-timing-slow
   flat-timing-fast``) is still to run on run 55.
