@@ -32,7 +32,12 @@ BACKEND_OVERRIDES_fdr_top = TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(QUEUE_LIB) \
 # The ECO routes its changes on the kept wires, as the reseq's does (flow/reseq/eco.mk): run 44's
 # detailed route ended with no marker, and its ECO, which destroyed every wire for 249 changed
 # cells, took 1 h 49 min to route the whole top again.
-ECO_OVERRIDES_fdr_top = CORNERS='slow typ fast' ECO_ROUTE_INCREMENTAL=1
+# Hold is repaired to 14 ps, not the 8 ps of flow/fdr_top/config.mk: run 55's ECO repaired it to
+# +8.1 ps at FF, and sign-off read -2.7 ps at FF on the ECO's route (u_delay_line stage 0 into
+# stage 1, whose capture register hangs 10.1 ps of leaf wire behind its driver). A trial session
+# on run 55's detailed route found the same +8.1 ps at FF with scan enable held low as with it
+# free, so the gap is the route after the repair and the extraction, not the mode.
+ECO_OVERRIDES_fdr_top = CORNERS='slow typ fast' ECO_ROUTE_INCREMENTAL=1 ECO_HOLD_MARGIN=14
 
 TOP_VIEWS = $(FLOW_SLICE_VIEWS)/flow_slice.lef $(FLOW_SLICE_VIEWS)/flow_slice_slow.lib \
             $(FLOW_SLICE_VIEWS)/flow_slice_fast.lib \
@@ -53,7 +58,12 @@ endif
 # The top's GDS takes in the routed partitions' layouts.
 $(call stamps,fdr_top)/final.done: $(call stamps,flow_slice)/final.done $(call stamps,reseq)/final.done
 
-$(call stamps,fdr_top)/synth.done: | $(call stamps,fdr_top)/partition_views.hash
+# Synthesis writes 1_synth.odb, and the later stages take the partitions' masters from it, not
+# from the LEF files. A top synthesized before the partitions' views changed kept their old
+# obstructions: run 55's top held the reseq's placement-time LEF, whose obstructions began 2 um
+# above the routed reseq's bottom edge, and sign-off's macros check found 11 differences on each
+# partition. Synthesis therefore reruns when the views' content changes.
+$(call stamps,fdr_top)/synth.done: $(call stamps,fdr_top)/partition_views.hash
 $(call stamps,fdr_top)/floorplan.done: $(call stamps,fdr_top)/partition_views.hash
 
 # ECO ROUTE TRIAL

@@ -362,6 +362,82 @@ proc load_clusters { loads } {
   return $groups
 }
 
+# A clone stands beside its pins, and the wire from its feed's driver to it was left as long as
+# the leaf wire it replaced: in run 55 leaf_clone_0, beside one reset register at x 210 um, hung on
+# an axi_clk net driven from x 430 um, and its input read 399.8 ps at sign-off (limit 320 ps);
+# leaf_clone_2 hung 118 um from the ICGx1 that drives its feed (367.6 ps). The feed is now the
+# net, among the present one and those at its depth below the same parent net, whose driver
+# stands nearest the clone, and a feed still farther than CLONE_FEED_UM gets BUFx12 repeaters
+# spaced evenly on the line from its driver to the clone.
+set ::leaf_feeds 0
+proc clone_feed { source x y } {
+  set block [ord::get_db_block]
+  set limit [expr { ([info exists ::env(CLONE_FEED_UM)] ? $::env(CLONE_FEED_UM) : 60.0) * $::dbu }]
+  set candidates [list $source]
+  set parent [driver_of $source]
+  if { $parent != "NULL" } {
+    set parent_inst [$parent getInst]
+    set input [$parent_inst findITerm A]
+    if { [string match BUF* [[$parent_inst getMaster] getName]] && $input != "NULL"
+         && [$input getNet] != "NULL" } {
+      foreach iterm [[$input getNet] getITerms] {
+        set inst [$iterm getInst]
+        if { $inst == $parent_inst || ![$iterm isInputSignal]
+             || ![string match BUF* [[$inst getMaster] getName]] } {
+          continue
+        }
+        # the macros' and partitions' own feeds are no source for registers
+        if { [string match macro_* [$inst getName]] || [string match *_clock* [$inst getName]] } {
+          continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        if { $output != "NULL" } {
+          lappend candidates $output
+        }
+      }
+    }
+  }
+  set best $source
+  set best_distance -1
+  foreach candidate $candidates {
+    set driver [driver_of $candidate]
+    if { $driver == "NULL" } {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set distance [expr { abs($driver_x - $x) + abs($driver_y - $y) }]
+    if { $best_distance < 0 || $distance < $best_distance } {
+      set best $candidate
+      set best_distance $distance
+      set from_x $driver_x
+      set from_y $driver_y
+    }
+  }
+  if { $best_distance <= $limit } {
+    return $best
+  }
+  set repeaters [expr { int(ceil(double($best_distance) / $limit)) - 1 }]
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set net $best
+  for { set step 1 } { $step <= $repeaters } { incr step } {
+    set name leaf_feed_$::leaf_feeds
+    set repeater [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $output
+    set fraction [expr { double($step) / ($repeaters + 1) }]
+    $repeater setLocation [expr { int($from_x + ($x - $from_x) * $fraction) }] \
+      [expr { int($from_y + ($y - $from_y) * $fraction) }]
+    $repeater setPlacementStatus PLACED
+    incr ::leaf_feeds
+    set net $output
+  }
+  utl::info FLW 905 [format "clone feed %s: %.1f um from its driver, %d repeaters" \
+    [$best getName] [expr { double($best_distance) / $::dbu }] $repeaters]
+  return $net
+}
+
 for { set round 0 } { $round < 6 } { incr round } {
   set slow [dict create]
   foreach pin [all_registers -clock_pins] {
@@ -407,7 +483,7 @@ for { set round 0 } { $round < 6 } { incr round } {
       set clone [odb::dbInst_create $block $clone_master leaf_clone_$clones]
       set output [odb::dbNet_create $block leaf_clone_$clones]
       $output setSigType CLOCK
-      [$clone findITerm A] connect $source
+      [$clone findITerm A] connect [clone_feed $source $x $y]
       [$clone findITerm Y] connect $output
       foreach load $group {
         $load disconnect
@@ -713,6 +789,7 @@ proc leaf_mean { net } {
 }
 
 set leaf_late [expr { [info exists ::env(LEAF_LATE_PS)] ? $::env(LEAF_LATE_PS) : 25.0 }]
+set feed_limit [expr { ([info exists ::env(CLONE_FEED_UM)] ? $::env(CLONE_FEED_UM) : 60.0) * $::dbu }]
 set moved 0
 # Each move loads its new source, and a trial on run 39's placement left leaves that an earlier
 # move had placed well 40 ps late again after the later ones, so the step runs twice.
@@ -757,7 +834,13 @@ foreach clock {clk axi_clk clk axi_clk} {
         continue
       }
       lassign [[$source getInst] getLocation] source_x source_y
-      lappend ranked [list [expr { abs($source_x - $x) + abs($source_y - $y) }] $candidate]
+      set distance [expr { abs($source_x - $x) + abs($source_y - $y) }]
+      # no farther than a clone's feed may be (CLONE_FEED_UM, LEAF SLEW above): on placement
+      # wires a far net's arrival can look right while its routed slew does not
+      if { $distance > $feed_limit } {
+        continue
+      }
+      lappend ranked [list $distance $candidate]
     }
     set best $current
     set best_error [expr { abs($mean - $median) }]
