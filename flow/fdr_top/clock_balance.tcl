@@ -279,15 +279,21 @@ for { set round 0 } { $round < 8 && [llength $partitions] > 1 } { incr round } {
 }
 
 # partitions against the top's registers
+# A delay buffer here moves the gap by about 25 ps, more than twice the 10 ps aimed at, so a gap
+# that changes sign is left as it is: the first top of run 56 swung between +12.9 and -12.6 ps
+# for all 24 stages and put some 300 ps of delay buffers on both sides of every path between
+# the top and its partitions.
+set previous_gap 0.0
 for { set stage 0 } { $stage < 24 } { incr stage } {
   set arrivals [lmap entry $partitions { partition_arrival $entry }]
   set partition_mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
   set gap [expr { $partition_mean - [register_mean clk] }]
   utl::info FLW 966 [format "partition flops %.1f to %.1f ps, %.1f ps after the top's registers" \
     [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $gap]
-  if { abs($gap) <= 10.0 } {
+  if { abs($gap) <= 10.0 || $gap * $previous_gap < 0 } {
     break
   }
+  set previous_gap $gap
   if { $gap > 0 } {
     set loads {}
     foreach iterm [$clock_port getITerms] {
@@ -371,8 +377,6 @@ proc load_clusters { loads } {
 # spaced evenly on the line from its driver to the clone.
 set ::leaf_feeds 0
 proc clone_feed { source x y } {
-  set block [ord::get_db_block]
-  set limit [expr { ([info exists ::env(CLONE_FEED_UM)] ? $::env(CLONE_FEED_UM) : 60.0) * $::dbu }]
   set candidates [list $source]
   set parent [driver_of $source]
   if { $parent != "NULL" } {
@@ -409,33 +413,60 @@ proc clone_feed { source x y } {
     if { $best_distance < 0 || $distance < $best_distance } {
       set best $candidate
       set best_distance $distance
-      set from_x $driver_x
-      set from_y $driver_y
     }
   }
-  if { $best_distance <= $limit } {
-    return $best
+  lassign [feed_chain $best $x $y] feed chain
+  if { [llength $chain] > 0 } {
+    utl::info FLW 905 [format "clone feed %s: %.1f um from its driver, %d repeaters" \
+      [$best getName] [expr { double($best_distance) / $::dbu }] [llength $chain]]
   }
-  set repeaters [expr { int(ceil(double($best_distance) / $limit)) - 1 }]
+  return $feed
+}
+
+# BUFx12 repeaters spaced evenly on the line from a net's driver to (x, y) when that driver is
+# farther than CLONE_FEED_UM; returns the net to hang on and the repeaters made.
+proc feed_chain { net x y } {
+  set block [ord::get_db_block]
+  set limit [expr { ([info exists ::env(CLONE_FEED_UM)] ? $::env(CLONE_FEED_UM) : 60.0) * $::dbu }]
+  set driver [driver_of $net]
+  if { $driver == "NULL" } {
+    return [list $net {}]
+  }
+  lassign [[$driver getInst] getLocation] from_x from_y
+  set distance [expr { abs($from_x - $x) + abs($from_y - $y) }]
+  if { $distance <= $limit } {
+    return [list $net {}]
+  }
+  set count [expr { int(ceil(double($distance) / $limit)) - 1 }]
   set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-  set net $best
-  for { set step 1 } { $step <= $repeaters } { incr step } {
+  set made {}
+  for { set step 1 } { $step <= $count } { incr step } {
     set name leaf_feed_$::leaf_feeds
     set repeater [odb::dbInst_create $block $master $name]
     set output [odb::dbNet_create $block $name]
     $output setSigType CLOCK
     [$repeater findITerm A] connect $net
     [$repeater findITerm Y] connect $output
-    set fraction [expr { double($step) / ($repeaters + 1) }]
+    set fraction [expr { double($step) / ($count + 1) }]
     $repeater setLocation [expr { int($from_x + ($x - $from_x) * $fraction) }] \
       [expr { int($from_y + ($y - $from_y) * $fraction) }]
     $repeater setPlacementStatus PLACED
     incr ::leaf_feeds
+    lappend made $repeater
     set net $output
   }
-  utl::info FLW 905 [format "clone feed %s: %.1f um from its driver, %d repeaters" \
-    [$best getName] [expr { double($best_distance) / $::dbu }] $repeaters]
-  return $net
+  return [list $net $made]
+}
+
+# takes out repeaters that feed_chain made, with their output nets
+proc drop_chain { repeaters } {
+  foreach repeater [lreverse $repeaters] {
+    set output [[$repeater findITerm Y] getNet]
+    odb::dbInst_destroy $repeater
+    if { $output != "NULL" } {
+      odb::dbNet_destroy $output
+    }
+  }
 }
 
 for { set round 0 } { $round < 6 } { incr round } {
@@ -725,7 +756,7 @@ early_leaves
 # leaf buffer more than LEAF_LATE_PS after the median is hung on another net of its own tree
 # (below the same clock gate or port, no deeper than its present source, and driving buffers
 # only): the one among the eight nearest whose measured arrival brings the leaf closest to the
-# median.
+# median, a net farther than CLONE_FEED_UM through repeaters.
 proc tree_nets { net } {
   set depth 0
   set root $net
@@ -789,7 +820,6 @@ proc leaf_mean { net } {
 }
 
 set leaf_late [expr { [info exists ::env(LEAF_LATE_PS)] ? $::env(LEAF_LATE_PS) : 25.0 }]
-set feed_limit [expr { ([info exists ::env(CLONE_FEED_UM)] ? $::env(CLONE_FEED_UM) : 60.0) * $::dbu }]
 set moved 0
 # Each move loads its new source, and a trial on run 39's placement left leaves that an earlier
 # move had placed well 40 ps late again after the later ones, so the step runs twice.
@@ -834,25 +864,29 @@ foreach clock {clk axi_clk clk axi_clk} {
         continue
       }
       lassign [[$source getInst] getLocation] source_x source_y
-      set distance [expr { abs($source_x - $x) + abs($source_y - $y) }]
-      # no farther than a clone's feed may be (CLONE_FEED_UM, LEAF SLEW above): on placement
-      # wires a far net's arrival can look right while its routed slew does not
-      if { $distance > $feed_limit } {
-        continue
-      }
-      lappend ranked [list $distance $candidate]
+      lappend ranked [list [expr { abs($source_x - $x) + abs($source_y - $y) }] $candidate]
     }
+    # A net whose driver is farther than CLONE_FEED_UM is tried through repeaters (feed_chain,
+    # LEAF SLEW above): on placement wires a far net's arrival looked right, and routed, the
+    # leaf's input did not (run 55: leaf_clone_2 hung 118 um from the ICGx1 that drives
+    # u_result.result_clk, 367.6 ps of slew at sign-off).
     set best $current
+    set best_chain {}
     set best_error [expr { abs($mean - $median) }]
     foreach entry [lrange [lsort -integer -index 0 $ranked] 0 7] {
-      set candidate [lindex $entry 1]
+      lassign [feed_chain [lindex $entry 1] $x $y] feed chain
       $input disconnect
-      $input connect $candidate
+      $input connect $feed
       estimate_parasitics -placement
       set error [expr { abs([leaf_mean $net] - $median) }]
       if { $error < $best_error } {
+        drop_chain $best_chain
         set best_error $error
-        set best $candidate
+        set best $feed
+        set best_chain $chain
+      } else {
+        $input disconnect
+        drop_chain $chain
       }
     }
     $input disconnect
@@ -861,8 +895,9 @@ foreach clock {clk axi_clk clk axi_clk} {
     if { $best != $current } {
       incr moved
     }
-    utl::info FLW 958 [format "%s: %.1f ps after the %s median, hung on %s: %.1f ps from it" \
-      $name [expr { $mean - $median }] $clock [$best getName] [expr { [leaf_mean $net] - $median }]]
+    utl::info FLW 958 [format "%s: %.1f ps after the %s median, hung on %s (%d repeaters): %.1f ps from it" \
+      $name [expr { $mean - $median }] $clock [$best getName] [llength $best_chain] \
+      [expr { [leaf_mean $net] - $median }]]
   }
 }
 utl::info FLW 959 "$moved late leaves hung on another net of their tree"
