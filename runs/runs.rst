@@ -729,7 +729,10 @@ repository that the run read; a run on a scratch copy says what it changed.
      - 1e69276 (to the detailed route), 6b4dac9 (ECO)
      - GDS (final stage): the ECO stopped at its first repair (EST-0104) at 1e69276; at 6b4dac9
        a segmentation fault in the first timing update at 14 threads, then at 8 threads the
-       repair and its route on the kept wires; sign-off not recorded
+       repair and its route on the kept wires; sign-off unrecorded (the session ended in its drc
+       check): electrical (6 pins over the slew limit at SS, worst leaf_clone_0/A 399.8 ps),
+       slack (hold -2.7 ps at FF), macros (both partitions' masters from their placement-time
+       LEF) and lvs (1 short) failed, 17 checks passed
      - -7.7 after the tree (run 53: +18.3); -5.8 at global route (+11.6); +36.8 routed; +36.5
        final
      - -12.9 after the tree
@@ -741,6 +744,20 @@ repository that the run read; a run on a scratch copy says what it changed.
        499, 5, 1, 1, 0)
      - 33,153 final
      - 4,341.3 final
+   * - 56
+     - fdr_top from its synthesis on runs 51 and 54's routed views (8 threads to the tree, 14 for
+       the route, 8 from the ECO)
+     - e38feb9 (first tree, stopped), 0033d69
+     - detailed route; the first tree at e38feb9 was stopped 35 minutes in (its partition
+       balance swung for 24 stages)
+     - -9.4 after the tree (1 endpoint); +13.3 at global route
+     - -9.4 after the tree
+     - +9.2 at SS and -5.8 at FF (26 endpoints; scan enable free: +8.2) after the tree; +12.9 at
+       SS and +10.0 at FF at global route (158 hold buffers)
+     - 0 (8.49% of the resources, 449,394 um)
+     - 0 router markers (7,608, 694, 377, 15, 0)
+     - 31,997 at global route
+     - not read
 
 Records of the runs that decided something:
 
@@ -771,6 +788,8 @@ Records of the runs that decided something:
   level again on a new build machine <r15_tenth_pass.rst>`__ (runs 49 to 53)
 - `Eleventh pass: the reseq signed off (its clock root wires against the supply, the ECO's slew
   margin), the top on the routed views <r16_eleventh_pass.rst>`__ (runs 52, 54 and 55)
+- `Twelfth pass: the top's partition masters, its clone feeds and partition balance, its hold
+  margin <r17_twelfth_pass.rst>`__ (runs 55 and 56)
 
 ``runs/signoff.csv`` holds the figures of each whole sign-off run, written by
 ``signoff run --record`` (``make signoff``).
