@@ -31,7 +31,12 @@ Each stage hashes its inputs (RTL, settings, constraints and hook scripts)
 into ``build/PARTITION/stamps/base/STAGE.hash``, and that file is rewritten
 only when the hash changes. A stage depends on its own stamp and on the
 previous stage, so touching a file does nothing and an edit reruns the stage
-and those after it.
+and those after it. The top's synthesis also reruns when the partitions'
+views change (``partition_views.hash``): it writes ``1_synth.odb``, and
+every later stage takes the partitions' masters from that database, not
+from their LEF files. Until run 56 only the floorplan followed the views,
+and run 55's top carried the placement-time LEF of both partitions (sign-off
+macros: 11 differences each; lvs: one short).
 
 Settings
 --------
@@ -465,17 +470,22 @@ follow the tree builder in ``flow/lib/post_cts.tcl``.
   other by delay buffers ahead of their drivers, and then the register tree
   (or the partitions) get delay at the root until the partitions' flops,
   at their pin arrival plus the insertion delay of their slow view, arrive
-  within 10 ps of the top's registers. Delay buffers then go in at the root
+  within 10 ps of the top's registers; a delay buffer moves that gap by
+  about 25 ps, so the step stops once the gap changes sign (run 56's first
+  tree swung between +12.9 and -12.6 ps for 24 stages). Delay buffers then go in at the root
   of ``axi_clk`` until its registers' mean arrival is within 10 ps of
   ``clk``'s, because the two exchange data every cycle. Inside each clock the
   top then balances its leaves: a leaf driver with a register clock pin over
   36 ps is sized up or cloned, one clone for each group of pins within 20 um
   of each other (one clone for pins 140 um apart left them 70 to 140 ps
-  late); a leaf of registers more than 12 ps before its clock's median gets
+  late). A clone hangs on the net of its feed's depth whose driver stands
+  nearest, and a feed farther than 60 um (``CLONE_FEED_UM``) gets ``BUFx12``
+  repeaters on the line to the clone: in run 55 a clone 220 um from its
+  feed's driver read 399.8 ps of slew at sign-off. A leaf of registers more than 12 ps before its clock's median gets
   a ``BUFx4`` ahead of its registers; and a leaf more than 25 ps after the
   median is hung on the net of its own tree (same gate or port, no deeper,
   driving buffers only) whose measured arrival brings it nearest the median,
-  among the eight nearest. In a trial on run 39's placement this took the
+  among the eight nearest, a net farther than 60 um through repeaters. In a trial on run 39's placement this took the
   top's ``clk`` registers from 636 to 785 ps (run 33's tree, placement
   wires, slow corner) to 706.7 to 754.7 ps. The branch step had also missed
   ``axi_clk``'s ungated root, which the tree builder names
@@ -537,7 +547,8 @@ clock tree, and repairs slew, load and hold, and setup where the level asks
 for it, legalizing only the new and resized cells (every other cell is
 locked). The level sets the margins (``ECO_SLEW_MARGIN`` in percent,
 ``ECO_HOLD_MARGIN`` and ``ECO_SETUP_MARGIN`` in ps, all 0 unless set): the
-top repairs slew 20% inside the limit, hold to 8 ps and setup to 25 ps,
+top repairs slew 20% inside the limit, hold to 14 ps (8 ps until run 55,
+whose ECO read +8.1 ps at FF where sign-off read -2.7 ps) and setup to 25 ps,
 since the whole route after the repair redraws every wire (run 41: three
 clock gate enables repaired to 10 ps read -6.3 ps in sign-off). The top's
 flow repairs setup to 20 ps after the tree and at global route

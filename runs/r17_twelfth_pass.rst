@@ -118,3 +118,15 @@ and +10.0 ps at FF after the stage's repair (158 hold buffers; run 55:
 
 Detailed route (14 threads, 1 h 3 min): 7,608, 694, 377, 15 and 0 markers
 (run 55: 7,530, 819, 332, 6, 0).
+
+The ECO (8 threads, ``5_2_eco.log``): on the extracted route setup +12.5 ps
+at SS, hold -2.6 ps at SS, -7.1 ps at TT and -19.9 ps at FF. The clock step
+put 116 delay buffers ahead of early leaves and 1 ahead of a partition's
+clock driver (``u_slice0``'s flip-flops 33.9 ps before the top's register
+mean, the ``reseq``'s 38.0 ps after it); the repair put 28 buffers on 29
+slew nets, resized 6 cells for setup and put in 85 hold buffers (hold from
+-10.2 to +14.0 ps). It counted 1,196 cells new, resized or moved and 2,315
+nets without wires (run 55: 242 cells); which cells besides the 236 new and
+resized ones moved was not read. Its route on the kept wires read 2,411 and
+552 markers after its first two iterations (28.6 and about 25 minutes; run
+55: 1,530 and 516) and was still running when these records were written.

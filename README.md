@@ -53,15 +53,28 @@ folder on that flow:
   slew 10% inside the limit (was 20%); run 54's ECO changed 14 cells
   (run 52's: 37) and its route on the kept wires ended with no marker
   after 8 iterations (`runs/r16_eleventh_pass.rst`).
-- The top (run 55), from its floorplan on runs 51 and 54's routed views:
-  setup -5.8 ps at SS and hold -11.9 ps at FF at global route (one input
-  path each), detailed route with no marker (7,530, 819, 332, 6, 0). Its
-  ECO stopped at its first repair (EST-0104, inconsistent parasitics
-  state) after the top's clock step; since 6b4dac9 the clock step reads
-  the ECO's parasitics again. The ECO (132 hold buffers, 22 slew buffers)
-  routed on the kept wires to no marker. Final report: setup +36.5 ps at
-  SS, hold -9.2 ps at FF on 43 endpoints (scan enable held low). Its
-  sign-off was started at the end of the pass and is not recorded.
+- The top (run 55), from its floorplan on runs 51 and 54's routed views,
+  routed with no marker. Its sign-off, unrecorded since the session ended
+  in its drc check, failed four checks, each read to its cause
+  (`runs/r17_twelfth_pass.rst`): macros and lvs, because the top's
+  synthesis database, where every later stage takes the partitions'
+  masters from, still held their placement-time LEF (one short through the
+  `reseq`'s bottom 2 um, which that LEF left open); electrical, two leaf
+  clones of the tree step hung 220 and 118 um from their feed's driver
+  (399.8 ps of slew against 320); slack, hold -2.7 ps at FF where the ECO
+  had repaired it to +8.1 ps.
+- The top again (run 56, at 0033d69): synthesis reruns on new views, a
+  clone's feed is the nearest net of its depth with BUFx12 repeaters beyond
+  60 um, the tree's partition balance stops when its gap changes sign (a
+  first tree swung for all 24 stages and was stopped), and the ECO repairs
+  hold to 14 ps. After the tree setup -9.4 ps at SS on one endpoint and hold
+  +9.2 ps at SS and -5.8 ps at FF; global route with no overflow, setup
+  +13.3 ps, hold +12.9 ps at SS and +10.0 ps at FF; detailed route with no
+  marker (7,608, 694, 377, 15, 0). Its ECO (116 clock delay buffers, 28
+  slew and 85 hold buffers; hold repaired from -10.2 to +14.0 ps) was
+  routing on the kept wires when these records were written (2,411 and 552
+  markers after its first two iterations); its final stage, sign-off and
+  flat timing are to come.
 
 Every failure is a row in `signoff/pending`.
 
@@ -74,7 +87,8 @@ at 4a115ad (built from effffdf and 6bfa822 with the flow as at 801bc7e;
 recorded in 0938a5b), its flat timing on the same databases at 4a115ad
 (slack and skew) and b6734fb (slew count); runs 51 to 53 ran on the flow
 of 39f76b1, run 54 and run 55 to its detailed route on that of 1e69276,
-run 55's ECO on that of 6b4dac9. The macros have typical views only, so every slack is an
+run 55's ECO on that of 6b4dac9, run 56 on that of 0033d69 (its first
+tree on e38feb9). The macros have typical views only, so every slack is an
 estimate.
 
 ### RTL freeze
@@ -187,9 +201,10 @@ Open (rows in `signoff/pending`):
   views characterized at an ideal input edge. Its sign-off keeps two drc
   markers of that `reseq`'s own route (a clock wire over a VDD via stack,
   the fault that run 54's ECO now repairs), and levels fails on that
-  `reseq`. Run 55, the top on runs 51 and 54's routed views, is routed
-  with no marker but misses hold at FF by 9.2 ps in its final report; its
-  sign-off and flat timing are to come.
+  `reseq`. Run 55, the top on runs 51 and 54's routed views, failed
+  electrical, slack, macros and lvs in an unrecorded sign-off; run 56, with
+  the fixes for all four, was in its ECO's route at the end of these
+  records; its sign-off and flat timing are to come.
 - Flat timing (run 44): setup -20.1 ps at SS on `u_slice3`'s `slice_busy`
   loop, out of the slice through four top-level repeaters and a NOR2 and
   back into the slice's write-buffer clock gate enable, whose clock arrives
@@ -198,7 +213,7 @@ Open (rows in `signoff/pending`):
   edge, did not show. Flat slew (counted since b6734fb): 352 pins over the
   limit at SS (58 in run 43's `reseq`, 294 input cells of the slices, worst
   693.4 ps) and 173 at FF (625.4 ps). The views since ca76bf3 address both;
-  no top built on them has been routed and timed flat yet (run 55 is to be).
+  no top built on them has been routed and timed flat yet (run 56 is to be).
 - The ECO revision: with the completion ports moved east, its trial on run
   53's placed top congests 2,639 gcells, most of them at x 400 to 500 um,
   y 150 to 218 um, over the `reseq`'s west half and the band above it
