@@ -204,3 +204,45 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_drt.spef
 }
 constrain
+
+# DETAILED ROUTE AGAIN AFTER A PIN WITHOUT ACCESS
+# Run 56's ECO route on the kept wires stopped in its third iteration, 1 h 5 min in, with
+# "[ERROR DRT-1231] Pin u_registers.g_counter[12].count[15]$_SDFF_PN0_/SE does not have access
+# point", on a net that the ECO had not touched. The ECO's detailed route (flow/lib/eco_route.tcl)
+# is therefore wrapped here: its output is kept, and when it stops on DRT-1231 each named pin's
+# net loses its wires and the route runs again, three times at most. Any other error stops the
+# stage as before.
+rename detailed_route eco_stock_detailed_route
+proc detailed_route { args } {
+  set block [ord::get_db_block]
+  for { set attempt 1 } { 1 } { incr attempt } {
+    utl::teeStringBegin
+    set failed [catch { eco_stock_detailed_route {*}$args } message options]
+    set output [utl::teeStringEnd]
+    if { !$failed } {
+      return
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    if { [string first DRT-1231 $message] < 0 || [llength $pins] == 0 || $attempt > 3 } {
+      return -options $options $message
+    }
+    foreach {match pin} $pins {
+      set name [string map {\\ {}} $pin]
+      set slash [string last / $name]
+      set inst [$block findInst [string range $name 0 [expr { $slash - 1 }]]]
+      if { $inst == "NULL" } {
+        utl::error FLW 907 "eco: no instance for the pin $name of DRT-1231"
+      }
+      set iterm [$inst findITerm [string range $name [expr { $slash + 1 }] end]]
+      if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+        utl::error FLW 907 "eco: no net on the pin $name of DRT-1231"
+      }
+      set net [$iterm getNet]
+      if { [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+      utl::warn FLW 908 "eco: route attempt $attempt stopped on $name without access point,\
+        wires of [$net getName] destroyed"
+    }
+  }
+}
