@@ -129,4 +129,15 @@ slew nets, resized 6 cells for setup and put in 85 hold buffers (hold from
 nets without wires (run 55: 242 cells); which cells besides the 236 new and
 resized ones moved was not read. Its route on the kept wires read 2,411 and
 552 markers after its first two iterations (28.6 and about 25 minutes; run
-55: 1,530 and 516) and was still running when these records were written.
+55: 1,530 and 516), and stopped in its third, 1 h 5 min in::
+
+    [ERROR DRT-1231] Pin u_registers.g_counter\[12\].count\[15\]$_SDFF_PN0_/SE does not have access point
+    Error: eco_route.tcl, 212 DRT-1231
+
+The pin's net (scan enable's) was not among those the ECO touched. Since
+0ded60c the top's ECO clock step wraps the ECO's detailed route: on DRT-1231
+each named pin's net loses its wires and the route runs again, three times
+at most (a session with a stand-in route that always fails made three
+retries and then stopped with the error). The ECO was started again at
+0ded60c with 14 threads (``make final-fdr_top NUM_CORES=14``) and was
+running when these records were written.

@@ -71,10 +71,12 @@ folder on that flow:
   +9.2 ps at SS and -5.8 ps at FF; global route with no overflow, setup
   +13.3 ps, hold +12.9 ps at SS and +10.0 ps at FF; detailed route with no
   marker (7,608, 694, 377, 15, 0). Its ECO (116 clock delay buffers, 28
-  slew and 85 hold buffers; hold repaired from -10.2 to +14.0 ps) was
-  routing on the kept wires when these records were written (2,411 and 552
-  markers after its first two iterations); its final stage, sign-off and
-  flat timing are to come.
+  slew and 85 hold buffers; hold repaired from -10.2 to +14.0 ps) stopped
+  1 h 5 min into its route on the kept wires with DRT-1231 (a scan enable
+  pin without access point, on a net it had not touched). Since 0ded60c
+  the top's ECO routes again with such a pin's net unrouted; the ECO was
+  running again at the end of these records. Its final stage, sign-off
+  and flat timing are to come.
 
 Every failure is a row in `signoff/pending`.
 
@@ -87,8 +89,8 @@ at 4a115ad (built from effffdf and 6bfa822 with the flow as at 801bc7e;
 recorded in 0938a5b), its flat timing on the same databases at 4a115ad
 (slack and skew) and b6734fb (slew count); runs 51 to 53 ran on the flow
 of 39f76b1, run 54 and run 55 to its detailed route on that of 1e69276,
-run 55's ECO on that of 6b4dac9, run 56 on that of 0033d69 (its first
-tree on e38feb9). The macros have typical views only, so every slack is an
+run 55's ECO on that of 6b4dac9, run 56 on that of 0033d69 to its detailed route (its first
+tree on e38feb9), its ECO on that of 0ded60c. The macros have typical views only, so every slack is an
 estimate.
 
 ### RTL freeze
