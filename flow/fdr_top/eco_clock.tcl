@@ -211,7 +211,8 @@ constrain
 # point", on a net that the ECO had not touched. The ECO's detailed route (flow/lib/eco_route.tcl)
 # is therefore wrapped here: its output is kept, and when it stops on DRT-1231 each named pin's
 # net loses its wires and the route runs again, three times at most. Any other error stops the
-# stage as before.
+# stage as before. The first version took the backslashes out of the printed name and found no
+# instance (FLW 907, run 56's second ECO): the database holds the escaped name.
 rename detailed_route eco_stock_detailed_route
 proc detailed_route { args } {
   set block [ord::get_db_block]
@@ -227,7 +228,8 @@ proc detailed_route { args } {
       return -options $options $message
     }
     foreach {match pin} $pins {
-      set name [string map {\\ {}} $pin]
+      # the router prints the name as the database holds it, brackets escaped
+      set name $pin
       set slash [string last / $name]
       set inst [$block findInst [string range $name 0 [expr { $slash - 1 }]]]
       if { $inst == "NULL" } {
