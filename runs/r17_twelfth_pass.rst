@@ -139,5 +139,14 @@ The pin's net (scan enable's) was not among those the ECO touched. Since
 each named pin's net loses its wires and the route runs again, three times
 at most (a session with a stand-in route that always fails made three
 retries and then stopped with the error). The ECO was started again at
-0ded60c with 14 threads (``make final-fdr_top NUM_CORES=14``) and was
-running when these records were written.
+0ded60c with 14 threads (``make final-fdr_top NUM_CORES=14``). It made the
+same repair (1,196 cells, 2,315 nets without wires), its route read 2,411
+and 552 markers again and stopped on the same pin, and the retry then
+stopped with FLW 907: it had taken the backslashes out of the printed name
+and found no instance, where the database holds the escaped name. Since
+418b27f the name is looked up as printed (a session on run 56's detailed
+route with a stand-in route that fails once: the pin's net, ``net11327``,
+lost its wires and the second attempt ran). The ECO was started a third
+time at 418b27f, about 1 h 25 min before the end of the session; its first
+route attempt was not expected to reach the failing iteration much before
+the end, so no result of it is recorded here.

@@ -747,10 +747,11 @@ repository that the run read; a run on a scratch copy says what it changed.
    * - 56
      - fdr_top from its synthesis on runs 51 and 54's routed views (8 threads to the tree, 14 for
        the route, 8 from the ECO)
-     - e38feb9 (first tree, stopped), 0033d69, 0ded60c (ECO)
+     - e38feb9 (first tree, stopped), 0033d69, 0ded60c and 418b27f (ECO)
      - detailed route; the first tree at e38feb9 was stopped 35 minutes in (its partition
        balance swung for 24 stages); the ECO stopped 1 h 5 min into its route with DRT-1231
-       (2,411 and 552 markers after two iterations) and was started again at 0ded60c
+       (2,411 and 552 markers after two iterations), again at 0ded60c (its retry found no
+       instance for the escaped pin name), and was started a third time at 418b27f
      - -9.4 after the tree (1 endpoint); +13.3 at global route
      - -9.4 after the tree
      - +9.2 at SS and -5.8 at FF (26 endpoints; scan enable free: +8.2) after the tree; +12.9 at

@@ -74,9 +74,11 @@ folder on that flow:
   slew and 85 hold buffers; hold repaired from -10.2 to +14.0 ps) stopped
   1 h 5 min into its route on the kept wires with DRT-1231 (a scan enable
   pin without access point, on a net it had not touched). Since 0ded60c
-  the top's ECO routes again with such a pin's net unrouted; the ECO was
-  running again at the end of these records. Its final stage, sign-off
-  and flat timing are to come.
+  the top's ECO routes again with such a pin's net unrouted (since 418b27f
+  looked up by the escaped name that the router prints; at 0ded60c the
+  retry found no instance and stopped). The third ECO, at 418b27f, was
+  running at the end of these records. Its final stage, sign-off and flat
+  timing are to come.
 
 Every failure is a row in `signoff/pending`.
 
@@ -90,7 +92,7 @@ recorded in 0938a5b), its flat timing on the same databases at 4a115ad
 (slack and skew) and b6734fb (slew count); runs 51 to 53 ran on the flow
 of 39f76b1, run 54 and run 55 to its detailed route on that of 1e69276,
 run 55's ECO on that of 6b4dac9, run 56 on that of 0033d69 to its detailed route (its first
-tree on e38feb9), its ECO on that of 0ded60c. The macros have typical views only, so every slack is an
+tree on e38feb9), its ECO on that of 0ded60c and 418b27f. The macros have typical views only, so every slack is an
 estimate.
 
 ### RTL freeze
