@@ -147,6 +147,11 @@ and found no instance, where the database holds the escaped name. Since
 418b27f the name is looked up as printed (a session on run 56's detailed
 route with a stand-in route that fails once: the pin's net, ``net11327``,
 lost its wires and the second attempt ran). The ECO was started a third
-time at 418b27f, about 1 h 25 min before the end of the session; its first
-route attempt was not expected to reach the failing iteration much before
-the end, so no result of it is recorded here.
+time at 418b27f, about 1 h 25 min before the end of the session. Its route
+read 2,411 and 552 markers again and stopped on the same pin about 50
+minutes in, and this time the retry ran::
+
+    [WARNING FLW-0908] eco: route attempt 1 stopped on u_registers.g_counter\[12\].count\[15\]$_SDFF_PN0_/SE without access point, wires of net11327 destroyed
+
+The second attempt began about 35 minutes before the end of the session
+and could not finish before it. Whether it clears the pin is not known.

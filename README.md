@@ -76,8 +76,10 @@ folder on that flow:
   pin without access point, on a net it had not touched). Since 0ded60c
   the top's ECO routes again with such a pin's net unrouted (since 418b27f
   looked up by the escaped name that the router prints; at 0ded60c the
-  retry found no instance and stopped). The third ECO, at 418b27f, was
-  running at the end of these records. Its final stage, sign-off and flat
+  retry found no instance and stopped). The third ECO, at 418b27f, stopped
+  on the same pin and began its second route attempt with that pin's net
+  unrouted (FLW 908) shortly before the end of these records; it had not
+  finished. Its final stage, sign-off and flat
   timing are to come.
 
 Every failure is a row in `signoff/pending`.
