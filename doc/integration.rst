@@ -48,7 +48,7 @@ dispatch        ``disp_*``     1,056  ``clk``      north  529 ps       529 ps
 completion      ``cpl_*``      1,120  ``clk``      north  470 ps       470 ps
 egress          ``eg_*``       66     ``clk``      east   470 ps       470 ps
 AXI4-Lite       ``s_axi_*``    106    ``axi_clk``  south  1,176 ps     1,176 ps
-scan            ``scan_*``     97     shift        south  2.0 ns       2.0 ns
+scan            ``scan_*``     101    shift        south  2.0 ns       2.0 ns
 clocks, resets                 4                   south
 ==============  =============  =====  ===========  =====  ===========  ============
 

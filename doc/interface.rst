@@ -184,9 +184,9 @@ most ``PRESCALE`` + 1 cycles after the new value is in effect, so a small
 value written after reset does not wait for the long reset period. A flow is expired no earlier than ``TIMEOUT`` + 1
 ticks after its last hit or install, and no later than ``TIMEOUT`` +
 floor(16384 / (``PRESCALE`` + 1)) + 1 ticks after it, plus at most
-75 + 2 x ``WAYS`` cycles in which its row waits to push the expiry. The
-expiry is counted when it is pushed. A descriptor of the flow after
-the expiry misses and installs it again, possibly on another core.
+75 + 2 x ``WAYS`` cycles in which its row waits to push the expiry. A
+descriptor of the flow after the expiry misses and installs it again,
+possibly on another core.
 
 Sequence numbers and credits
 ----------------------------
@@ -195,10 +195,10 @@ Each ingress port has a 10-bit sequence counter that starts at 0 after
 ``rst_n``. Every accepted descriptor of port p takes the next number of
 port p, modulo 1,024, in ingress order.
 
-Issued minus released descriptors are counted per port, and no port ever has
-more than 256 outstanding. ``in_ready`` falls early enough to keep this
-limit, for every port at once, so a port at its limit also holds the traffic
-of the other ports.
+A descriptor is outstanding from its acceptance until its egress transfer,
+and no port ever has more than 256 outstanding. ``in_ready`` falls early
+enough to keep this limit, for every port at once, so a port at its limit
+also holds the traffic of the other ports.
 
 Every accepted descriptor appears on the egress exactly once, in ingress
 order within its port, either completed (status 00) or dropped (status 01,
@@ -222,11 +222,12 @@ Registers
 ---------
 
 The AXI4-Lite slave decodes a 12-bit byte address with 32-bit data. Address
-bits [1:0] are ignored. There is one outstanding access of each kind, and a
-write needs both its address and its data, which may arrive in either order
-or together. A byte lane whose ``s_axi_wstrb`` bit is 0 is not written.
-Registers and counters are on ``clk`` and are reset by ``rst_n`` alone.
-Fields not listed read 0 and ignore writes.
+bits [1:0] are ignored. A write needs both its address and its data, which
+may arrive in either order or together. The slave takes the next write's
+address and data while a write response waits, and it takes a read address
+only after the previous read's handshake. A byte lane whose ``s_axi_wstrb``
+bit is 0 is not written. Registers and counters are on ``clk`` and are reset
+by ``rst_n`` alone. Fields not listed read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -287,51 +288,48 @@ Fields not listed read 0 and ignore writes.
      - RO
      - 0
      - [31:0] counter i of slice s (table below)
-   * - 0x180
-     - ``ACCEPTED``
+   * - 0x180 + 4 i
+     - top counter i
      - RO
      - 0
-     - [31:0] ingress descriptors accepted
-   * - 0x184
-     - ``DROP_QUEUE_FULL``
-     - RO
-     - 0
-     - [31:0] descriptors dropped for a full core queue
-   * - 0x188
-     - ``CPL_ACCEPTED``
-     - RO
-     - 0
-     - [31:0] completions written to a window
-   * - 0x18C
-     - ``CPL_DISCARDED``
-     - RO
-     - 0
-     - [31:0] completions discarded
-   * - 0x190
-     - ``RELEASED``
-     - RO
-     - 0
-     - [31:0] descriptors released on the egress
+     - [31:0] counter i of the top (table below)
 
 ``TIMEOUT`` is shown at ``WAYS`` = 4, where ``STAMP_BITS`` = 7. In general its
 field is [``STAMP_BITS``-1:0] and it resets to 2\ :sup:`STAMP_BITS` - 4.
 
 The slice counters, for slice s = 0 to 3:
 
-===  =================  =====================================================
-i    counter            counts
-===  =================  =====================================================
-0    lookups            descriptors looked up in the slice
-1    hits               lookups that found their flow
-2    installs           flows installed
-3    rejects, set full  misses dropped with status 01
-4    rejects, no core   misses dropped with status 10
-5    expiries           flows retired by the scanner
-6    ECC corrected      lookups in which one or more ways had a single-bit
+===  =================  ====================================================  =======================
+i    counter            counts                                                counted at
+===  =================  ====================================================  =======================
+0    lookups            descriptors looked up in the slice                    E7
+1    hits               lookups that found their flow                         E7
+2    installs           flows installed                                       E7
+3    rejects, set full  misses dropped with status 01                         E7
+4    rejects, no core   misses dropped with status 10                         E7
+5    expiries           flows retired by the scanner                          the edge after the push
+6    ECC corrected      lookups in which one or more ways had a single-bit    E5
                         error, corrected
-7    ECC uncorrectable  lookups in which one or more ways had a double-bit
+7    ECC uncorrectable  lookups in which one or more ways had a double-bit    E5
                         error; such a way reads as free
-===  =================  =====================================================
+===  =================  ====================================================  =======================
+
+The top counters:
+
+===  =====================  =========================================  ==================================
+i    counter                counts                                     counted at
+===  =====================  =========================================  ==================================
+0    ``ACCEPTED``           ingress descriptors accepted               E1
+1    ``DROP_QUEUE_FULL``    descriptors dropped for a full core queue  E9
+2    ``CPL_ACCEPTED``       completions written to a window            from a backlog, C4 at the earliest
+3    ``CPL_DISCARDED``      completions discarded                      from a backlog, C4 at the earliest
+4    ``RELEASED``           descriptors transferred on the egress      the edge after the egress transfer
+===  =====================  =========================================  ==================================
+
+A counter counts its event at the ``clk`` edge given in the tables. Edges
+are named as in the Pipeline sections of the Top level and Resequencer
+chapters, where E0 is the ingress transfer of the descriptor and C0 the
+transfer of the completion.
 
 Counters are 32 bits wide, wrap, and are cleared only by ``rst_n``. The
 window macros can accept or discard up to eight completions in one cycle,
@@ -355,10 +353,11 @@ The responses are:
   The write is ignored. The reasoning behind the rule is in the
   `plan <plan.html>`__.
 
-A write is checked and answered two ``axi_clk`` cycles after the later of its
-address and data transfers. It reaches the ``clk`` side as a pulse one
-``axi_clk`` cycle long, raised with ``s_axi_bvalid``, which the ``clk`` side
-takes in its first cycle only. The new value is in effect one ``clk`` cycle
+A write is checked and answered two ``axi_clk`` cycles after the latest of
+its address transfer, its data transfer and the handshake of the previous
+write response. It reaches the ``clk`` side as a pulse one ``axi_clk`` cycle
+long, raised with ``s_axi_bvalid``, which the ``clk`` side takes in its first
+cycle only. The new value is in effect one ``clk`` cycle
 after ``s_axi_bvalid`` rises, so a read issued after the response returns it.
 A read samples the register at the ``axi_clk`` edge after its address
 transfer, and ``s_axi_rvalid`` rises at that edge.
@@ -386,9 +385,10 @@ it, stays valid with its ``s_axi_bresp`` or ``s_axi_rdata`` and
 ``axi_rst_n`` withdraws a response. The slave's own state is not reset by
 ``rst_n``, so an access in progress is held and completes after the release,
 against the reset values. A read whose data was loaded before the reset
-returns that data. A write taken on the ``clk`` side in the cycle in which
-``rst_n`` is first sampled low is overwritten by the reset, although its
-response is OKAY.
+returns that data, and so does a read loaded at the first ``axi_clk`` edge
+that samples ``rst_n`` low, which returns the values from before the reset.
+A write taken on the ``clk`` side in the cycle in which ``rst_n`` is first
+sampled low is overwritten by the reset, although its response is OKAY.
 
 When ``rst_n`` is released, everything on ``clk`` is in its reset state:
 
@@ -419,9 +419,11 @@ and would then be released as the new descriptor.
 ``axi_rst_n`` resets only the handshake state of the AXI4-Lite slave. Its
 ready and valid outputs are low from the first ``axi_clk`` edge that samples
 it low, and an access in progress is abandoned without a response. A write
-whose pulse has already been raised takes effect on the ``clk`` side, and its
-response is lost. A write whose pulse has not been raised is lost. Configuration, counters and traffic are not
-affected, and no descriptor is lost.
+whose pulse has already been raised, or whose response would rise at the
+first ``axi_clk`` edge that samples ``axi_rst_n`` low, takes effect on the
+``clk`` side, and its response is lost. A write whose pulse has not been
+raised is lost. Configuration, counters and traffic are not affected, and no
+descriptor is lost.
 
 After a reset
 ~~~~~~~~~~~~~
@@ -457,9 +459,11 @@ macro                                          ``cpl_ready`` low and is written 
 two completions on one window macro            served round-robin, one per cycle. If both are for the same
                                                slot, the first written is kept and the other is discarded
 an AXI write and a table flush                 a write to ``TIMEOUT``, ``PRESCALE`` or ``THRESHOLD`` takes
-                                               effect at once. A write of FLUSH during a flush or the
-                                               post-reset sweep requests one more flush, which starts when
-                                               the current sweep ends. Several such writes give one flush
+                                               effect at once. A FLUSH write taken before a requested flush
+                                               starts merges with it into one flush. A write of FLUSH during
+                                               a flush or the post-reset sweep requests one more flush,
+                                               which starts when the current sweep ends. Several such
+                                               writes give one flush
 an ingress transfer and a FLUSH write          descriptors accepted up to and including the ``clk`` edge that
                                                takes the write use the old key and table, later ones the new
                                                key and an empty table

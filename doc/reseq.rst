@@ -7,8 +7,8 @@ slots, indexed by the low 8 bits of the sequence number. A completion is
 written into its slot, a drop notice from the top into the slot of the
 dropped descriptor, and the head of each window is released in order onto
 the 64-bit egress. The top sends one issue pulse per accepted descriptor and
-gets one release pulse back for every descriptor that leaves, which keeps its
-count of outstanding descriptors. Everything runs on ``clk``.
+gets one release pulse back for every descriptor transferred on the egress,
+which keeps its count of outstanding descriptors. Everything runs on ``clk``.
 
 Ports
 -----
@@ -29,7 +29,7 @@ port                                   dir  meaning
 ``drop_port[1:0]``, ``drop_seq[9:0]``  in   port and number of the dropped descriptor
 ``drop_handle``, ``drop_length``       in   fields of its egress word
 ``drop_status``, ``drop_core``         in   fields of its egress word
-``rel_valid``, ``rel_port[1:0]``       out  one pulse per released descriptor, a register output
+``rel_valid``, ``rel_port[1:0]``       out  one pulse per egress transfer, a register output
 ``ev_cpl_accepted``                    out  one pulse per completion written to a window
 ``ev_cpl_discarded``                   out  one pulse per completion discarded
 ``ev_released``                        out  the same pulse as ``rel_valid``
@@ -75,15 +75,15 @@ edge  register                            work in the cycle before the edge
 C0    input register of the port          target macro decoded from the port field and bit 0 of s
 C1    write stage (grant, s)              round-robin among the ports that target each macro
 C2    macro row, valid bit, head flag     window and slot check, entry written or discarded
-C3    head, bank head row, ``rel_valid``  release arbitration among ports whose head slot is filled
+C3    head, bank head row                 release arbitration among ports whose head slot is filled
 C4    egress output register              word taken from the macro output
 ====  ==================================  =========================================================
 
 A completion for the head of an idle window is therefore in the output
 register at C4, and its egress transfer can complete at C5. ``rel_valid`` is
-high in the cycle after C3. ``ev_cpl_accepted`` pulses after C3 at the
-earliest. A drop notice sampled at edge D0 claims its macro in the cycle
-after D0, is moved to the write stage at D1 and is written at D2.
+high in the cycle after C5 at the earliest. ``ev_cpl_accepted`` pulses after
+C3 at the earliest. A drop notice sampled at edge D0 claims its macro in the
+cycle after D0, is moved to the write stage at D1 and is written at D2.
 
 Each stage is kept to one job, because a cycle at the SS corner holds only
 about 25 to 30 gate levels.
@@ -132,9 +132,9 @@ Release and egress
 ------------------
 
 The ports whose head slot is filled are served round-robin, one per cycle. A
-release reads the macro at the bank's head row, clears the valid bit,
-advances the head, and pulses ``rel_valid`` and ``rel_port`` at the next
-edge. The read data arrives in the following cycle.
+release reads the macro at the bank's head row, clears the valid bit and
+advances the head at the next edge. The read data arrives in the following
+cycle.
 
 The egress has an output register and a skid register. A word that finds
 both full waits at the macro output, which holds its data until the next
@@ -142,8 +142,11 @@ read, and no release starts while it waits. A release is allowed while fewer
 than three words are held, counted from registers alone, so ``eg_ready``
 reaches only the two egress registers and never the release loop. With
 ``eg_ready`` high the egress carries one word a cycle. With ``eg_ready`` low,
-three descriptors leave the windows and wait at the egress, and their
-``rel_valid`` pulses have already been sent.
+three descriptors leave the windows and wait at the egress.
+
+``rel_valid`` is raised in the cycle after each egress transfer, and
+``rel_port`` is the port field of the transferred word. The words waiting
+behind a stalled egress therefore still count as outstanding at the top.
 
 Events
 ------

@@ -255,7 +255,7 @@ Banks with an enable use ``clock_gate``: the skid and ``in_reg`` payloads,
 ``disp_reg`` payloads, the configuration registers, the live key, the 37
 counters and the AXI write, rule and read data registers. That is 75 gates.
 ``scan_en`` goes to every gate and every partition. Chains ``[8*s +: 8]`` go
-to slice *s*, ``[32 +: 8]`` to ``reseq``. Chains 40 to 47 are the top's own
+to slice *s*, ``[32 +: 8]`` to ``reseq``. Chains 40 to 49 are the top's own
 and are stitched after synthesis, so their outputs are 0 in RTL.
 
 Size
