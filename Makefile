@@ -47,4 +47,4 @@ unit-checks:
 .PHONY: check-tests
 check-tests:
 	tests/scan_shift/run_cases.sh
-	tests/run_check_tests.sh ir flatslew
+	tests/run_check_tests.sh ir targets flatslew

@@ -352,6 +352,17 @@ interface's edge, the routing and supply layers of the partition's limits,
 and every scan flop on one chain of at most 500 flops with one clock. Each
 miss prints one line, and the script exits non-zero.
 
+At the top the script holds the four core queue macros to the orientations
+in `Top-level floorplan <floorplan_top.html>`__, the west pair mirrored so
+that their pins face east and the east pair in R0, each with open core, a
+keep-out and a clear halo along its pin edge. Every port must be on its
+interface's edge as given in `Integration notes <integration.html>`__, Pins
+and budgets. The option ``--revision eco`` checks the ECO revision's plan,
+in which the completion ports are on the east edge. The top must have 50
+chains. Chains 0 to 39 run from the top's scan ports through buffers to the
+partitions' own scan pins, eight to each instance, and chains 40 to 48 on
+``clk`` and chain 49 on ``axi_clk`` are traced through the top's own flops.
+
 Results
 -------
 
@@ -686,13 +697,15 @@ one verdict for each level and each check. Logs are in
 ==============================  ===========================================================
 check                           what it holds
 ==============================  ===========================================================
-``scripts/check_targets.py``    SLVT share at most 28% of cells, hold buffers under 10% of
-                                cell area, partition skew at most 50 ps, from the final
-                                stage reports
+``scripts/check_targets.py``    SLVT share at most 28% of cells and hold buffers under 10%
+                                of cell area at every level, and partition skew at most
+                                50 ps, from the final stage reports (the top's is named
+                                with ``--top``)
 ``scripts/check_floorplan.py``  starting utilization of 56% in each partition, macros,
                                 keep-outs, pin sides, scan chains and routing layers, and at
                                 the top a rectangular die, 5 um from each partition to the
-                                die edge and channels of at most 10 um
+                                die edge, channels of at most 10 um, the core queue macros'
+                                orientation and the partitions' chains through the top
 ``scripts/check_ir_split.py``   each level's static drop from its sign-off report against
                                 its share, 2% at the top and 1% in each partition
 ``scripts/scan_shift.py``       every chain of a level flushed in Icarus on its final
@@ -711,7 +724,10 @@ check                           what it holds
 Each check fails when it can't run (a missing file, tool or report section, a
 line it can't read, a time-out), and each was seen to fail on the bad inputs
 in ``tests/cases/`` and ``tests/scan_shift/``. ``make check-tests`` runs
-those cases and is part of CI. A miss of an own check goes into
+the scan shift, IR split, target and flat slew cases and is part of CI. The
+floorplan cases (``tests/run_check_tests.sh floorplan``) need both
+partitions' placed databases, which CI does not build, so they run outside
+it. A miss of an own check goes into
 ``signoff/pending`` under a key without a colon, with its figure and cause.
 
 ``make flat-timing-slow`` and ``make flat-timing-fast`` depend on every

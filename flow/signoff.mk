@@ -29,7 +29,8 @@ PROJECT_CHECKS = targets floorplan-flow_slice floorplan-reseq floorplan-fdr_top 
 project-checks: signoff-fdr_top
 	mkdir -p $(SIGNOFF_LOGS)
 	rm -f $(SIGNOFF_LOGS)/*.status
-	$(PYTHON) scripts/check_targets.py build/flow_slice/reports/base/final build/reseq/reports/base/final \
+	$(PYTHON) scripts/check_targets.py --top build/fdr_top/reports/base/final \
+	    build/flow_slice/reports/base/final build/reseq/reports/base/final \
 	    > $(SIGNOFF_LOGS)/targets.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/targets.status
 	for level in flow_slice reseq fdr_top; do \
 	    $(PYTHON) scripts/check_floorplan.py --block $$level \

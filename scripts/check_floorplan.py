@@ -21,6 +21,18 @@ PARTITIONS = {"flow_slice": 4, "reseq": 1}  # instances of each at the top
 MAX_CHANNEL_UM = 10.0
 MIN_EDGE_UM = 5.0
 
+# CORE QUEUES AT THE TOP
+# Ordered from west to east, the west pair with its pins east and the east pair with its pins
+# west, towards the middle of the north band.
+QUEUE_MASTER = "fakeregfile_64x64"
+QUEUE_ORIENTS = ["MY", "MY", "R0", "R0"]
+
+# SCAN AT THE TOP
+# Chains 0 to 39 pass through to the partitions, eight to an instance, from their first index.
+CHAIN_OWNERS = {"u_slice0": 0, "u_slice1": 8, "u_slice2": 16, "u_slice3": 24, "u_reseq": 32}
+PARTITION_CHAINS = 8
+TOP_CHAIN_CLOCKS = {**{chain: "clk" for chain in range(40, 49)}, 49: "axi_clk"}
+
 # Edge of every port, by interface. The first pattern that matches a port binds.
 PIN_SIDES = {
     "flow_slice": [(r".*", "north")],
@@ -29,7 +41,18 @@ PIN_SIDES = {
         (r"eg_(valid|ready|data)", "east"),
         (r"(clk|rst_n|scan_.*|issue_.*|drop_.*|rel_.*|ev_.*)", "west"),
     ],
+    TOP: [
+        (r"in_(valid|ready|data\[\d+\])$", "west"),
+        (r"disp_(valid|ready|data)\[\d+\]$", "north"),
+        (r"cpl_(valid|ready|data)\[\d+\]$", "north"),
+        (r"eg_(valid|ready|data\[\d+\])$", "east"),
+        (r"s_axi_\w+(\[\d+\])?$", "south"),
+        (r"(clk|axi_clk|rst_n|axi_rst_n|scan_en|scan_(in|out)\[\d+\])$", "south"),
+    ],
 }
+# The ECO revision moves the completion ports to the east edge.
+ECO_PIN_SIDES = [(pattern, "east" if pattern.startswith("cpl_") else edge)
+                 for pattern, edge in PIN_SIDES[TOP]]
 
 
 def run_under_openroad():
@@ -60,8 +83,9 @@ def make_setting(name, files):
 
 
 class Checker:
-    def __init__(self, block_name, block, floorplan):
+    def __init__(self, block_name, block, floorplan, pin_plan):
         self.name = block_name
+        self.pin_plan = pin_plan
         self.block = block
         self.floorplan = floorplan
         self.dbu = block.getDbUnitsPerMicron()
@@ -173,9 +197,8 @@ class Checker:
         average = sum(xs) / len(xs)
         return "west" if average - box.xMin() < box.xMax() - average else "east"
 
-    def macro_rules(self):
+    def macro_rules(self, macros, flush):
         core = self.block.getCoreArea()
-        macros = self.macros()
         if not macros:
             self.miss("no macros")
         blockages = [blockage.getBBox() for blockage in self.block.getBlockages()]
@@ -188,7 +211,7 @@ class Checker:
                     box.yMin() - core.yMin(), core.yMax() - box.yMax()]
             if min(gaps) < 0:
                 self.miss(f"macro {name} lies outside the core")
-            elif self.um(min(gaps)) > FLUSH_UM:
+            elif flush and self.um(min(gaps)) > FLUSH_UM:
                 self.miss(f"macro {name} is {self.um(min(gaps)):.2f} um from the nearest core edge")
 
             # pins face open core area: the strip beyond the pin edge is in the core and free of macros
@@ -203,7 +226,7 @@ class Checker:
                 strip = (box.xMax(), box.yMin(), box.xMax() + room, box.yMax())
             if strip[0] < core.xMin() or strip[2] > core.xMax():
                 self.miss(f"macro {name} faces the core edge with its pins ({inst.getOrient()})")
-            for other in macros:
+            for other in self.macros():
                 other_box = other.getBBox()
                 if other != inst and strip[0] < other_box.xMax() and other_box.xMin() < strip[2] \
                         and strip[1] < other_box.yMax() and other_box.yMin() < strip[3]:
@@ -224,6 +247,16 @@ class Checker:
                     self.miss(f"cell {cell.getName()} inside the halo of macro {name}")
                     break
 
+    def queues(self):
+        queues = sorted((inst for inst in self.macros() if inst.getMaster().getName() == QUEUE_MASTER),
+                        key=lambda inst: inst.getBBox().xMin())
+        if len(queues) != len(QUEUE_ORIENTS):
+            self.miss(f"{len(queues)} instances of {QUEUE_MASTER}, expected {len(QUEUE_ORIENTS)}")
+        for inst, wanted in zip(queues, QUEUE_ORIENTS):
+            if inst.getOrient() != wanted:
+                self.miss(f"macro {inst.getName()} is {inst.getOrient()}, not {wanted}")
+        self.macro_rules(queues, flush=False)
+
     # PINS
     def pin_side(self, bterm):
         die = self.block.getDieArea()
@@ -239,7 +272,6 @@ class Checker:
         return min(distances, key=distances.get), layer
 
     def pins(self, top_layer):
-        rules = PIN_SIDES.get(self.name)
         for bterm in self.block.getBTerms():
             name = bterm.getName()
             side, layer = self.pin_side(bterm)
@@ -248,12 +280,11 @@ class Checker:
                 continue
             if bterm.getSigType() in ("POWER", "GROUND"):
                 continue
-            if rules is not None:
-                wanted = next((edge for pattern, edge in rules if re.match(pattern, name)), None)
-                if wanted is None:
-                    self.miss(f"port {name} has no side in the pin plan")
-                elif side != wanted:
-                    self.miss(f"port {name} is on the {side} edge, not the {wanted}")
+            wanted = next((edge for pattern, edge in self.pin_plan if re.match(pattern, name)), None)
+            if wanted is None:
+                self.miss(f"port {name} has no side in the pin plan")
+            elif side != wanted:
+                self.miss(f"port {name} is on the {side} edge, not the {wanted}")
             if LAYERS.index(layer) > LAYERS.index(top_layer):
                 self.miss(f"port {name} is on {layer}, above {top_layer}")
 
@@ -320,6 +351,22 @@ class Checker:
             return net
         return net
 
+    def pass_through(self, index, scan_in, scan_out, inst_name, local):
+        """A partition's chain: the top's ports reach the instance's pins through buffers only."""
+        head = scan_in.getNet()
+        head = self.through_buffers(head, True) if head is not None else None
+        if head is None or not any(iterm.getInst().getName() == inst_name and
+                                   iterm.getMTerm().getName() == f"scan_in[{local}]"
+                                   for iterm in head.getITerms()):
+            self.miss(f"chain {index} does not reach {inst_name} scan_in[{local}]")
+        tail = scan_out.getNet()
+        tail = self.through_buffers(tail, False) if tail is not None else None
+        driver = next((iterm for iterm in tail.getITerms() if iterm.isOutputSignal()), None) \
+            if tail is not None else None
+        if driver is None or driver.getInst().getName() != inst_name or \
+                driver.getMTerm().getName() != f"scan_out[{local}]":
+            self.miss(f"chain {index} does not come from {inst_name} scan_out[{local}]")
+
     def scan(self):
         flops = {inst.getName(): inst for inst in self.block.getInsts()
                  if re.match(r"SDF[HL]x", inst.getMaster().getName())}
@@ -328,6 +375,10 @@ class Checker:
                  and not re.match(r"(SDF[HL]x|ICGx)", inst.getMaster().getName())]
         for name in plain[:10]:
             self.miss(f"flip-flop {name} is not a scan flop")
+        owners = {}
+        if self.name == TOP:
+            owners = {first + local: (inst, local) for inst, first in CHAIN_OWNERS.items()
+                      for local in range(PARTITION_CHAINS)}
         seen = set()
         index = 0
         while True:
@@ -335,6 +386,10 @@ class Checker:
             scan_out = self.block.findBTerm(f"scan_out[{index}]")
             if scan_in is None or scan_out is None:
                 break
+            if index in owners:
+                self.pass_through(index, scan_in, scan_out, *owners[index])
+                index += 1
+                continue
             net = scan_in.getNet()
             net = self.through_buffers(net, True) if net is not None else None
             end = scan_out.getNet()
@@ -360,10 +415,15 @@ class Checker:
             roots = {self.clock_root(inst.findITerm("CLK").getNet()) for inst in chain}
             if len(roots) > 1:
                 self.miss(f"chain {index} mixes clocks {sorted(roots)}")
+            wanted = TOP_CHAIN_CLOCKS.get(index) if self.name == TOP else None
+            if wanted is not None and roots != {wanted}:
+                self.miss(f"chain {index} is clocked by {','.join(sorted(roots))}, not {wanted}")
             self.notes.append(f"chain {index}: {len(chain)} flops, clock {','.join(sorted(roots))}")
             index += 1
         if index == 0:
             self.miss("no scan_in/scan_out ports")
+        if self.name == TOP and index != len(owners) + len(TOP_CHAIN_CLOCKS):
+            self.miss(f"{index} chains, expected {len(owners) + len(TOP_CHAIN_CLOCKS)}")
         unchained = len(flops) - len(seen)
         if unchained:
             self.miss(f"{unchained} scan flops on no chain")
@@ -383,11 +443,15 @@ def main():
     import odb
 
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--block", required=True, choices=sorted(list(PIN_SIDES) + [TOP]))
+    parser.add_argument("--block", required=True, choices=sorted(PIN_SIDES))
+    parser.add_argument("--revision", choices=["base", "eco"], default="base",
+                        help="pin plan of the top: eco has the completion ports on the east edge")
     parser.add_argument("--db", required=True, help="placed database")
     parser.add_argument("--floorplan", help="floorplan database (default: 2_floorplan.odb beside --db)")
     parser.add_argument("--config", help="level settings (default: flow/BLOCK/config.mk)")
     args = parser.parse_args()
+    if args.revision == "eco" and args.block != TOP:
+        parser.error(f"--revision eco is a revision of {TOP}")
 
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     floorplan_path = args.floorplan or os.path.join(os.path.dirname(args.db), "2_floorplan.odb")
@@ -412,26 +476,28 @@ def main():
             sys.exit(1)
         blocks.append(chip.getBlock())
 
-    checker = Checker(args.block, *blocks)
+    pin_plan = ECO_PIN_SIDES if args.revision == "eco" else PIN_SIDES[args.block]
+    checker = Checker(args.block, *blocks, pin_plan)
     checker.shape()
     if args.block == TOP:
         checker.partitions()
+        checker.queues()
     else:
         checker.utilization()
-        checker.macro_rules()
+        checker.macro_rules(checker.macros(), flush=True)
     top_layer = checker.layers(settings, limits)
     checker.pins(top_layer)
-    if args.block != TOP:
-        checker.scan()
+    checker.scan()
 
     for note in checker.notes:
         print(f"  {note}")
     for miss in checker.misses:
         print(miss)
+    label = args.block if args.revision == "base" else f"{args.block} {args.revision}"
     if checker.misses:
-        print(f"check_floorplan {args.block}: {len(checker.misses)} misses")
+        print(f"check_floorplan {label}: {len(checker.misses)} misses")
         sys.exit(1)
-    print(f"check_floorplan {args.block}: pass")
+    print(f"check_floorplan {label}: pass")
 
 
 if __name__ == "__main__":

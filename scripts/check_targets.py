@@ -1,21 +1,20 @@
 #!/usr/bin/env python3
-"""Holds a partition's stage reports to the specification's targets that the
-sign-off command does not measure: SLVT share, hold-buffer area and the
-partition's share of the hierarchy's clock skew.
-
-Usage: check_targets.py REPORT_DIR [REPORT_DIR ...]
-A report folder holds slow.txt, typ.txt and fast.txt from flow/lib/report_stage.tcl.
-"""
+"""Hold the levels' final stage reports to the targets that sign-off does not measure."""
+import argparse
+import math
 import sys
 from pathlib import Path
 
 # The hierarchy's skew limit is 100 ps; a partition keeps its own under half of it,
-# so the top's tree and the two levels' spread fit together.
+# so the top's tree and the two levels' spread fit together. The top has no skew row,
+# because the flat timing holds the whole hierarchy to the 100 ps. Hold buffers must
+# stay under their limit, and the other figures may reach theirs.
 LIMITS = [
-    ("slow", "slvt_pct", 28.0, "SLVT share of cells (%)"),
-    ("slow", "hold_buffer_area_pct", 10.0, "hold buffers' share of cell area (%)"),
-    ("slow", "clock_skew_ps", 50.0, "partition clock skew (ps)"),
-    ("fast", "clock_skew_ps", 50.0, "partition clock skew (ps)"),
+    ("slow", "slvt_pct", 28.0, False, "SLVT share of cells (%)", {"top", "partition"}),
+    ("slow", "hold_buffer_area_pct", 10.0, True, "hold buffers' share of cell area (%)",
+     {"top", "partition"}),
+    ("slow", "clock_skew_ps", 50.0, False, "partition clock skew (ps)", {"partition"}),
+    ("fast", "clock_skew_ps", 50.0, False, "partition clock skew (ps)", {"partition"}),
 ]
 
 
@@ -25,38 +24,55 @@ def read_figures(path):
         if not line.strip():
             continue
         parts = line.split()
-        if len(parts) != 2:
+        value = None
+        if len(parts) == 2:
+            try:
+                value = float(parts[1])
+            except ValueError:
+                pass
+        if value is None or not math.isfinite(value):
             raise ValueError(f"{path}:{number}: cannot read '{line}'")
-        figures[parts[0]] = float(parts[1])
+        figures[parts[0]] = value
     return figures
 
 
-def check(folder):
+def check(folder, level):
     misses = []
-    for corner, key, limit, meaning in LIMITS:
-        path = folder / f"{corner}.txt"
-        if not path.is_file():
-            misses.append(f"{path}: missing")
+    reports = {}
+    for corner, key, limit, strict, meaning, levels in LIMITS:
+        if level not in levels:
             continue
-        figures = read_figures(path)
+        path = folder / f"{corner}.txt"
+        if corner not in reports:
+            reports[corner] = read_figures(path) if path.is_file() else None
+            if reports[corner] is None:
+                misses.append(f"{path}: missing")
+        figures = reports[corner]
+        if figures is None:
+            continue
         if key not in figures:
             misses.append(f"{path}: no {key}")
             continue
         value = figures[key]
-        verdict = "pass" if value <= limit else "FAIL"
-        print(f"  {verdict} {folder} {corner} {meaning}: {value:g} (limit {limit:g})")
-        if value > limit:
-            misses.append(f"{folder} {corner} {key} {value:g} > {limit:g}")
+        within = value < limit if strict else value <= limit
+        bound = "under" if strict else "limit"
+        verdict = "pass" if within else "FAIL"
+        print(f"  {verdict} {level} {folder} {corner} {meaning}: {value:g} ({bound} {limit:g})")
+        if not within:
+            misses.append(f"{level} {folder} {corner} {key} {value:g}, {bound} {limit:g}")
     return misses
 
 
 def main():
-    if len(sys.argv) < 2:
-        sys.exit("usage: check_targets.py REPORT_DIR [REPORT_DIR ...]")
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--top", required=True, type=Path, help="the top's report folder")
+    parser.add_argument("partitions", nargs="+", type=Path, help="each partition's report folder")
+    args = parser.parse_args()
+
     misses = []
-    for name in sys.argv[1:]:
+    for folder, level in [(args.top, "top")] + [(folder, "partition") for folder in args.partitions]:
         try:
-            misses += check(Path(name))
+            misses += check(folder, level)
         except ValueError as error:
             misses.append(str(error))
     for miss in misses:

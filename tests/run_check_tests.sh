@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
-# Usage: tests/run_check_tests.sh [ir] [floorplan] [flatslew]   (all when none is named)
+# Usage: tests/run_check_tests.sh [ir] [targets] [floorplan] [flatslew]   (all when none is named)
 # Generated databases go to CHECK_TESTS_DIR, by default build/check_tests.
 set -u
 cd "$(dirname "$0")/.."
 
-groups=${*:-ir floorplan flatslew}
+groups=${*:-ir targets floorplan flatslew}
 out=${CHECK_TESTS_DIR:-build/check_tests}
 cases=tests/cases
 passed=0
@@ -52,6 +52,34 @@ if [[ " $groups " == *" ir "* ]]; then
     $split $cases/ir_fdr_top.json $cases/ir_flow_slice.json $cases/ir_flow_slice.json $cases/ir_reseq.json
 fi
 
+# TARGETS
+# The top is held to the SLVT and hold-buffer limits, the partitions to the skew rows as well.
+if [[ " $groups " == *" targets "* ]]; then
+  targets="python3 scripts/check_targets.py"
+  reports=$cases/targets
+  expect targets/good pass "check_targets: pass" \
+    $targets --top $reports/top $reports/flow_slice $reports/reseq
+  expect targets/top_slvt_over fail "top $reports/top_slvt_over slow slvt_pct 28.4, limit 28" \
+    $targets --top $reports/top_slvt_over $reports/flow_slice $reports/reseq
+  expect targets/top_hold_over fail "top $reports/top_hold_over slow hold_buffer_area_pct 11.3, under 10" \
+    $targets --top $reports/top_hold_over $reports/flow_slice $reports/reseq
+  expect targets/top_hold_at_limit fail "top $reports/top_hold_at_limit slow hold_buffer_area_pct 10, under 10" \
+    $targets --top $reports/top_hold_at_limit $reports/flow_slice $reports/reseq
+  expect targets/top_no_slvt fail "$reports/top_no_slvt/slow.txt: no slvt_pct" \
+    $targets --top $reports/top_no_slvt $reports/flow_slice $reports/reseq
+  expect targets/top_no_hold fail "$reports/top_no_hold/slow.txt: no hold_buffer_area_pct" \
+    $targets --top $reports/top_no_hold $reports/flow_slice $reports/reseq
+  expect targets/top_unread_line fail "$reports/top_unread/slow.txt:15: cannot read 'slvt_pct'" \
+    $targets --top $reports/top_unread $reports/flow_slice $reports/reseq
+  expect targets/top_missing_report fail "$out/absent/slow.txt: missing" \
+    $targets --top $out/absent $reports/flow_slice $reports/reseq
+  expect targets/top_not_given fail "the following arguments are required: --top" \
+    $targets $reports/flow_slice $reports/reseq
+  # The good top's 90.8 ps of skew passes above and fails as a partition's.
+  expect targets/top_skew_as_partition fail "partition $reports/top slow clock_skew_ps 90.8, limit 50" \
+    $targets --top $reports/top $reports/top $reports/reseq
+fi
+
 # FLOORPLAN
 if [[ " $groups " == *" floorplan "* ]]; then
   floorplan="python3 scripts/check_floorplan.py"
@@ -72,6 +100,24 @@ if [[ " $groups " == *" floorplan "* ]]; then
     $floorplan --block flow_slice --db $slice/3_place.odb --floorplan $databases/flow_slice_narrow_core_floorplan.odb
   expect floorplan/reseq_tall_core fail "MISS reseq: starting utilization" \
     $floorplan --block reseq --db $reseq/3_place.odb --floorplan $databases/reseq_tall_core_floorplan.odb
+  expect floorplan/top_port_west fail "port disp_valid[0] is on the west edge, not the north" \
+    $floorplan --block fdr_top --db $databases/top_port_west_placed.odb --floorplan $databases/top_good_floorplan.odb
+  expect floorplan/top_eco pass "check_floorplan fdr_top eco: pass" \
+    $floorplan --block fdr_top --revision eco --db $databases/top_eco_placed.odb --floorplan $databases/top_good_floorplan.odb
+  expect floorplan/top_eco_completion_north fail "port cpl_valid[0] is on the north edge, not the east" \
+    $floorplan --block fdr_top --revision eco --db $databases/top_good_placed.odb --floorplan $databases/top_good_floorplan.odb
+  expect floorplan/top_eco_on_base_plan fail "port cpl_valid[0] is on the east edge, not the north" \
+    $floorplan --block fdr_top --db $databases/top_eco_placed.odb --floorplan $databases/top_good_floorplan.odb
+  expect floorplan/top_queue_r0 fail "macro u_dispatch.g_group\[0\].u_queues.u_queue.u_macro is R0, not MY" \
+    $floorplan --block fdr_top --db $databases/top_queue_r0_placed.odb --floorplan $databases/top_good_floorplan.odb
+  expect floorplan/top_chain_broken fail "chain 44 does not reach scan_out[44]" \
+    $floorplan --block fdr_top --db $databases/top_chain_broken_placed.odb --floorplan $databases/top_good_floorplan.odb
+  expect floorplan/top_chain_swapped fail "chain 8 does not reach u_slice1 scan_in[0]" \
+    $floorplan --block fdr_top --db $databases/top_chain_swapped_placed.odb --floorplan $databases/top_good_floorplan.odb
+  expect floorplan/top_chain_clock fail "chain 49 is clocked by clk, not axi_clk" \
+    $floorplan --block fdr_top --db $databases/top_chain_clock_placed.odb --floorplan $databases/top_good_floorplan.odb
+  expect floorplan/top_chain_count fail "49 chains, expected 50" \
+    $floorplan --block fdr_top --db $databases/top_chain_count_placed.odb --floorplan $databases/top_good_floorplan.odb
   expect floorplan/top_channel_12um fail "channel u_slice0 / u_slice1 is 12.000 um wide" \
     $floorplan --block fdr_top --db $databases/top_good_placed.odb --floorplan $databases/top_channel_12um_floorplan.odb
   expect floorplan/top_edge_4um fail "u_slice0 is 4.000 um from the die edge" \
