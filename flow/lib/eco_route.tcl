@@ -138,7 +138,13 @@ foreach inst $locked {
 }
 
 # CHANGES
+# A cell that the clock step or the repair removed is a change too.
 set changed 0
+dict for {name state} $before {
+  if { [$block findInst $name] == "NULL" } {
+    incr changed
+  }
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [dict exists $before $name]
@@ -148,7 +154,7 @@ foreach inst [$block getInsts] {
   incr changed
 }
 global_route -end_incremental
-utl::info FLW 993 "eco: $changed cells new, resized or moved"
+utl::info FLW 993 "eco: $changed cells new, resized, moved or removed"
 
 # Markers in a detailed router's report; a report that is missing or unreadable stops the stage.
 proc route_markers { report } {
