@@ -94,6 +94,9 @@ foreach buffer [$block getInsts] {
   set best_distance 0
   foreach net [dict get $leaves $root] {
     foreach iterm [$net getITerms] {
+      if { [$iterm getInst] == $buffer } {
+        continue
+      }
       set distance [eco_pin_distance $iterm $x $y]
       if { $best == "NULL" || $distance < $best_distance } {
         set best $net
