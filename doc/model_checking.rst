@@ -123,15 +123,12 @@ ways                   2      4
 flows                  2
 cores                  2      16
 write buffer entries   6      16
-scanner push rule      4 (3)  14 (8)
+scanner push rule      3      8
 age rows swept         4      128
 stamp bits             2      7
 ``TIMEOUT``            1
 scanner wait limit     4      64
 =====================  =====  ======
-
-The push rule is the free count that the scanner needs, and in parentheses
-the count once its row has waited the wait limit.
 
 Six entries is the smallest buffer at which a full pipeline (n = 4) with an
 empty buffer leaves ``slice_busy`` low under the reserve rule F <= n + 1.
@@ -192,8 +189,8 @@ Rumur 2025.02.02, two threads, on a shared 15-core machine.
 run                      states     rules fired  time    result
 =======================  =========  ===========  ======  ==================
 ``sequence_window``      1,233,456  13,321,008   77 s    pass
-``slice_pipeline``       1,453,402  7,441,600    118 s   pass
-``slice_sustained``      618,285    2,296,444    36 s    pass
+``slice_pipeline``       1,351,012  7,300,204    142 s   pass
+``slice_sustained``      477,487    1,810,316    34 s    pass
 ``reset_alone``          1,032      5,651        0 s     error, as expected
 =======================  =========  ===========  ======  ==================
 

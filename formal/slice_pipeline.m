@@ -262,9 +262,7 @@ begin
       pick := w;
     endif;
   end;
-  -- Two entries taken at most, or half the buffer once the row is urgent.
-  expiry_valid := any_candidate & !cmp_stage.valid
-                  & free_count() >= (wait_count = WAIT_LIMIT ? WBUF / 2 : WBUF - 2);
+  expiry_valid := any_candidate & !cmp_stage.valid & free_count() >= WBUF / 2;
   remaining := exists w : way_t do candidates[w] & !(expiry_valid & w = pick) end;
   next_row := (held_row + 1) % ROWS;
   -- A row is not read at an edge that writes a stamp to it.
