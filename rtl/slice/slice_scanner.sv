@@ -103,21 +103,10 @@ module slice_scanner
 
   // Enqueue only when no lookup decides at the same edge, so that the
   // expiry is the single newest entry and no hit can race it there.
-  // An expiry is pushed only while at most two entries are taken, so that
-  // installs keep the rest for their bursts under flow churn. Once the
-  // row has waited WAIT_LIMIT cycles, slice_busy stops the lookups and half
-  // the buffer free is enough, which bounds the sweep.
-  localparam int COUNT_BITS = $clog2(WBUF_ENTRIES) + 1;
-  localparam int EXPIRY_FREE = WBUF_ENTRIES - 2;
-  localparam int URGENT_EXPIRY_FREE = WBUF_ENTRIES / 2;
-
-  logic expiry_room;
-
-  assign expiry_room = free_count >= COUNT_BITS'(urgent ? URGENT_EXPIRY_FREE : EXPIRY_FREE);
   assign expiry_valid = !clear
                         && candidates != '0
                         && !lookup_deciding
-                        && expiry_room;
+                        && free_count >= ($clog2(WBUF_ENTRIES) + 1)'(WBUF_ENTRIES / 2);
   assign expiry_set = {pending_row, pick_field >= FIELD_BITS'(WAYS)};
   assign expiry_way = pick[FIELDS-1:WAYS] | pick[WAYS-1:0];
 
