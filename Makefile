@@ -42,6 +42,52 @@ unit-checks:
 	tests/port_reset/run.sh
 	tests/slice_scanner/run.sh
 
+# BENCH UNDER FLOW CHURN
+# The churn run is some 204,000 cycles, too long for the sign-off's netlist and mutant repeats, so it runs
+# here for a fixed list of seeds. The build is unoptimised because the bench's main process compiles to a
+# single coroutine that takes about 20 minutes to optimise. The kit's clock gate is modelled as the latch
+# that the sign-off derives from Liberty, since a flop on the falling edge would race the bench's inputs.
+BENCH_CHURN_SEEDS = 1 2 3 4
+BENCH_CHURN_DIR = build/bench-churn
+BENCH_CHURN_MODELS = rtl/models/mem_inject_pkg.sv rtl/models/fakeram_256x128.sv rtl/models/regfile_model.sv \
+                     rtl/models/fakeregfile_128x64.sv rtl/models/fakeregfile_64x64.sv $(BENCH_CHURN_DIR)/clock_gate_cell.sv
+BENCH_CHURN_SOURCES = $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+                      $(BENCH_CHURN_MODELS) \
+                      $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_CHURN_PERIOD = $(shell $(PYTHON_EXE) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+.PHONY: bench-churn
+bench-churn:
+	@command -v verilator >/dev/null || { echo "bench-churn: verilator not found"; exit 1; }
+	rm -rf $(BENCH_CHURN_DIR)
+	mkdir -p $(BENCH_CHURN_DIR)
+	printf '%s\n' 'module ICGx1_ASAP7_75t_R (output logic GCLK, input logic CLK, input logic ENA, input logic SE);' \
+	    '  logic enable_latch;' '  always_latch if (!CLK) enable_latch = ENA || SE;' \
+	    '  assign GCLK = CLK && enable_latch;' 'endmodule' >$(BENCH_CHURN_DIR)/clock_gate_cell.sv
+	verilator --binary --timing -j 1 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+	    --top-module fdr_tb --Mdir $(BENCH_CHURN_DIR)/obj -o bench -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 \
+	    $(BENCH_CHURN_SOURCES) >$(BENCH_CHURN_DIR)/build.log 2>&1 \
+	    || { tail -n 30 $(BENCH_CHURN_DIR)/build.log; echo "bench-churn: build failed"; exit 1; }
+	@failed=0; \
+	for seed in $(BENCH_CHURN_SEEDS); do \
+	    log=$(BENCH_CHURN_DIR)/seed$$seed.log; \
+	    start=$$(date +%s); \
+	    $(BENCH_CHURN_DIR)/obj/bench +verilator+seed+1 +verilator+quiet +test=churn +seed=$$seed \
+	        +period_ns=$(BENCH_CHURN_PERIOD) >$$log 2>&1; \
+	    status=$$?; \
+	    last=$$(grep -v '^- ' $$log | tail -n 1); \
+	    grep -E '^(ERROR|churn:)' $$log; \
+	    seconds=$$(($$(date +%s) - start)); \
+	    if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -Eq '^%Error|BENCH FAIL' $$log; then \
+	        echo "PASS churn seed $$seed, $$seconds s"; \
+	    else \
+	        echo "FAIL churn seed $$seed, exit status $$status, $$seconds s ($$log)"; \
+	        failed=1; \
+	    fi; \
+	done; \
+	exit $$failed
+
 # CHECK TESTS
 # The project's own checks, each run on inputs that must fail and on inputs that must pass.
 .PHONY: check-tests

@@ -18,9 +18,9 @@ file                        contents
 ``tb/fdr_tb_pkg.sv``        register addresses, record types, the Toeplitz hash and the
                             timeout rule
 ``tb/bench_core.sv``        one packet core: dispatch ready (always, random or held),
-                            random completion delay, out-of-order completion, and
-                            injected completions, which go out even while the core
-                            holds its own
+                            random completion delay and out-of-order completion or a
+                            fixed delay in dispatch order, and injected completions,
+                            which go out even while the core holds its own
 ``tb/fdr_tb.sv``            clocks, resets, scoreboard, AXI master and the runs
 ``model/fdr_model.py``      transaction-level reference model
 ``model/make_vectors.py``   writes the vector files in ``tests/cases``
@@ -36,7 +36,7 @@ expiry run places single gaps in otherwise back-to-back traffic.
 
 Every run has a watchdog in cycles (30,000, or 40,000 for the ``workload``,
 ``completions``, ``install_expiry``, ``steady_hits``, ``age_collision`` and
-``resets`` runs, 60,000 for ``age_races``, 60,000 for ``flow_table`` and 90,000 for ``expiry``) and bounds every wait on a handshake or a drain. The ``queues``,
+``resets`` runs, 60,000 for ``age_races``, 60,000 for ``flow_table``, 90,000 for ``expiry`` and 300,000 for ``churn``) and bounds every wait on a handshake or a drain. The ``queues``,
 ``completions`` and ``expiry`` runs go on after a fresh ``rst_n`` with the
 bench's defaults, ``expiry`` twice.
 
@@ -141,6 +141,8 @@ runs, so some of the parts below share one: ``resets`` goes on with
 ``reset_ports`` and ``reset_responses`` after a restart each, and
 ``age_races`` runs ``install_expiry`` and then ``age_collision``. Every part
 can still be run alone by its own name. The sign-off list has eleven runs.
+The ``churn`` run is kept out of it and is described under
+`Throughput under flow churn`_.
 
 .. list-table::
    :header-rows: 1
@@ -365,6 +367,93 @@ is never held. The experiment checks that
 The 64 experiments put the idle flow's install in every buffer entry of
 every slice and the idle flow in every way of every slice. In our runs the
 push came at the second to the sixth idle cycle.
+
+Throughput under flow churn
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``churn`` run holds the ingress to the throughput rule of the plan while
+nearly every descriptor installs a flow. After reset it sets ``TIMEOUT`` 1 and
+``PRESCALE`` 130, the fastest legal setting, and leaves ``THRESHOLD`` at 16.
+Every ready is high, and each core presents its completions in dispatch
+order, 10 cycles after each dispatch transfer. From then on ``in_valid`` is
+high in every cycle. Each descriptor takes a key drawn uniformly from a fixed
+pool of 3,000 random keys, with a random handle and length. A flow therefore
+comes back about every 3,000 cycles, long after it has expired, and the
+scanner retires the flows of about 3,000 cycles before while the new
+descriptors install theirs again. Each key keeps the port drawn for it, so
+the flow invariant can rely on ingress order within a flow.
+
+After 3,000 cycles of warm-up the run measures 200,000 cycles. It fails if
+``in_ready`` is low in any of them and prints the count and the first ten
+such cycles. It also reports the worst window of 1,000 consecutive cycles,
+which must hold 1,000 descriptors. The drain, the scoreboard, the flow
+invariant and the counter comparison are those of the other runs, and every
+slice must count as many expiries as installs once the traffic has stopped.
+
+A run takes about 204,500 cycles and 4 to 8 s with the sign-off's build.
+It is kept out of the sign-off list, because every run there is repeated on
+the netlists and for every mutant. ``make bench-churn`` builds the bench with
+Verilator into ``build/bench-churn`` and runs seeds 1 to 4, and each seed
+passes only with ``BENCH PASS`` as its last line. It is one of the project
+checks of ``make signoff``. It fails on the design as it stands, so CI does
+not run it. The build is unoptimised, because the bench's main process takes
+about 20 minutes to compile with optimisation, and a seed then takes 40 to
+50 s.
+
+The design misses this run. Its scanner pushes an expiry while 8 entries are
+free, so expiries can hold 9 of the 16 entries, and a short burst of
+installs then meets the reserve (F <= n + 1). Seeds 1 to 8, built in a
+scratch folder with the sign-off's Verilator command:
+
+====  ==================  ======================
+seed  cycles held         worst 1,000 cycles
+====  ==================  ======================
+1     6                   997
+2     3                   997
+3     2                   998
+4     5                   995
+5     2                   999
+6     10                  995
+7     8                   995
+8     6                   997
+====  ==================  ======================
+
+We tried other push rules in scratch copies of the RTL. None is in the
+design yet, because each of them fails the third part of ``expiry`` (the
+expiry beside lookups in flight), whose stimulus is derived for a push at
+eight free entries.
+
+===================================================  ==============================  ====================================
+push while F is at least                             ``churn``                       ``expiry``
+===================================================  ==============================  ====================================
+14, or 8 once the row is urgent                      seeds 1 and 15 and the run      held 6 cycles in most experiments
+                                                     without a seed held (1 to 3
+                                                     cycles), 18 other seeds pass
+16, or 8 once the row is urgent                      346 and 431 cycles held         held
+                                                     (seeds 1 and 15)
+14, or 8 after 32 cycles of waiting                  seeds 1 and 15 held             held
+16, or 8 after 32 cycles of waiting                  seeds 1 to 5 and 15 pass        held 5 to 6 cycles
+16, or 8 after 8 cycles of waiting                   seed 15 held 2 cycles           held 1 cycle once
+16, or 8 after 16 cycles of waiting                  seeds 1 and 15 pass             held 5 to 6 cycles (13 errors)
+===================================================  ==============================  ====================================
+
+With the later pushes fewer descriptors install under churn (91% of them
+with the first rule, 70% with the last), since a flow is then often still
+in the table when it comes back. That stays within the expiry bound of the
+interface.
+
+The run leaves some things open:
+
+- ``in_ready`` is the only view of the cause. The reserve and the scanner's
+  wait can only be told apart with a probe inside the slice.
+- The cycle at which a burst meets the reserve depends on the seed. A clean
+  pass of four seeds does not prove that the ingress is never held.
+- Each flow keeps one port. The load on every port is still uniform, but no
+  flow changes port between its descriptors.
+- Built with Debian's Verilator 5.032 instead of the 5.046 that the sign-off
+  uses, ``workload`` and ``churn`` fail, with port 0 releasing an empty word
+  at each wrap of its sequence numbers. ``make bench-churn`` takes the
+  ``verilator`` found first on the path.
 
 Design review findings
 ----------------------

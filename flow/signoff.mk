@@ -24,7 +24,7 @@ signoff-fdr_top: final-fdr_top signoff-flow_slice signoff-reseq
 # PROJECT CHECKS
 # Each writes its own log; the summary reads the exit codes.
 PROJECT_CHECKS = targets floorplan-flow_slice floorplan-reseq floorplan-fdr_top ir-split \
-                 scan-flow_slice scan-reseq scan-fdr_top flat-slow flat-fast eco-trial
+                 scan-flow_slice scan-reseq scan-fdr_top flat-slow flat-fast eco-trial churn
 
 project-checks: signoff-fdr_top
 	mkdir -p $(SIGNOFF_LOGS)
@@ -52,6 +52,8 @@ project-checks: signoff-fdr_top
 	done
 	$(MAKE) --no-print-directory eco-trial-fdr_top > $(SIGNOFF_LOGS)/eco-trial.log 2>&1; \
 	    echo $$? > $(SIGNOFF_LOGS)/eco-trial.status
+	$(MAKE) --no-print-directory bench-churn > $(SIGNOFF_LOGS)/churn.log 2>&1; \
+	    echo $$? > $(SIGNOFF_LOGS)/churn.status
 
 signoff: project-checks
 	@status=0; \

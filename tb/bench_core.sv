@@ -6,6 +6,7 @@ module bench_core (
   input  logic [3:0]  core_id,
   input  logic [1:0]  ready_mode,     // 0 always ready, 1 random, 2 held low
   input  logic        cpl_hold,
+  input  logic        in_order,       // completions in dispatch order, each delay_max cycles after it
   input  int          delay_max,
   input  logic        disp_valid,
   output logic        disp_ready,
@@ -51,7 +52,8 @@ module bench_core (
         presenting = 1'b0;
       end
       if (disp_valid && disp_ready) begin
-        jobs.push_back('{word: {verdict_of(disp_data), disp_data}, due: now + longint'($urandom_range(delay_max)) + 1,
+        jobs.push_back('{word: {verdict_of(disp_data), disp_data},
+                         due: in_order ? now + longint'(delay_max) : now + longint'($urandom_range(delay_max)) + 1,
                          forced: 1'b0});
       end
       if (inject_valid) begin
@@ -82,7 +84,7 @@ module bench_core (
           end
         end
         if (due.size() > 0) begin
-          automatic int pick = due[$urandom_range(due.size() - 1)];
+          automatic int pick = in_order ? due[0] : due[$urandom_range(due.size() - 1)];
           cpl_data = jobs[pick].word;
           jobs.delete(pick);
           presenting = 1'b1;

@@ -63,6 +63,7 @@ module fdr_tb;
   // CORES
   logic [1:0]  core_ready_mode [CORES];
   logic        core_cpl_hold [CORES];
+  logic        core_in_order = 1'b0;
   int          core_delay_max = 8;
   logic        core_inject_valid [CORES];
   logic [67:0] core_inject_word [CORES];
@@ -86,6 +87,7 @@ module fdr_tb;
       .core_id      (4'(c)),
       .ready_mode   (core_ready_mode[c]),
       .cpl_hold     (core_cpl_hold[c]),
+      .in_order     (core_in_order),
       .delay_max    (core_delay_max),
       .disp_valid   (disp_valid[c]),
       .disp_ready   (disp_ready[c]),
@@ -176,10 +178,11 @@ module fdr_tb;
   int          port_only = ANY;
   int          forbid_core = ANY;
   longint      forbid_from = 64'h7FFF_FFFF_FFFF;
-  logic [103:0] pool_key [512];
-  logic [1:0]  pool_port [512];
+  localparam int POOL_CAPACITY = 4096;
+  logic [103:0] pool_key [POOL_CAPACITY];
+  logic [1:0]  pool_port [POOL_CAPACITY];
   int          idle_run = 0;
-  bit          pool_used [512];
+  bit          pool_used [POOL_CAPACITY];
   longint      handle_serial = 0;
 
   function automatic void fail(input string message);
@@ -722,7 +725,7 @@ module fdr_tb;
   endfunction
 
   function automatic void clear_pool();
-    for (int i = 0; i < 512; i++) begin
+    for (int i = 0; i < POOL_CAPACITY; i++) begin
       pool_used[i] = 1'b0;
     end
   endfunction
@@ -1154,12 +1157,13 @@ module fdr_tb;
     ingress_queue.push_back(descriptor);
   endtask
 
-  task automatic set_cores(input logic [1:0] mode, input bit hold, input int delay_max);
+  task automatic set_cores(input logic [1:0] mode, input bit hold, input int delay_max, input bit in_order = 1'b0);
     for (int c = 0; c < CORES; c++) begin
       core_ready_mode[c] = mode;
       core_cpl_hold[c] = hold;
     end
     core_delay_max = delay_max;
+    core_in_order = in_order;
   endtask
 
   task automatic inject_completion(input int core, input logic [67:0] word);
@@ -3492,6 +3496,95 @@ module fdr_tb;
     check_counters(1'b1);
   endtask
 
+  // TEST: FLOW CHURN
+  // A descriptor in every cycle, its flow drawn uniformly from 3,000 fixed keys, so a flow comes back about
+  // 3,000 cycles later, long after its timeout. Nearly every descriptor installs its flow again while the
+  // scanner retires the flows of about 3,000 cycles before, and installs and expiries share the write
+  // buffer of every slice. The ingress must not be held in any measured cycle.
+  localparam int CHURN_FLOWS = 3000;
+  localparam int CHURN_WARMUP = 3000;
+  localparam int CHURN_CYCLES = 200000;
+  localparam int CHURN_WINDOW = 1000;
+  localparam int CHURN_DELAY = 10;       // dispatch to completion, in order
+  localparam int CHURN_SHOWN = 10;       // held cycles listed in the failure
+
+  task automatic test_churn();
+    longint prescale = smallest_legal_prescale(1);
+    longint tick = prescale + 1;
+    bit     taken [CHURN_WINDOW];
+    int     in_window = 0;
+    int     worst = CHURN_WINDOW + 1;
+    longint worst_end = 0;
+    longint held = 0;
+    string  held_at = "";
+    longint accepted_start;
+    longint measured;
+    longint installs;
+    longint expiries;
+
+    reg_write(ADDR_TIMEOUT, 32'd1);
+    reg_write(ADDR_PRESCALE, 32'(prescale));
+    check_configuration();
+    set_cores(2'd0, 1'b0, CHURN_DELAY, 1'b1);
+    exact_mode = 1'b0;
+    safe_gap = tick - 16;
+    new_flow_per_mille = 0;
+    pool_size = CHURN_FLOWS;
+    for (int i = 0; i < CHURN_FLOWS; i++) begin
+      pool_key[i] = random_key(ANY);
+      pool_port[i] = 2'($urandom_range(PORTS - 1));
+      pool_used[i] = 1'b1;
+    end
+    traffic_on = 1'b1;
+    wait_cycles(CHURN_WARMUP);
+
+    // measured cycles
+    accepted_start = accepted;
+    for (int i = 0; i < CHURN_CYCLES; i++) begin
+      @(negedge clk);
+      if (!in_valid) begin
+        fail("ingress source idle in a measured cycle");
+      end
+      if (!in_fire) begin
+        held++;
+        if (held <= CHURN_SHOWN) begin
+          held_at = held == 1 ? $sformatf("%0d", cycle) : $sformatf("%s %0d", held_at, cycle);
+        end
+      end
+      if (i >= CHURN_WINDOW) begin
+        in_window -= int'(taken[i % CHURN_WINDOW]);
+      end
+      taken[i % CHURN_WINDOW] = in_fire;
+      in_window += int'(in_fire);
+      if (i >= CHURN_WINDOW - 1 && in_window < worst) begin
+        worst = in_window;
+        worst_end = cycle;
+      end
+    end
+    measured = accepted - accepted_start;
+    traffic_on = 1'b0;
+    drain();
+
+    $display("churn: %0d cycles measured, %0d descriptors, in_ready low in %0d cycles", CHURN_CYCLES, measured,
+             held);
+    $display("churn: worst %0d-cycle window %0d descriptors, ending at cycle %0d", CHURN_WINDOW, worst, worst_end);
+    if (held > 0) begin
+      fail($sformatf("in_ready low in %0d measured cycles, first at cycles %s", held, held_at));
+    end
+    if (worst < CHURN_WINDOW) begin
+      fail($sformatf("%0d descriptors in the %0d cycles to cycle %0d", worst, CHURN_WINDOW, worst_end));
+    end
+
+    // every install retired once the flows are idle
+    for (int s = 0; s < SLICES; s++) begin
+      await_balance(s, (1 + sweep_ticks(prescale) + 1) * tick + 75 + 2 * WAYS + 200);
+    end
+    read_counter_sum(EVENT_INSTALLS, installs);
+    read_counter_sum(EVENT_EXPIRIES, expiries);
+    $display("churn: %0d accepted, %0d installs, %0d expiries", accepted, installs, expiries);
+    check_counters(1'b1);
+  endtask
+
   // MAIN
   initial begin
     int seed;
@@ -3514,6 +3607,7 @@ module fdr_tb;
       "flow_table": watchdog_cycles = 60000;
       "install_expiry", "steady_hits", "age_collision", "resets": watchdog_cycles = 40000;
       "age_races": watchdog_cycles = 60000;
+      "churn": watchdog_cycles = 300000;
       default: watchdog_cycles = 30000;
     endcase
 
@@ -3558,6 +3652,7 @@ module fdr_tb;
       "steady_hits": test_steady_hits();
       "key_flush": test_key_flush();
       "age_collision": test_age_collision();
+      "churn": test_churn();
       "age_races": begin
         test_install_expiry();
         restart_bench();
