@@ -138,8 +138,9 @@ foreach inst $locked {
 }
 
 # CHANGES
-# A cell that the clock step or the repair removed is a change too.
-set changed 0
+# A cell that the clock step or the repair removed is a change too, and so is each pin that the
+# level's clock step moved onto another net (::eco_clock_changes).
+set changed [expr { [info exists ::eco_clock_changes] ? $::eco_clock_changes : 0 }]
 dict for {name state} $before {
   if { [$block findInst $name] == "NULL" } {
     incr changed
