@@ -103,10 +103,36 @@ module slice_scanner
 
   // Enqueue only when no lookup decides at the same edge, so that the
   // expiry is the single newest entry and no hit can race it there.
+  // An expiry waits for an empty buffer, which leaves every entry to the
+  // bursts of installs under flow churn. Half the buffer free is enough once
+  // the row has waited EARLY_WAIT cycles, or after lookups at STARVED_RUN
+  // edges in a row, since the buffer drains only in cycles without one. An
+  // urgent row has waited longer, so the sweep bound holds.
+  localparam int COUNT_BITS = $clog2(WBUF_ENTRIES) + 1;
+  localparam int EXPIRY_FREE = WBUF_ENTRIES;
+  localparam int LATE_EXPIRY_FREE = WBUF_ENTRIES / 2;
+  localparam int EARLY_WAIT = 16;
+  localparam int STARVED_RUN = 16;
+  localparam int RUN_BITS = $clog2(STARVED_RUN + 1);
+
+  logic [RUN_BITS-1:0] lookup_run;      // edges in a row with a lookup deciding
+  logic                late;
+  logic                expiry_room;
+
+  always_ff @(posedge clk) begin
+    if (clear || !lookup_deciding) begin
+      lookup_run <= '0;
+    end else if (lookup_run != RUN_BITS'(STARVED_RUN)) begin
+      lookup_run <= lookup_run + 1'b1;
+    end
+  end
+
+  assign late = wait_count >= WAIT_BITS'(EARLY_WAIT) || lookup_run == RUN_BITS'(STARVED_RUN);
+  assign expiry_room = free_count >= COUNT_BITS'(late ? LATE_EXPIRY_FREE : EXPIRY_FREE);
   assign expiry_valid = !clear
                         && candidates != '0
                         && !lookup_deciding
-                        && free_count >= ($clog2(WBUF_ENTRIES) + 1)'(WBUF_ENTRIES / 2);
+                        && expiry_room;
   assign expiry_set = {pending_row, pick_field >= FIELD_BITS'(WAYS)};
   assign expiry_way = pick[FIELDS-1:WAYS] | pick[WAYS-1:0];
 
