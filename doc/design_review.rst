@@ -30,10 +30,12 @@ reading of the plan against the requirements.
      - high
      - 16 entries. Only the busy slice's descriptors are held at
        ``hash_reg``, the reserve counts only its own descriptors in E2 to E5,
-       and the scanner enqueues only while half the buffer is free.
+       and the scanner enqueues only into an empty buffer, or while half of
+       it is free once its row or its slice's lookups have waited 16 cycles.
      - bench ``+test=workload``: 5% new flows with expiries, at least 1,000
        descriptors per 1,000 cycles, and ``+test=queues`` (installs into one
-       slice fill the buffer)
+       slice fill the buffer); ``make bench-churn`` (nearly every descriptor
+       installs, ``in_ready`` high in every cycle)
    * - 2
      - The age row held only stamps, so a free way looked like an old flow.
        An expired way was expired again on every sweep, and after reset

@@ -162,6 +162,15 @@ lookups in E2 to E5, so every ``decide`` finds a free entry. With n at most 4
 the flag rises at F = 5 at the latest. The scanner pushes only while F >= 8
 and never at an edge with a decision, so it never takes the reserve.
 
+Under flow churn nearly every lookup installs, and the scanner retires the
+flows installed some thousands of cycles before, so the cycles without a
+lookup must drain two entries for each lookup. Expiries pushed at F >= 8
+could hold 9 entries, and a burst of installs then met the reserve within a
+few cycles. The scanner therefore waits for an empty buffer, and a burst
+starts from all 16 entries. A row that has waited 16 cycles, or a slice that has had a lookup
+deciding at each of the last 16 edges, pushes at F >= 8, since no drain
+cycle comes while the lookups go on.
+
 Scanner
 -------
 
@@ -181,7 +190,9 @@ the row's visit, and without expiries it happens every cycle.
 - A hit or install decided at the row read edge or later is not in the read
   data. Its field is masked in the held row and removed from the pending
   row, so such an expiry is dropped and not counted.
-- The lowest remaining field is pushed when no lookup is in E5 and F >= 8.
+- The lowest remaining field is pushed when no lookup is in E5 and F = 16,
+  or F >= 8 once the row has waited 16 cycles or a lookup has been in E5 in
+  each of the last 16 cycles.
   The push is ``ev_expiry``, and the field's valid bit is cleared one edge
   later.
 - A lookup in E4 at the push edge takes the expiry into its ``cmp`` merge,
@@ -199,7 +210,7 @@ at 64 cycles it raises ``slice_busy`` until the next visit. With the pending
 row loaded at edge L:
 
 - the count reaches 64 in the cycle before L+65, and the flag is high from
-  L+65,
+  L+65. The row has waited more than 16 cycles, so it pushes at F >= 8,
 - the last lookup sent was sampled at L+65 and decides at L+69, so no lookup
   is in E5 from the cycle before L+70 on, and the last stamp is written at
   L+70. A read held for that row is taken at L+71 at the latest,

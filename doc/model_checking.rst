@@ -123,12 +123,18 @@ ways                   2      4
 flows                  2
 cores                  2      16
 write buffer entries   6      16
-scanner push rule      3      8
+scanner push rule      6 (3)  16 (8)
 age rows swept         4      128
 stamp bits             2      7
 ``TIMEOUT``            1
 scanner wait limit     4      64
+scanner early wait     2      16
+lookup run             2      16
 =====================  =====  ======
+
+The push rule is the free count that the scanner needs, and in parentheses
+the count once its row has waited the early wait or its slice has had a
+lookup deciding at as many edges in a row as the lookup run.
 
 Six entries is the smallest buffer at which a full pipeline (n = 4) with an
 empty buffer leaves ``slice_busy`` low under the reserve rule F <= n + 1.
@@ -189,13 +195,15 @@ Rumur 2025.02.02, two threads, on a shared 15-core machine.
 run                      states     rules fired  time    result
 =======================  =========  ===========  ======  ==================
 ``sequence_window``      1,233,456  13,321,008   77 s    pass
-``slice_pipeline``       1,351,012  7,300,204    142 s   pass
-``slice_sustained``      477,487    1,810,316    34 s    pass
+``slice_pipeline``       1,793,171  9,353,498    151 s   pass
+``slice_sustained``      657,343    2,462,332    37 s    pass
 ``reset_alone``          1,032      5,651        0 s     error, as expected
 =======================  =========  ===========  ======  ==================
 
-``make model`` took 280 s in all, with compilation. About half of each
-pipeline run is the liveness pass after the search.
+The two slice runs were made again for the scanner's present push rule
+(``make model-slice-pipeline model-slice-sustained``), and the other two are
+from the last whole ``make model``, which took 280 s with compilation. About
+half of each pipeline run is the liveness pass after the search.
 
 Counterexample: reset of the main domain alone
 ----------------------------------------------

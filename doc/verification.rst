@@ -394,34 +394,37 @@ A run takes about 204,500 cycles and 4 to 8 s with the sign-off's build.
 It is kept out of the sign-off list, because every run there is repeated on
 the netlists and for every mutant. ``make bench-churn`` builds the bench with
 Verilator into ``build/bench-churn`` and runs seeds 1 to 4, and each seed
-passes only with ``BENCH PASS`` as its last line. It is one of the project
-checks of ``make signoff``. It fails on the design as it stands, so CI does
-not run it. The build is unoptimised, because the bench's main process takes
-about 20 minutes to compile with optimisation, and a seed then takes 40 to
-50 s.
+passes only with ``BENCH PASS`` as its last line. CI runs it as a step of
+its own, and it is one of the project checks of ``make signoff``. The build
+is unoptimised, because the bench's main process takes about 20 minutes to
+compile with optimisation, and a seed then takes 40 to 50 s.
 
-The design misses this run. Its scanner pushes an expiry while 8 entries are
-free, so expiries can hold 9 of the 16 entries, and a short burst of
-installs then meets the reserve (F <= n + 1). Seeds 1 to 8, built in a
-scratch folder with the sign-off's Verilator command:
+The run was written against a scanner that pushed an expiry while 8
+entries were free. Expiries could then hold 9 of the 16 entries, a short
+burst of installs met the reserve (F <= n + 1), and every seed failed. The
+scanner now pushes into an empty buffer, or at 8 free entries once its row
+has waited 16 cycles or its slice has had a lookup deciding at each of the
+last 16 edges. Runs in scratch builds with the sign-off's Verilator command:
 
-====  ==================  ======================
-seed  cycles held         worst 1,000 cycles
-====  ==================  ======================
-1     6                   997
-2     3                   997
-3     2                   998
-4     5                   995
-5     2                   999
-6     10                  995
-7     8                   995
-8     6                   997
-====  ==================  ======================
+====  ============================  ============================
+seed  push at 8 free                push into an empty buffer
+====  ============================  ============================
+1     6 cycles held, worst 997      pass, worst 1,000
+2     3 cycles held, worst 997      pass, worst 1,000
+3     2 cycles held, worst 998      pass, worst 1,000
+4     5 cycles held, worst 995      pass, worst 1,000
+5     2 cycles held, worst 999      pass, worst 1,000
+6     10 cycles held, worst 995     pass, worst 1,000
+7     8 cycles held, worst 995      pass, worst 1,000
+8     6 cycles held, worst 997      pass, worst 1,000
+====  ============================  ============================
 
-We tried other push rules in scratch copies of the RTL. None is in the
-design yet, because each of them fails the third part of ``expiry`` (the
-expiry beside lookups in flight), whose stimulus is derived for a push at
-eight free entries.
+Seeds 9 to 20 and the run without a seed pass too with the new rule. About
+70% of the descriptors install under it, against 91% with the old rule,
+since expiries come later and a flow is often still in the table when it
+comes back. That stays inside the expiry bound of the interface.
+
+Other rules were tried on the way, in scratch copies:
 
 ===================================================  ==============================  ====================================
 push while F is at least                             ``churn``                       ``expiry``
@@ -437,17 +440,18 @@ push while F is at least                             ``churn``                  
 16, or 8 after 16 cycles of waiting                  seeds 1 and 15 pass             held 5 to 6 cycles (13 errors)
 ===================================================  ==============================  ====================================
 
-With the later pushes fewer descriptors install under churn (91% of them
-with the first rule, 70% with the last), since a flow is then often still
-in the table when it comes back. That stays within the expiry bound of the
-interface.
+A rule on the waiting time alone fails the merge experiment of ``expiry``.
+There the slice has one idle cycle every 56 cycles, and a row refused at
+15 cycles of waiting reaches 64, and holds the ingress, before the next one.
+The count of deciding edges lets such a row take the first idle cycle, as
+the old rule did, and it never counted in the churn runs probed (seed 1).
 
 The run leaves some things open:
 
 - ``in_ready`` is the only view of the cause. The reserve and the scanner's
   wait can only be told apart with a probe inside the slice.
 - The cycle at which a burst meets the reserve depends on the seed. A clean
-  pass of four seeds does not prove that the ingress is never held.
+  pass of 21 runs does not prove that the ingress is never held.
 - Each flow keeps one port. The load on every port is still uniform, but no
   flow changes port between its descriptors.
 - Built with Debian's Verilator 5.032 instead of the 5.046 that the sign-off

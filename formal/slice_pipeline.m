@@ -8,6 +8,8 @@ const
   STAMP_MOD  : 4;      -- two-bit stamps
   TIMEOUT    : 1;
   WAIT_LIMIT : 4;
+  EARLY_WAIT : 2;      -- a row pushes at half free after this wait
+  STARVED_RUN : 2;     -- or after this many deciding edges in a row
   SUSTAINED  : false;  -- the top sends a lookup whenever slice_busy is low
 
 type
@@ -97,6 +99,7 @@ var
   pending_row  : row_t;
   pending      : array [way_t] of boolean;
   wait_count   : 0..WAIT_LIMIT;
+  lookup_run   : 0..STARVED_RUN;
 
   slice_busy : boolean;
 
@@ -262,7 +265,9 @@ begin
       pick := w;
     endif;
   end;
-  expiry_valid := any_candidate & !cmp_stage.valid & free_count() >= WBUF / 2;
+  -- An empty buffer, or half of it once the row is late.
+  expiry_valid := any_candidate & !cmp_stage.valid
+                  & free_count() >= (wait_count >= EARLY_WAIT | lookup_run = STARVED_RUN ? WBUF / 2 : WBUF);
   remaining := exists w : way_t do candidates[w] & !(expiry_valid & w = pick) end;
   next_row := (held_row + 1) % ROWS;
   -- A row is not read at an edge that writes a stamp to it.
@@ -437,6 +442,11 @@ begin
       wait_count := wait_count + 1;
     endif;
   endif;
+  if !deciding then
+    lookup_run := 0;
+  elsif lookup_run < STARVED_RUN then
+    lookup_run := lookup_run + 1;
+  endif;
   if held_row != 0 then
     for w : way_t do
       held_touched[w] := false;
@@ -585,6 +595,7 @@ begin
   held_row := ROWS - 1;
   undefine pending_row;
   wait_count := 0;
+  lookup_run := 0;
 
   slice_busy := false;
 end;

@@ -72,6 +72,8 @@ make -s check-tests >build/ci/check-tests.log 2>&1
 record check-tests $?
 make -s unit-checks >build/ci/unit-checks.log 2>&1
 record unit-checks $?
+make -s bench-churn >build/ci/bench-churn.log 2>&1
+record bench-churn $?
 wait $top_job
 record function-fdr_top $?
 wait $slice_job
