@@ -39,7 +39,7 @@ reseq,excepted_endpoints,0
 reseq,exceptions,2
 reseq,hold_slack_ns,0.007497
 reseq,period_ns,1.176
-reseq,power_mw,49.76
+reseq,power_mw,49.7578
 reseq,setup_slack_ns,0.013934
 reseq,synth_cells,22892
 reseq,timed_endpoints,13742
