@@ -751,7 +751,8 @@ repository that the run read; a run on a scratch copy says what it changed.
      - detailed route; the first tree at e38feb9 was stopped 35 minutes in (its partition
        balance swung for 24 stages); the ECO stopped 1 h 5 min into its route with DRT-1231
        (2,411 and 552 markers after two iterations), again at 0ded60c (its retry found no
-       instance for the escaped pin name), and was started a third time at 418b27f
+       instance for the escaped pin name), and was started a third time at 418b27f; lost with
+       its build machine in that ECO's second route attempt
      - -9.4 after the tree (1 endpoint); +13.3 at global route
      - -9.4 after the tree
      - +9.2 at SS and -5.8 at FF (26 endpoints; scan enable free: +8.2) after the tree; +12.9 at
@@ -760,6 +761,53 @@ repository that the run read; a run on a scratch copy says what it changed.
      - 0 router markers (7,608, 694, 377, 15, 0)
      - 31,997 at global route
      - not read
+   * - 57
+     - reseq from an empty build folder on a new build machine (6 threads to the detailed
+       route, 8 from the ECO), then ``signoff run --record``
+     - 0c95e8e (to the detailed route), 4b7cdef (ECO to views and sign-off)
+     - GDS, views and a whole ``signoff run --record``: SIGNOFF PASS, 27 passed (setup
+       +13.9 ps at SS, hold +7.5 ps at FF in sign-off, as run 54)
+     - +12.2 at global route; +23.9 after the ECO; +25.5 final (run 54: the same)
+     - 0
+     - +28.1 at SS and +10.0 at FF at global route; +4.2 at FF after the ECO; +7.5 at FF
+       final
+     - 0 (350,013 um, as run 52)
+     - 2 router markers after 14 iterations (21,488, 10,481, 9,990, 2,021, 645, 339, 234,
+       167, 135, 46, 19, 18, 18, 2; run 52: 24,426 to 2, the same two); the ECO's route on
+       the kept wires 852, 253, 214, 91, 21, 16, 16, 0 (run 54: 866 to 0)
+     - 25,621 final
+     - 3,565.9 final
+   * - 58
+     - flow_slice on the first scanner change (push at 14 free entries, 8 once urgent),
+       6 threads, then three trials of its ECO's clock step
+     - 32ee2ef (to views), 01e0282, f3b829e and the working tree of 4b7cdef (ECO trials, each
+       stopped in its route)
+     - views, replaced by run 59 when the change was reverted (5afc8dc)
+     - +0.6 at global route; +8.0 routed; +9.2 final
+     - 0
+     - +20.3 at SS and +5.7 at FF routed; +8.5 at FF final
+     - 0
+     - 0 router markers (6,735, 1,780, 117, 11, 0)
+     - 18,509 final
+     - 2,880.1 final
+   * - 59
+     - flow_slice on the scanner of f9ced3b (6 threads), then ``signoff run --record``
+     - f9ced3b (to the detailed route), 4b7cdef (first ECO), 02c058f (ECO to views and
+       sign-off)
+     - GDS, views and a whole ``signoff run --record``: SIGNOFF PASS, 27 passed (its ECO's
+       clock step of 4b7cdef gave hold -15.0 ps at FF and was taken out at 02c058f, where
+       the ECO, final, views and sign-off ran again)
+     - +11.6 after the tree; +19.0 at global route; +15.2 routed; +15.3 final; +14.2 in
+       sign-off (run 51: +47.4)
+     - 0
+     - +10.1 at FF at global route; +6.7 at FF routed; +5.8 at FF final; +8.4 at FF in
+       sign-off; register clock skew 74.5 ps at SS final (budget 50 ps, 29 clock pin buffers
+       of the tree step)
+     - 0 (274,024 um)
+     - 0 router markers (5,935, 1,355, 1,037, 96, 36, 0; the trial ECO's whole route 6,022,
+       1,382, 962, 68, 2, 2, 0); the ECO that stands changed no cell; sign-off drc passes
+     - 18,933 final (16,019 synthesized)
+     - 2,929.3 final
 
 Records of the runs that decided something:
 
@@ -792,6 +840,8 @@ Records of the runs that decided something:
   margin), the top on the routed views <r16_eleventh_pass.rst>`__ (runs 52, 54 and 55)
 - `Twelfth pass: the top's partition masters, its clone feeds and partition balance, its hold
   margin <r17_twelfth_pass.rst>`__ (runs 55 and 56)
+- `Thirteenth pass: the scanner under flow churn, both partitions again on a new build machine
+  <r18_thirteenth_pass.rst>`__ (runs 57 to 59)
 
 ``runs/signoff.csv`` holds the figures of each whole sign-off run, written by
 ``signoff run --record`` (``make signoff``).

@@ -9,7 +9,7 @@ hardened partitions: `flow_slice`, placed four times, and `reseq`.
 
 ![flow_slice after routing](doc/pictures/flow_slice_final.png)
 
-`flow_slice` after routing and fill (run 29, signed off): the four way macros at the west
+`flow_slice` after routing and fill (run 59, signed off): the four way macros at the west
 and east edges, the age macro at the north end of the centre column, and the
 slice's logic between them, coloured by unit (drawn by
 `scripts/layout_picture.py`, filler cells left out). The `reseq` and the top
@@ -22,80 +22,50 @@ the flow and floorplan notes (`doc/flow.rst`, `doc/floorplan_top.rst`).
 
 ## Status
 
-The design is **not signed off as a whole**. Both partitions are signed
-off. `flow_slice`'s whole `signoff run` ends in SIGNOFF PASS (run 29, 27
-checks passed, repeated by runs 42, 47 and 51 with the same figures). The
-`reseq`'s recorded `signoff run` ends in SIGNOFF PASS (run 54, 27 checks
-passed: setup +13.9 ps at SS, hold +7.5 ps at FF, no router marker). The
-top of record is still run 44, built on runs 42 and 43's views: slack
-passes in its sign-off (setup +8.3 ps at SS, hold +0.4 ps at FF), drc
-keeps two markers of run 43's `reseq` route and levels fails on that
-`reseq`, which was never signed off. Flat timing on run 44 misses setup by 20.1 ps at SS on
-`u_slice3`'s `slice_busy` loop and counts 352 pins over the slew limit at
-SS and 173 at FF; the partitions' views have since been characterized at
-the 80 ps input slew they allow (ca76bf3), which no routed top has been
-timed flat on yet.
+The design is **not signed off as a whole**. The top has no routed
+database on the present build machine: run 56, the top on runs 51 and 54's
+routed views, was lost with its machine while its ECO routed, and the top
+was not built again in this pass. The top of record with a sign-off is
+still run 44 (slack passes, setup +8.3 ps at SS and hold +0.4 ps at FF;
+drc keeps two markers of run 43's `reseq` and levels fails on that `reseq`).
 
-The build machine was replaced twice since run 46, and each time the
-build folder went with it (`runs/r15_tenth_pass.rst`). Since 39f76b1 a
-port buffer of the `reseq` or the top more than 15 um from its pin moves
-beside it after global placement, and the `reseq`'s side pins start above
-its window macro row. Every level was started again from an empty build
-folder on that flow:
+The build machine was replaced for the third time, and both partitions were
+built again from committed files (`runs/r18_thirteenth_pass.rst`):
 
-- `flow_slice` (run 51) repeats run 42 figure for figure and ends its
-  recorded `signoff run` in SIGNOFF PASS with run 29's figures.
-- The `reseq` (run 52, its ECO again in run 54): global route demand
-  499,923 (run 46: 508,597) and 2 router markers after the 14 detailed
-  route iterations (run 46: 25), both a clock root wire under the tree's
-  double spacing against a VDD via stack on M4. Since 1e69276 the
-  `reseq`'s ECO draws such a wire again at default spacing and repairs
-  slew 10% inside the limit (was 20%); run 54's ECO changed 14 cells
-  (run 52's: 37) and its route on the kept wires ended with no marker
-  after 8 iterations (`runs/r16_eleventh_pass.rst`).
-- The top (run 55), from its floorplan on runs 51 and 54's routed views,
-  routed with no marker. Its sign-off, unrecorded since the session ended
-  in its drc check, failed four checks, each read to its cause
-  (`runs/r17_twelfth_pass.rst`): macros and lvs, because the top's
-  synthesis database, where every later stage takes the partitions'
-  masters from, still held their placement-time LEF (one short through the
-  `reseq`'s bottom 2 um, which that LEF left open); electrical, two leaf
-  clones of the tree step hung 220 and 118 um from their feed's driver
-  (399.8 ps of slew against 320); slack, hold -2.7 ps at FF where the ECO
-  had repaired it to +8.1 ps.
-- The top again (run 56, at 0033d69): synthesis reruns on new views, a
-  clone's feed is the nearest net of its depth with BUFx12 repeaters beyond
-  60 um, the tree's partition balance stops when its gap changes sign (a
-  first tree swung for all 24 stages and was stopped), and the ECO repairs
-  hold to 14 ps. After the tree setup -9.4 ps at SS on one endpoint and hold
-  +9.2 ps at SS and -5.8 ps at FF; global route with no overflow, setup
-  +13.3 ps, hold +12.9 ps at SS and +10.0 ps at FF; detailed route with no
-  marker (7,608, 694, 377, 15, 0). Its ECO (116 clock delay buffers, 28
-  slew and 85 hold buffers; hold repaired from -10.2 to +14.0 ps) stopped
-  1 h 5 min into its route on the kept wires with DRT-1231 (a scan enable
-  pin without access point, on a net it had not touched). Since 0ded60c
-  the top's ECO routes again with such a pin's net unrouted (since 418b27f
-  looked up by the escaped name that the router prints; at 0ded60c the
-  retry found no instance and stopped). The third ECO, at 418b27f, stopped
-  on the same pin and began its second route attempt with that pin's net
-  unrouted (FLW 908) shortly before the end of these records; it had not
-  finished. Its final stage, sign-off and flat
-  timing are to come.
+- The slice's scanner changed for the testbench's new churn run (in_ready
+  high in every cycle while nearly every descriptor installs its flow
+  again; `make bench-churn`). It pushed expiries at 8 free entries, which
+  let expiries hold 9 of the 16 write-buffer entries, and every seed held
+  the ingress 2 to 10 cycles. Since f9ced3b an expiry waits for an empty
+  buffer, or for 8 free entries once its row has waited 16 cycles or its
+  slice has had a lookup deciding at each of the last 16 edges. Seeds 1 to
+  4 pass (`make bench-churn`), and so do seeds 5 to 20 in scratch builds.
+- `flow_slice` on f9ced3b (run 59) ends its recorded `signoff run` in
+  SIGNOFF PASS (27 checks passed: setup +14.2 ps at SS, against run 51's
+  +47.4 ps, hold +8.4 ps at FF). Its register clock skew (74.5 ps at SS)
+  misses the slice's own 50 ps budget, because the tree step gave 29
+  registers far from their leaf a clock pin buffer of their own; an ECO
+  step that moved those buffers' feeds broke hold and was taken out.
+- The `reseq` (run 57) repeats runs 52 and 54 figure for figure, and its
+  recorded `signoff run` ends in SIGNOFF PASS (27 checks passed: setup
+  +13.9 ps at SS, hold +7.5 ps at FF, no router marker).
+
+Also in this pass: the project's own checks hold the top's final report to
+the SLVT and hold-buffer limits and its placed database to its pin plan
+(and the ECO revision's), its queue macros' orientation and its 50 scan
+chains (418619f), so far only on their test cases; and the specification
+states when `rel_valid` and `RELEASED` count (after the egress transfer),
+101 scan pins, the counting edge of every counter, and four reset and AXI
+edge cases (4f1b56c).
 
 Every failure is a row in `signoff/pending`.
 
 Figures come from the runs that `runs/runs.rst` names: sign-off of
-`flow_slice` at fee7dae (run 29; its drc row removed as in 120e205; run 47
-at ca19fce), of the `reseq` at 1e69276 (run 54: run 52's route at 39f76b1,
-then ECO, final, views and sign-off at 1e69276, its two pending rows
-removed as in the commit that records it), of the top's run 44
+`flow_slice` in run 59 (to the detailed route at f9ced3b, its ECO to sign-off at 02c058f, recorded in the commit after it), of the `reseq` in run 57 (its route at 0c95e8e, its ECO to views at 4b7cdef, recorded in 27aeed9; run 54 at 1e69276 gave the same figures), of the top's run 44
 at 4a115ad (built from effffdf and 6bfa822 with the flow as at 801bc7e;
 recorded in 0938a5b), its flat timing on the same databases at 4a115ad
-(slack and skew) and b6734fb (slew count); runs 51 to 53 ran on the flow
-of 39f76b1, run 54 and run 55 to its detailed route on that of 1e69276,
-run 55's ECO on that of 6b4dac9, run 56 on that of 0033d69 to its detailed route (its first
-tree on e38feb9), its ECO on that of 0ded60c and 418b27f. The macros have typical views only, so every slack is an
-estimate.
+(slack and skew) and b6734fb (slew count). The macros have typical views
+only, so every slack is an estimate.
 
 ### RTL freeze
 
@@ -105,63 +75,68 @@ review table, rows 17 and 18): the AXI4-Lite slave keeps a raised response
 through `rst_n` alone (aaa531d), and the slice's scanner repeats an age row
 read that meets a stamp write to the same row (1a5af26). Later RTL changes
 need a reason from a report, a review or a failing test, named in their
-commit.
+commit. One has come since: the scanner's push rule for the churn run
+(f9ced3b).
 
 | outline | size (um) | area |
 |---|---|---|
-| `flow_slice` partition | 94.28 x 172.80 (core 89.96 x 168.48, 56.4% starting utilization) | 16,292 um2 |
+| `flow_slice` partition | 94.39 x 172.80 (core 90.07 x 168.48, 56.4% starting utilization) | 16,311 um2 |
 | `reseq` partition | 114.48 x 93.42 (core 110.16 x 89.10, 56.7% starting utilization) | 10,695 um2 |
 | `fdr_top` die | 541.62 x 218.80 | 118,507 um2 (0.119 mm2) |
 
 The partitions' cores follow from 56% of their cells and macros; the top's
 die follows from the partitions, the 10 um channels, the 5 um edge margins,
 the 36 um north band and the 15 um ECO margin above the `reseq`
-(`doc/floorplan_top.rst`). The scanner change took the slice from 94.34 to
-94.28 um wide.
+(`doc/floorplan_top.rst`). The scanner change of f9ced3b took the slice
+from 94.28 to 94.39 um wide (run 59), so the top's die changes with it.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| throughput | 1 descriptor a cycle (1,000 per kcycle) | 1,000 per kcycle | signoff bench, runs 29, 54 and 44 |
-| latency, ingress to dispatch | at most 11 cycles | 9 | signoff bench, runs 29, 54 and 44 |
-| main clock, setup at SS | 1.176 ns, slack >= 0 | flow_slice +47.4 ps; reseq +13.9 ps; fdr_top +8.3 ps; flat -20.1 ps (`u_slice3`'s `slice_busy` loop) | sign-off, runs 29, 54, 44; `scripts/flat_timing.sh`, run 44 |
-| hold at FF | slack >= 0 | flow_slice +5.7 ps; reseq +7.5 ps; fdr_top +0.4 ps; flat +0.4 ps | sign-off, runs 29, 54, 44; `scripts/flat_timing.sh`, run 44 |
-| clock skew across the hierarchy | at most 100 ps | 81.0 ps at SS, 70.7 ps at FF | `scripts/flat_timing.sh`, run 44 |
-| clock-pin slew | at most 60 ps at typical | flow_slice 44.5 ps; reseq 35.6 ps; fdr_top 36.4 ps | sign-off, runs 29, 54, 44 |
-| SLVT share | at most 28% of cells | flow_slice 20.3%, reseq 15.8%, fdr_top 6.0% | final reports, runs 29, 54, 44 |
-| hold buffers | under 10% of cell area | flow_slice 5.1%, reseq 4.3%, fdr_top 9.8% | final reports, runs 29, 54, 44 |
-| partition start utilization | 56% | flow_slice 56.4%, reseq 56.7% | `scripts/check_floorplan.py`, runs 26, 27 |
+| throughput | 1 descriptor a cycle (1,000 per kcycle) | 1,000 per kcycle; under flow churn 1,000 in every 1,000 cycles | signoff bench, runs 59, 57 and 44; `make bench-churn`, f9ced3b |
+| latency, ingress to dispatch | at most 11 cycles | 9 | signoff bench, runs 59, 57 and 44 |
+| main clock, setup at SS | 1.176 ns, slack >= 0 | flow_slice +14.2 ps; reseq +13.9 ps; fdr_top +8.3 ps; flat -20.1 ps (`u_slice3`'s `slice_busy` loop) | sign-off, runs 59, 57, 44; `scripts/flat_timing.sh`, run 44 |
+| hold at FF | slack >= 0 | flow_slice +8.4 ps; reseq +7.5 ps; fdr_top +0.4 ps; flat +0.4 ps | sign-off, runs 59, 57, 44; `scripts/flat_timing.sh`, run 44 |
+| clock skew across the hierarchy | at most 100 ps | 81.0 ps at SS, 70.7 ps at FF (run 44); the slice's own 74.5 ps at SS against its 50 ps budget (run 59) | `scripts/flat_timing.sh`, run 44; final report, run 59 |
+| clock-pin slew | at most 60 ps at typical | flow_slice 41.6 ps; reseq 35.6 ps; fdr_top 36.4 ps | sign-off, runs 59, 57, 44 |
+| SLVT share | at most 28% of cells | flow_slice 18.8%, reseq 15.8%, fdr_top 6.0% | final reports, runs 59, 57, 44 |
+| hold buffers | under 10% of cell area | flow_slice 5.1%, reseq 4.3%, fdr_top 9.8% | final reports, runs 59, 57, 44 |
+| partition start utilization | 56% | flow_slice 56.4%, reseq 56.7% | `scripts/check_floorplan.py`, runs 59, 27 |
 | channels between partitions | at most 10 um | 9.924 to 9.972 um | `scripts/check_floorplan.py`, run 28 |
-| static IR drop | 2% top, 1% each partition | flow_slice 0.382%; reseq 0.316%; fdr_top 1.73% VDD, 1.79% VSS | sign-off, runs 29, 54, 44; `scripts/check_ir_split.py`, run 33 |
-| cells | 53,000 unique, about 116,000 placed | 15,943 + 22,892 + 21,693 synthesized; 18,619 + 25,621 + 33,829 placed | sign-off and final reports, runs 29, 54, 44 |
-| coverage (lines, branches) | 90%, 90% | flow_slice 100%, 100%; reseq 98.9%, 98.1%; fdr_top 99.7%, 99.6% | sign-off, runs 29, 54, 44 |
-| mutants (all, control) | 85%, 70% | flow_slice 100%, 95%; reseq 100%, 100%; fdr_top 96.7%, 100% | sign-off, runs 29, 54, 44 |
+| static IR drop | 2% top, 1% each partition | flow_slice 0.397%; reseq 0.316%; fdr_top 1.73% VDD, 1.79% VSS | sign-off, runs 59, 57, 44; `scripts/check_ir_split.py`, run 33 |
+| cells | 53,000 unique, about 116,000 placed | 16,019 + 22,892 + 21,693 synthesized; 18,933 + 25,621 + 33,829 placed | sign-off and final reports, runs 59, 57, 44 |
+| coverage (lines, branches) | 90%, 90% | flow_slice 100%, 100%; reseq 98.9%, 98.1%; fdr_top 99.7%, 99.6% | sign-off, runs 59, 54, 44 |
+| mutants (all, control) | 85%, 70% | flow_slice 100%, 95%; reseq 100%, 100%; fdr_top 96.7%, 100% | sign-off, runs 59, 54, 44 |
 
 ## Closed and open
 
 Closed:
 
-- RTL of all three levels, with the two changes of the second plan review.
+- RTL of all three levels, with the two changes of the second plan review
+  and the scanner's push rule for flow churn (f9ced3b).
 - The specification, the review table (rows 17 and 18 new), two Murphi
   models (`make model`), the Python reference model and the self-checking
-  testbench with eleven runs, the cases of the second review among them.
+  testbench with eleven sign-off runs, the cases of the second review among
+  them, and the churn run (`make bench-churn`, in CI).
 - Unit checks for the AXI slave across `rst_n`, the ports across resets and
   the scanner's row collisions (`make unit-checks`, in CI).
 - The flow from make for every level, from synthesis through scan, clock
   tree, routing, an ECO stage on the extracted routed database (margins for
   slew, hold and setup taken from the level, constraints read again on the
   extracted wires), finishing and views, with content-hash stamps.
-- `flow_slice` is signed off (run 29, SIGNOFF PASS; again in run 47 on the
-  flow since 853a018, and in run 51 from an empty build folder on a new
-  build machine at 39f76b1, with the same figures). Scan shift of its final netlist passes (8 chains,
-  3,137 flip-flops; run 29's netlist).
+- `flow_slice` is signed off on the scanner of f9ced3b (run 59, SIGNOFF
+  PASS, 27 checks passed: setup +14.2 ps at SS, hold +8.4 ps at FF), as it
+  was on the scanner before it (runs 29, 47 and 51). Scan shift of run
+  59's final netlist passes (`make scan-shift-flow_slice`: 8 chains, 3,142
+  scan flops, 0 problems).
 - The supply bridges: a bridge no longer crosses another supply's rail via
   stack (the VDD-to-VSS short at four of the `reseq`'s window macros, found
   by the top's sign-off) and keeps a rail segment's only stack. The
   `reseq`'s grid passes again (run 34).
 - The `reseq` is signed off (run 54, SIGNOFF PASS, 27 checks passed:
-  setup +13.9 ps at SS, hold +7.5 ps at FF, no router marker, no short).
+  setup +13.9 ps at SS, hold +7.5 ps at FF, no router marker, no short;
+  repeated figure for figure by run 57 on the present build machine).
   Its ECO repairs slew 10% inside the limit and hold, draws the clock root
   wires that the detailed route left against a supply again at default
   spacing (`flow/reseq/eco_clock.tcl`), and routes on the kept wires. Scan
@@ -199,7 +174,10 @@ Closed:
 - The top's queue macros hung by measured arrival; its power grid (IR split
   holds, `scripts/check_ir_split.py`).
 - Project checks of the targets that `signoff` does not measure, each seen
-  to fail on bad inputs (`make check-tests`, in CI).
+  to fail on bad inputs (`make check-tests`, in CI; the floorplan cases
+  need both partitions placed and run outside CI). Since 418619f they hold
+  the top's SLVT share and hold-buffer area, and its pin sides (with an ECO
+  revision plan), queue macro orientation and scan chains.
 
 Open (rows in `signoff/pending`):
 
@@ -209,8 +187,9 @@ Open (rows in `signoff/pending`):
   the fault that run 54's ECO now repairs), and levels fails on that
   `reseq`. Run 55, the top on runs 51 and 54's routed views, failed
   electrical, slack, macros and lvs in an unrecorded sign-off; run 56, with
-  the fixes for all four, was in its ECO's route at the end of these
-  records; its sign-off and flat timing are to come.
+  the fixes for all four, was lost with its build machine in its ECO's
+  route. The top is to be built again on runs 57 and 59's views, with its
+  sign-off, flat timing, scan shift and the new top checks.
 - Flat timing (run 44): setup -20.1 ps at SS on `u_slice3`'s `slice_busy`
   loop, out of the slice through four top-level repeaters and a NOR2 and
   back into the slice's write-buffer clock gate enable, whose clock arrives
