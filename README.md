@@ -226,8 +226,8 @@ Open (rows in `signoff/pending`):
 ## Build and test
 
     bash .ci/run                 # the test command: function checks with coverage and mutants,
-                                 # unit checks, the flow_slice flow to placement, early sign-off,
-                                 # check tests
+                                 # unit checks, the churn run, the flow_slice flow to placement,
+                                 # early sign-off, check tests
     make signoff                 # every level to GDS, signoff run of each, the project checks
     make route-flow_slice eco-flow_slice final-flow_slice views-flow_slice
                                  # a partition's back end, one stage at a time (the same for reseq)
@@ -238,11 +238,12 @@ Open (rows in `signoff/pending`):
     make eco-trial-fdr_top       # global route of the ECO revision's nets on the base floorplan
     make unit-checks             # the unit checks of the AXI slave, the port resets, the scanner
     make check-tests             # the project checks on their bad and good inputs
+    make bench-churn             # the testbench's churn run, seeds 1 to 4 (Verilator, about 4 min)
     make model                   # the Murphi models (outside CI; needs rumur)
 
-CI (`.ci/run`) in a fresh clone of 3375f7c with an empty HOME passed every
-step (10 passed, 0 failed), in about 22 minutes beside the top's ECO route.
-The commits after 3375f7c change records only.
+CI (`.ci/run`) in a fresh clone of 332fd8f with an empty HOME passed every
+step (11 passed, 0 failed, the churn run among them) in about 10 minutes.
+The commits after 332fd8f change the README only.
 
 `build/` is a scratch folder (a link to a cache folder on the build machine);
 everything in it is rebuilt from committed files.
