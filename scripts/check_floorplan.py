@@ -11,6 +11,8 @@ import tomllib
 TARGET_UTILIZATION = 0.56
 UTILIZATION_TOLERANCE = 0.03
 MAX_CHAIN = 500
+# buffers and hold buffers (HB1xp67 and the like), through which chains and ports are traced
+BUFFER = r"(BUF|HB\d)"
 FLUSH_UM = 0.3
 PIN_ROOM_UM = 4.0
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
@@ -340,16 +342,37 @@ class Checker:
         for _ in range(16):
             if forward:
                 loads = [i for i in net.getITerms() if i.isInputSignal()]
-                if len(loads) == 1 and re.match(r"BUF", loads[0].getInst().getMaster().getName()):
+                if len(loads) == 1 and re.match(BUFFER, loads[0].getInst().getMaster().getName()):
                     net = loads[0].getInst().findITerm("Y").getNet()
                     continue
             else:
                 driver = next((i for i in net.getITerms() if i.isOutputSignal()), None)
-                if driver is not None and re.match(r"BUF", driver.getInst().getMaster().getName()):
+                if driver is not None and re.match(BUFFER, driver.getInst().getMaster().getName()):
                     net = driver.getInst().findITerm("A").getNet()
                     continue
             return net
         return net
+
+    def reach(self, net):
+        """The scan inputs and ports that a net reaches through buffers: repair and hold buffers
+        split a flop's output net into a tree whose other loads are functional."""
+        scan_inputs, ports, nets = [], [], [net]
+        seen = set()
+        while nets:
+            net = nets.pop()
+            if net is None or net.getName() in seen:
+                continue
+            seen.add(net.getName())
+            ports += [bterm.getName() for bterm in net.getBTerms()
+                      if bterm.getName().startswith("scan_out[")]
+            for iterm in net.getITerms():
+                if not iterm.isInputSignal():
+                    continue
+                if iterm.getMTerm().getName() == "SI":
+                    scan_inputs.append(iterm)
+                elif re.match(BUFFER, iterm.getInst().getMaster().getName()):
+                    nets.append(iterm.getInst().findITerm("Y").getNet())
+        return scan_inputs, ports
 
     def pass_through(self, index, scan_in, scan_out, inst_name, local):
         """A partition's chain: the top's ports reach the instance's pins through buffers only."""
@@ -391,14 +414,18 @@ class Checker:
                 index += 1
                 continue
             net = scan_in.getNet()
-            net = self.through_buffers(net, True) if net is not None else None
-            end = scan_out.getNet()
-            end = self.through_buffers(end, False) if end is not None else None
             chain = []
-            while net is not None and net != end:
-                nexts = [i.getInst() for i in net.getITerms()
-                         if i.getMTerm().getName() == "SI" and i.getInst().getName() in flops]
-                if len(nexts) != 1:
+            ended = False
+            while net is not None:
+                scan_inputs, ports = self.reach(net)
+                nexts = [i.getInst() for i in scan_inputs if i.getInst().getName() in flops]
+                if not nexts and ports == [f"scan_out[{index}]"]:
+                    ended = True
+                    break
+                if len(nexts) != 1 or ports:
+                    if len(nexts) > 1 or ports:
+                        self.miss(f"chain {index} forks after {len(chain)} flops to "
+                                  f"{len(nexts)} scan inputs and {ports or 'no port'}")
                     break
                 inst = nexts[0]
                 if inst.getName() in seen:
@@ -407,7 +434,7 @@ class Checker:
                 seen.add(inst.getName())
                 chain.append(inst)
                 net = inst.findITerm("QN").getNet()
-            if net != end:
+            if not ended:
                 self.miss(f"chain {index} does not reach scan_out[{index}] "
                           f"({len(chain)} flops traced)")
             if len(chain) > MAX_CHAIN:

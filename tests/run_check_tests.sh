@@ -112,6 +112,8 @@ if [[ " $groups " == *" floorplan "* ]]; then
     $floorplan --block fdr_top --db $databases/top_queue_r0_placed.odb --floorplan $databases/top_good_floorplan.odb
   expect floorplan/top_chain_broken fail "chain 44 does not reach scan_out[44]" \
     $floorplan --block fdr_top --db $databases/top_chain_broken_placed.odb --floorplan $databases/top_good_floorplan.odb
+  expect floorplan/top_chain_forked fail "chain 46 forks after 1 flops to 2 scan inputs and no port" \
+    $floorplan --block fdr_top --db $databases/top_chain_forked_placed.odb --floorplan $databases/top_good_floorplan.odb
   expect floorplan/top_chain_swapped fail "chain 8 does not reach u_slice1 scan_in[0]" \
     $floorplan --block fdr_top --db $databases/top_chain_swapped_placed.odb --floorplan $databases/top_good_floorplan.odb
   expect floorplan/top_chain_clock fail "chain 49 is clocked by clk, not axi_clk" \

@@ -252,7 +252,24 @@ def stitch_top(odb, block):
             flop.findITerm("CLK").connect(clock)
             flop.findITerm("SE").connect(block.findNet("scan_en"))
             previous = new_net(odb, block, f"chain{chain}_flop{index}_scan", flop.findITerm("QN"))
+            if chain == 45 and index == 1:
+                previous = repaired_link(odb, block, previous, x + 1.5 * index, y)
         tail.findITerm("A").connect(previous)
+
+
+def repaired_link(odb, block, net, x, y):
+    """A link as repair leaves it: the flop's output also drives logic, and the next scan input
+    hangs behind a repair buffer and a hold buffer, beside another logic load."""
+    logic = add_cell(odb, block, "INVx1_ASAP7_75t_R", "chain45_logic0", x, y + 1.08)
+    logic.findITerm("A").connect(net)
+    repair = add_cell(odb, block, "BUFx2_ASAP7_75t_R", "chain45_repair", x + 0.5, y + 1.08)
+    repair.findITerm("A").connect(net)
+    hold = add_cell(odb, block, "HB1xp67_ASAP7_75t_R", "chain45_hold", x + 1.0, y + 1.08)
+    new_net(odb, block, "chain45_repaired", repair.findITerm("Y"), hold.findITerm("A"))
+    held = new_net(odb, block, "chain45_held", hold.findITerm("Y"))
+    logic = add_cell(odb, block, "INVx1_ASAP7_75t_R", "chain45_logic1", x + 1.5, y + 1.08)
+    logic.findITerm("A").connect(held)
+    return held
 
 
 def write(odb, database, folder, name):
@@ -314,6 +331,14 @@ def main():
     scan_input.disconnect()
     new_net(odb, block, "chain44_open", scan_input)
     write(odb, database, args.out, "top_chain_broken_placed.odb")
+
+    # TOP, OWN CHAIN FORKED
+    # The third flop of chain 46 takes its scan input from the first flop, as the second does.
+    database, block = load(odb, placed)
+    scan_input = block.findInst("chain46_flop2").findITerm("SI")
+    scan_input.disconnect()
+    scan_input.connect(block.findInst("chain46_flop0").findITerm("QN").getNet())
+    write(odb, database, args.out, "top_chain_forked_placed.odb")
 
     # TOP, PARTITION CHAINS SWAPPED
     # Chains 8 and 9 enter u_slice1 on each other's scan inputs.
