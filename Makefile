@@ -5,6 +5,7 @@ all: place
 
 -include flow/flow.mk
 -include flow/fdr_top.mk
+-include flow/fdr_top/hold_round.mk
 -include flow/signoff.mk
 include formal/model.mk
 

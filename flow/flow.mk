@@ -21,7 +21,7 @@ SYNTH_INPUTS = $(LEVEL_INPUTS) flow/common/synth.mk \
                rtl/fdr_pkg.sv $(sort $(wildcard rtl/common/*.sv)) \
                $(if $(BLOCK_RTL),$(BLOCK_RTL),$(sort $(wildcard $(RTL_DIR_$(1))/*.sv)))
 # A level's own hook scripts count from the floorplan on, except those of later stages.
-LATER_HOOKS = %/clock_balance.tcl %/global_route.tcl %/eco_trial.tcl %/eco_clock.tcl
+LATER_HOOKS = %/clock_balance.tcl %/global_route.tcl %/eco_trial.tcl %/eco_clock.tcl %/eco_hold.tcl
 LEVEL_HOOKS = $(filter-out $(LATER_HOOKS),$(sort $(wildcard flow/$(1)/*.tcl)))
 FLOORPLAN_INPUTS = $(LEVEL_INPUTS) flow/common/floorplan.mk $(LEVEL_HOOKS) \
                    flow/lib/prepare_floorplan.tcl flow/lib/replace_scan_flops.tcl \
