@@ -601,7 +601,17 @@ at 53 to 72. The top's ECO routes on the kept wires too since run 48
 ended with no marker, and its ECO, which drew the whole route again for 249
 changed cells, took 1 h 49 min. The margins above were set for the whole
 route and stay. ``flow_slice`` still draws a changed database's whole route
-again from fresh guides, and copies one that needs nothing unchanged. Every level is repaired this way;
+again from fresh guides, and copies one that needs nothing unchanged. The
+top then runs a hold round (``flow/fdr_top/eco_hold.tcl``, ``make
+eco-hold-fdr_top``, which its finishing stage follows): the ECO repairs hold
+after a clock step whose new nets carry only placement estimates, and run
+60's ECO read +14.0 ps at FF before its route and -4.1 ps after it. The round
+reads the ECO's routed database with the SPEF that the ECO extracted from
+it, hangs a leaf clone whose latest register is over 100 ps after its
+clock's register mean on the nearest of its feed repeaters whose input is
+within 75 ps of that mean, repairs hold to 10 ps with scan enable free,
+routes on the kept wires (a marker stops it) and fills. On run 60 it put in
+15 hold buffers and left +8.2 ps at FF on its own extraction. Every level is repaired this way;
 up to run 28 the ``reseq`` and the top only reported, and kept 103 and 13
 slow pins once routed. Filler cells then close the rows. The final stage writes the
 database, netlist, DEF and SPEF, and merges the GDS, where the fake macros

@@ -808,6 +808,40 @@ repository that the run read; a run on a scratch copy says what it changed.
        1,382, 962, 68, 2, 2, 0); the ECO that stands changed no cell; sign-off drc passes
      - 18,933 final (16,019 synthesized)
      - 2,929.3 final
+   * - 60
+     - fdr_top from its synthesis on runs 57 and 59's routed views (8 threads), with its hold
+       round, then ``signoff run --record``
+     - aa73d78 (to the detailed route), 3bd132b (ECO), cc2065b (hold round, finishing and
+       sign-off)
+     - GDS and a whole ``signoff run --record``: SIGNOFF OPEN, 28 passed, open ir and clocks (the first recorded run ended in FAIL on clocks, whose pending row was written while it ran); an unrecorded sign-off before
+       the hold round failed slack (hold -3.6 ps at FF), clocks (port skew of axi_main_rst_q,
+       146.4 ps against 117.6 ps), ir (VSS 2.18%) and record, and passed drc and levels
+     - +14.2 after the tree; +9.3 at global route; +3.2 routed; +24.9 after the ECO; +12.5
+       after the hold round; +18.9 final; +15.9 in sign-off
+     - 0
+     - +8.9 at SS and +0.1 at FF after the tree; +13.9 and +9.3 at global route (417 hold
+       buffers); -5.9 and -28.5 routed; +20.0 and -4.1 after the ECO (773 hold buffers);
+       +27.4 and +8.2 after the hold round (15 hold buffers); +24.2 and +6.6 final;
+       +4.6 at FF in sign-off; flat timing +23.5 at SS and +5.8 at FF, skew 160.7 ps
+       at SS over both clocks (limit 100)
+     - 0 (8.47% of the resources, 450,318 um)
+     - 0 router markers (7,267, 688, 379, 18, 3, 0; the ECO's route on the kept wires 2,162,
+       601, 575, 11, 1, 1, 0; the hold round's 343, 316, 315, 1, 0)
+     - 33,624 final
+     - 4,382.2 final
+   * - 61
+     - flow_slice from its tree in a scratch copy, with ``runs/trial61_split_leaves.patch``
+       applied to ``flow/lib/post_cts.tcl`` (4 threads), a trial
+     - 3bd132b and the patch, on a copy of run 59's build folder
+     - views; not signed off, and the patch is not in the flow
+     - +11.6 after the tree; +11.8 routed; +9.8 final
+     - 0
+     - +14.2 at SS and +4.9 at FF routed; +5.0 at FF final; register clock skew 40.6 ps at SS
+       after the tree, 52.3 ps at SS and 39.8 ps at FF final (run 59: 73.7, 74.5 and 58.8 ps)
+     - 0
+     - 0 router markers (7,805, 1,587, 1,107, 43, 10, 9, 9, 0)
+     - 18,920 final
+     - not read
 
 Records of the runs that decided something:
 
@@ -842,6 +876,8 @@ Records of the runs that decided something:
   margin <r17_twelfth_pass.rst>`__ (runs 55 and 56)
 - `Thirteenth pass: the scanner under flow churn, both partitions again on a new build machine
   <r18_thirteenth_pass.rst>`__ (runs 57 to 59)
+- `Fourteenth pass: the top on the routed views of runs 57 and 59, its hold round, flat timing
+  <r19_fourteenth_pass.rst>`__ (runs 60 and 61)
 
 ``runs/signoff.csv`` holds the figures of each whole sign-off run, written by
 ``signoff run --record`` (``make signoff``).

@@ -2,18 +2,18 @@ name,figure,value
 fdr_top,bench_cycles,13693
 fdr_top,bench_descriptors_per_kcycle,1000
 fdr_top,bench_latency_cycles,9
-fdr_top,cell_area_um2,4377.56
-fdr_top,core_area_um2,115186
-fdr_top,die_area_um2,118506
+fdr_top,cell_area_um2,4382.24
+fdr_top,core_area_um2,115267
+fdr_top,die_area_um2,118601
 fdr_top,excepted_endpoints,0
 fdr_top,exceptions,2
-fdr_top,hold_slack_ns,0.00041
+fdr_top,hold_slack_ns,0.004615
 fdr_top,period_ns,1.176
-fdr_top,power_mw,178.069
-fdr_top,setup_slack_ns,0.008266
+fdr_top,power_mw,178.659
+fdr_top,setup_slack_ns,0.015867
 fdr_top,synth_cells,21693
 fdr_top,timed_endpoints,22940
-fdr_top,wire_length_um,408236
+fdr_top,wire_length_um,398012
 flow_slice,bench_cycles,13693
 flow_slice,bench_descriptors_per_kcycle,1000
 flow_slice,bench_latency_cycles,9

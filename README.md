@@ -22,50 +22,63 @@ the flow and floorplan notes (`doc/flow.rst`, `doc/floorplan_top.rst`).
 
 ## Status
 
-The design is **not signed off as a whole**. The top has no routed
-database on the present build machine: run 56, the top on runs 51 and 54's
-routed views, was lost with its machine while its ECO routed, and the top
-was not built again in this pass. The top of record with a sign-off is
-still run 44 (slack passes, setup +8.3 ps at SS and hold +0.4 ps at FF;
-drc keeps two markers of run 43's `reseq` and levels fails on that `reseq`).
+The design is **not signed off as a whole**. The top was built again on the
+partitions' present views (run 60, `runs/r19_fourteenth_pass.rst`), and its
+recorded `signoff run` ends in SIGNOFF OPEN (28 checks passed): every check passes
+but two, each a row in `signoff/pending`:
 
-The build machine was replaced for the third time, and both partitions were
-built again from committed files (`runs/r18_thirteenth_pass.rst`):
+- `clocks`: the port skew of `axi_main_rst_q`, the `axi_clk` register on
+  the `rst_n` port, is 120.2 ps against 117.6 ps at SS. It stands beside
+  its port, about 250 um from the AXI slave's registers, behind the tree
+  step's feed repeaters; the top's new hold round took 26 ps off it.
+- `ir`: VSS drops 2.18% against the top's 2%. The die grew 0.43 um with the
+  slice, and the bump array, centred on the die, moved so that three VSS
+  bumps each lost one of their two M9 straps (288 feed points instead of
+  336). The fix is in the top's floorplan stage.
 
-- The slice's scanner changed for the testbench's new churn run (in_ready
-  high in every cycle while nearly every descriptor installs its flow
-  again; `make bench-churn`). It pushed expiries at 8 free entries, which
-  let expiries hold 9 of the 16 write-buffer entries, and every seed held
-  the ingress 2 to 10 cycles. Since f9ced3b an expiry waits for an empty
-  buffer, or for 8 free entries once its row has waited 16 cycles or its
-  slice has had a lookup deciding at each of the last 16 edges. Seeds 1 to
-  4 pass (`make bench-churn`), and so do seeds 5 to 20 in scratch builds.
-- `flow_slice` on f9ced3b (run 59) ends its recorded `signoff run` in
-  SIGNOFF PASS (27 checks passed: setup +14.2 ps at SS, against run 51's
-  +47.4 ps, hold +8.4 ps at FF). Its register clock skew (74.5 ps at SS)
-  misses the slice's own 50 ps budget, because the tree step gave 29
-  registers far from their leaf a clock pin buffer of their own; an ECO
-  step that moved those buffers' feeds broke hold and was taken out.
-- The `reseq` (run 57) repeats runs 52 and 54 figure for figure, and its
-  recorded `signoff run` ends in SIGNOFF PASS (27 checks passed: setup
-  +13.9 ps at SS, hold +7.5 ps at FF, no router marker).
+![fdr_top after routing](doc/pictures/fdr_top_final.png)
 
-Also in this pass: the project's own checks hold the top's final report to
-the SLVT and hold-buffer limits and its placed database to its pin plan
-(and the ECO revision's), its queue macros' orientation and its 50 scan
-chains (418619f), so far only on their test cases; and the specification
-states when `rel_valid` and `RELEASED` count (after the egress transfer),
-101 scan pins, the counting edge of every counter, and four reset and AXI
-edge cases (4f1b56c).
+The top after routing and fill (run 60): the four slices in a row with the
+`reseq` at the north-east, the four queue macros in the north band, and the
+top's own logic in the band and east of the slices, coloured by unit.
 
-Every failure is a row in `signoff/pending`.
+Run 60's sign-off passes slack (setup +15.9 ps at SS, hold
++4.6 ps at FF), drc (no marker in the windows the deck ran on),
+lvs, macros, electrical and levels: the top is built on the signed-off
+partitions, `flow_slice` of run 59 and the `reseq` of run 57. Flat timing
+of the whole hierarchy (`make flat-timing-slow flat-timing-fast`) passes
+setup (+12.6 ps at SS), hold (+5.8 ps at FF) and slew at both corners; run
+44's -20.1 ps and its 352 slow pins are gone. The clock skew across the
+hierarchy is over its 100 ps: 128.1 ps on clk and 131.3 ps on axi_clk at
+SS (160.7 ps over both), from the slices' own 72.7 ps spread, a partition
+balance left on estimates (`u_slice0` 27 ps late) and `axi_main_rst_q`.
+
+Also in this pass:
+
+- The top's ECO route ran clean with no DRT-1231; its count now tells new,
+  resized, moved and removed cells apart (773 of its 900 new cells are
+  hold buffers), and a pin that DRT-1231 names twice clears its
+  neighbours' wires before the next attempt (3bd132b).
+- A hold round after the top's ECO (cc2065b, `make eco-hold-fdr_top`)
+  repairs hold on the ECO's own extracted route, where the ECO had read
+  -4.1 ps at FF, and hangs a late leaf clone nearer the clock mean.
+- `scripts/check_floorplan.py` follows scan links through repair and hold
+  buffer trees (266d829): on the real top its first form lost chains 40,
+  41, 42 and 49 at the first buffered link. The placed top passes its pin
+  plan, queue macros and 50 chains; `scripts/check_targets.py --top`
+  passes the top (SLVT 6.0%, hold buffers 9.2% of cell area); scan shift
+  of the top passes (50 chains, 4,048 scan flops).
+- A trial of the slice's tree (run 61, not in the flow) took its skew from
+  74.5 to 52.3 ps at SS (row `partition_skew`).
 
 Figures come from the runs that `runs/runs.rst` names: sign-off of
-`flow_slice` in run 59 (to the detailed route at f9ced3b, its ECO to sign-off at 02c058f, recorded in the commit after it), of the `reseq` in run 57 (its route at 0c95e8e, its ECO to views at 4b7cdef, recorded in 27aeed9; run 54 at 1e69276 gave the same figures), of the top's run 44
-at 4a115ad (built from effffdf and 6bfa822 with the flow as at 801bc7e;
-recorded in 0938a5b), its flat timing on the same databases at 4a115ad
-(slack and skew) and b6734fb (slew count). The macros have typical views
-only, so every slack is an estimate.
+`flow_slice` in run 59 (to the detailed route at f9ced3b, its ECO to
+sign-off at 02c058f), of the `reseq` in run 57 (its route at 0c95e8e, its
+ECO to views at 4b7cdef), of the top in run 60 (to the detailed route at
+aa73d78, its ECO at 3bd132b, its hold round, finishing and sign-off at
+cc2065b, with the pending rows of 3b52d36), and flat timing, scan shift and
+the project checks on those databases at cc2065b. The macros have typical
+views only, so every slack is an estimate.
 
 ### RTL freeze
 
@@ -82,32 +95,32 @@ commit. One has come since: the scanner's push rule for the churn run
 |---|---|---|
 | `flow_slice` partition | 94.39 x 172.80 (core 90.07 x 168.48, 56.4% starting utilization) | 16,311 um2 |
 | `reseq` partition | 114.48 x 93.42 (core 110.16 x 89.10, 56.7% starting utilization) | 10,695 um2 |
-| `fdr_top` die | 541.62 x 218.80 | 118,507 um2 (0.119 mm2) |
+| `fdr_top` die | 542.05 x 218.80 | 118,601 um2 (0.119 mm2) |
 
 The partitions' cores follow from 56% of their cells and macros; the top's
 die follows from the partitions, the 10 um channels, the 5 um edge margins,
 the 36 um north band and the 15 um ECO margin above the `reseq`
 (`doc/floorplan_top.rst`). The scanner change of f9ced3b took the slice
-from 94.28 to 94.39 um wide (run 59), so the top's die changes with it.
+from 94.28 to 94.39 um wide (run 59), and the top's die with it (run 60).
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| throughput | 1 descriptor a cycle (1,000 per kcycle) | 1,000 per kcycle; under flow churn 1,000 in every 1,000 cycles | signoff bench, runs 59, 57 and 44; `make bench-churn`, f9ced3b |
-| latency, ingress to dispatch | at most 11 cycles | 9 | signoff bench, runs 59, 57 and 44 |
-| main clock, setup at SS | 1.176 ns, slack >= 0 | flow_slice +14.2 ps; reseq +13.9 ps; fdr_top +8.3 ps; flat -20.1 ps (`u_slice3`'s `slice_busy` loop) | sign-off, runs 59, 57, 44; `scripts/flat_timing.sh`, run 44 |
-| hold at FF | slack >= 0 | flow_slice +8.4 ps; reseq +7.5 ps; fdr_top +0.4 ps; flat +0.4 ps | sign-off, runs 59, 57, 44; `scripts/flat_timing.sh`, run 44 |
-| clock skew across the hierarchy | at most 100 ps | 81.0 ps at SS, 70.7 ps at FF (run 44); the slice's own 74.5 ps at SS against its 50 ps budget (run 59) | `scripts/flat_timing.sh`, run 44; final report, run 59 |
-| clock-pin slew | at most 60 ps at typical | flow_slice 41.6 ps; reseq 35.6 ps; fdr_top 36.4 ps | sign-off, runs 59, 57, 44 |
-| SLVT share | at most 28% of cells | flow_slice 18.8%, reseq 15.8%, fdr_top 6.0% | final reports, runs 59, 57, 44 |
-| hold buffers | under 10% of cell area | flow_slice 5.1%, reseq 4.3%, fdr_top 9.8% | final reports, runs 59, 57, 44 |
+| throughput | 1 descriptor a cycle (1,000 per kcycle) | 1,000 per kcycle; under flow churn 1,000 in every 1,000 cycles | signoff bench, runs 59, 57 and 60; `make bench-churn`, f9ced3b |
+| latency, ingress to dispatch | at most 11 cycles | 9 | signoff bench, runs 59, 57 and 60 |
+| main clock, setup at SS | 1.176 ns, slack >= 0 | flow_slice +14.2 ps; reseq +13.9 ps; fdr_top +15.9 ps; flat +12.6 ps | sign-off, runs 59, 57, 60; `make flat-timing-slow`, run 60 |
+| hold at FF | slack >= 0 | flow_slice +8.4 ps; reseq +7.5 ps; fdr_top +4.6 ps; flat +5.8 ps | sign-off, runs 59, 57, 60; `make flat-timing-fast`, run 60 |
+| clock skew across the hierarchy | at most 100 ps | **missed**: clk 128.1 ps at SS, 79.1 ps at FF; axi_clk 131.3 and 92.3 ps; 160.7 and 101.6 ps over both clocks; the slice's own 74.5 ps at SS against its 50 ps budget (run 59) | `make flat-timing-slow flat-timing-fast`, run 60; final report, run 59 |
+| clock-pin slew | at most 60 ps at typical | flow_slice 41.6 ps; reseq 35.6 ps; fdr_top 35.8 ps | sign-off, runs 59, 57, 60 |
+| SLVT share | at most 28% of cells | flow_slice 18.8%, reseq 15.8%, fdr_top 6.0% | final reports, runs 59, 57, 60 (`scripts/check_targets.py`) |
+| hold buffers | under 10% of cell area | flow_slice 5.1%, reseq 4.3%, fdr_top 9.2% | final reports, runs 59, 57, 60 (`scripts/check_targets.py`) |
 | partition start utilization | 56% | flow_slice 56.4%, reseq 56.7% | `scripts/check_floorplan.py`, runs 59, 27 |
-| channels between partitions | at most 10 um | 9.924 to 9.972 um | `scripts/check_floorplan.py`, run 28 |
-| static IR drop | 2% top, 1% each partition | flow_slice 0.397%; reseq 0.316%; fdr_top 1.73% VDD, 1.79% VSS | sign-off, runs 59, 57, 44; `scripts/check_ir_split.py`, run 33 |
-| cells | 53,000 unique, about 116,000 placed | 16,019 + 22,892 + 21,693 synthesized; 18,933 + 25,621 + 33,829 placed | sign-off and final reports, runs 59, 57, 44 |
-| coverage (lines, branches) | 90%, 90% | flow_slice 100%, 100%; reseq 98.9%, 98.1%; fdr_top 99.7%, 99.6% | sign-off, runs 59, 54, 44 |
-| mutants (all, control) | 85%, 70% | flow_slice 100%, 95%; reseq 100%, 100%; fdr_top 96.7%, 100% | sign-off, runs 59, 54, 44 |
+| channels between partitions | at most 10 um | 9.912 to 9.960 um | `scripts/check_floorplan.py`, run 60 |
+| static IR drop | 2% top, 1% each partition | flow_slice 0.397%; reseq 0.316%; fdr_top 1.51% VDD, **2.18% VSS (missed)** | sign-off, runs 59, 57, 60; `scripts/check_ir_split.py`, run 33 |
+| cells | 53,000 unique, about 116,000 placed | 16,019 + 22,892 + 21,693 synthesized; 18,933 + 25,621 + 33,624 placed | sign-off and final reports, runs 59, 57, 60 |
+| coverage (lines, branches) | 90%, 90% | flow_slice 100%, 100%; reseq 98.9%, 98.1%; fdr_top 99.7%, 99.6% | sign-off, runs 59, 54, 60 |
+| mutants (all, control) | 85%, 70% | flow_slice 100%, 95%; reseq 100%, 100%; fdr_top 96.7%, 100% | sign-off, runs 59, 54, 60 |
 
 ## Closed and open
 
@@ -154,23 +167,20 @@ Closed:
   slew and limit every input pin to 80 ps (ca76bf3), so that the top's
   repair and sign-off keep each partition input inside the slew its setup
   constraint was taken at.
-- The top (run 44, on runs 42 and 43's views): slack (+8.3 ps setup at SS,
-  +0.4 ps hold at FF; the three clock gate enables behind input ports that
-  missed in run 41 carried over by the 20 ps setup margin of the flow and
-  the 25 ps of the ECO), electrical (worst 314.7 ps against 320), clocks
-  (pin slew 36.4 ps), routing (no marker), IR (1.73% and 1.79%), lvs and
-  macros pass in sign-off; 27 checks passed in the recorded run. Its ECO
-  repairs slew, hold and setup inside margins, reads the typical corner, and
-  reads the port budgets on the extracted wires.
-- Clock skew across the hierarchy (run 44, `scripts/flat_timing.sh`): 81.0
-  ps at SS and 70.7 ps at FF against 100 ps (run 38: 128.3 and 110.3). The
-  top's tree step finds `axi_clk`'s ungated root, clones a slow leaf
+- The top (run 60, on the views of runs 57 and 59): every check of its
+  recorded sign-off but clocks and ir passes, slack among them (setup
+  +15.9 ps at SS, hold +4.6 ps at FF), drc (no marker in the windows the
+  deck ran on), lvs, macros, electrical and levels. Its ECO repairs slew,
+  hold and setup inside margins on the extracted route and routes on the
+  kept wires; a hold round after it repairs hold again on the ECO's own
+  extraction (cc2065b). Flat timing of the whole hierarchy passes slack and
+  slew at both corners (setup +12.6 ps at SS, hold +5.8 ps at FF).
+- The top's tree step finds `axi_clk`'s ungated root, clones a slow leaf
   once for each group of nearby pins, delays early leaves and hangs late
   ones on the net of their own tree that brings them nearest the median;
   the ECO's clock step delays early leaves and early partitions on the
-  extracted route, inside an incremental route of its own so that its new
-  nets are routed (`runs/r10_fifth_pass.rst`). Flat hold passes at both
-  corners and flat setup at FF.
+  extracted route (`runs/r10_fifth_pass.rst`). Run 44 met the hierarchy's
+  skew (81.0 ps at SS); run 60 does not (open, below).
 - The top's queue macros hung by measured arrival; its power grid (IR split
   holds, `scripts/check_ir_split.py`).
 - Project checks of the targets that `signoff` does not measure, each seen
@@ -181,43 +191,38 @@ Closed:
 
 Open (rows in `signoff/pending`):
 
-- The top: run 44 is built on run 43's `reseq`, never signed off, and on
-  views characterized at an ideal input edge. Its sign-off keeps two drc
-  markers of that `reseq`'s own route (a clock wire over a VDD via stack,
-  the fault that run 54's ECO now repairs), and levels fails on that
-  `reseq`. Run 55, the top on runs 51 and 54's routed views, failed
-  electrical, slack, macros and lvs in an unrecorded sign-off; run 56, with
-  the fixes for all four, was lost with its build machine in its ECO's
-  route. The top is to be built again on runs 57 and 59's views, with its
-  sign-off, flat timing, scan shift and the new top checks.
-- Flat timing (run 44): setup -20.1 ps at SS on `u_slice3`'s `slice_busy`
-  loop, out of the slice through four top-level repeaters and a NOR2 and
-  back into the slice's write-buffer clock gate enable, whose clock arrives
-  196 ps before the launching register's; the slice's input buffer took
-  138 ps behind 226 ps of input slew, which the views, taken at an ideal
-  edge, did not show. Flat slew (counted since b6734fb): 352 pins over the
-  limit at SS (58 in run 43's `reseq`, 294 input cells of the slices, worst
-  693.4 ps) and 173 at FF (625.4 ps). The views since ca76bf3 address both;
-  no top built on them has been routed and timed flat yet (run 56 is to be).
+- The top's port skew (row `fdr_top:clocks`): `axi_main_rst_q`, the
+  `axi_clk` register on the `rst_n` port, is 120.2 ps from the port
+  registers' mean at SS against 117.6 ps. It stands beside its port, about
+  250 um from the AXI slave's registers, behind the tree step's feed
+  repeaters. Fix: place it among the `axi_clk` registers, or hang its clone
+  ahead of all three repeaters.
+- The top's VSS drop (row `fdr_top:ir`): 2.18% against 2%, since the bump
+  array moved with the wider die and three VSS bumps lost a strap. Fix: the
+  bump array anchored to the M9 strap pairs, or the straps on the bump
+  pitch; reruns the top from its floorplan.
+- Clock skew across the hierarchy (row `flat_timing`): 128.1 ps on clk and
+  131.3 ps on axi_clk at SS (run 60), from the slices' own 72.7 ps spread
+  (row `partition_skew`; trial 61 brings it to 52.3 ps and is not in the
+  flow), the ECO's partition balance left on estimates (`u_slice0` 27 ps
+  after the top's registers) and `axi_main_rst_q`.
 - The ECO revision: with the completion ports moved east, its trial on run
   53's placed top congests 2,639 gcells, most of them at x 400 to 500 um,
   y 150 to 218 um, over the `reseq`'s west half and the band above it
   (run 33's floorplan: 3,036), with the margin above the `reseq` 94.5%
   used (`make eco-trial-fdr_top`, 8e2231d).
-- `make signoff` was not run as one command. The top's run 41 was made with
-  make on run 34's `reseq` views while the `reseq`'s stamps were held (`make
-  -o`); the rebuild from committed files (runs 42 and 43) reproduced every
-  figure that it read, to both partitions' sign-off, and the top's run 44
-  was made on their views from committed files. The flow at 853a018
-  changes every level's ECO stage and the `reseq` from placement:
-  `flow_slice` is signed off on it (run 47) and the `reseq` recorded on it
-  (run 46); the top must be built again on the new partitions and views.
-  The build folder was lost with its machine twice; `flow_slice` was
-  rebuilt from committed files on the next machine to its SIGNOFF PASS
-  (run 51), the `reseq` to its SIGNOFF PASS (runs 52 and 54), and the top
-  follows (run 55). The ECO route on kept wires is the `reseq`'s and, since
-  ca76bf3, the top's; `flow_slice` still draws a changed block's whole
-  route again.
+- `make signoff` was not run as one command. The levels were made stage by
+  stage with make from committed files on this build machine (runs 57, 59
+  and 60), and each level's `signoff run --record`, flat timing, scan shift
+  and the project checks were run on their own. `flow_slice` still draws a
+  changed block's whole route again in its ECO; the `reseq` and the top
+  route on the kept wires.
+- Code repeated by the top's hold round: `flow/fdr_top/eco_hold.tcl` repeats
+  the ECO's lock-and-legalize step and reading of constraints
+  (`flow/lib/eco_route.tcl`), and the register mean of
+  `flow/fdr_top/eco_clock.tcl`. Sharing them changes the ECO stage's inputs
+  at every level and reruns every ECO; its change count nets removed cells
+  against new ones (15 reads for 15 new and 2 removed).
 - The cell counts are 14% over the unique estimate; the locked planned cell
   figures are twice the specification's estimates (`signoff/pending`).
 - Two mutant survivors, argued unreachable at the ports in
@@ -235,15 +240,19 @@ Open (rows in `signoff/pending`):
     make route-fdr_top TOP_VIEWS_FROM=cts
                                  # the top on the partitions' post-tree views
     make bumps-fdr_top           # the bump feed points that the top's sign-off reads
+    make eco-hold-fdr_top        # the top's hold round after its ECO (make final-fdr_top runs it)
+    make flat-timing-slow flat-timing-fast
+                                 # the whole hierarchy in one timing session a corner
     make eco-trial-fdr_top       # global route of the ECO revision's nets on the base floorplan
     make unit-checks             # the unit checks of the AXI slave, the port resets, the scanner
     make check-tests             # the project checks on their bad and good inputs
     make bench-churn             # the testbench's churn run, seeds 1 to 4 (Verilator, about 4 min)
     make model                   # the Murphi models (outside CI; needs rumur)
 
-CI (`.ci/run`) in a fresh clone of 332fd8f with an empty HOME passed every
+CI (`.ci/run`) in a fresh clone of cc2065b with an empty HOME passed every
 step (11 passed, 0 failed, the churn run among them) in about 10 minutes.
-The commits after 332fd8f change the README only.
+The commits after cc2065b change the pending rows, the records and the
+README only.
 
 `build/` is a scratch folder (a link to a cache folder on the build machine);
 everything in it is rebuilt from committed files.
