@@ -249,10 +249,9 @@ Open (rows in `signoff/pending`):
     make bench-churn             # the testbench's churn run, seeds 1 to 4 (Verilator, about 4 min)
     make model                   # the Murphi models (outside CI; needs rumur)
 
-CI (`.ci/run`) in a fresh clone of cc2065b with an empty HOME passed every
+CI (`.ci/run`) in a fresh clone of cbbe1b0 with an empty HOME passed every
 step (11 passed, 0 failed, the churn run among them) in about 10 minutes.
-The commits after cc2065b change the pending rows, the records and the
-README only.
+The commit after cbbe1b0 changes this paragraph of the README only.
 
 `build/` is a scratch folder (a link to a cache folder on the build machine);
 everything in it is rebuilt from committed files.
