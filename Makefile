@@ -44,11 +44,13 @@ unit-checks:
 	tests/slice_scanner/run.sh
 
 # BENCH UNDER FLOW CHURN
-# The churn run is some 204,000 cycles, too long for the sign-off's netlist and mutant repeats, so it runs
-# here for a fixed list of seeds. The build is unoptimised because the bench's main process compiles to a
+# The churn runs are 150,000 to 200,000 measured cycles, too long for the sign-off's netlist and mutant
+# repeats, so they run here for a fixed list of seeds. churn draws its keys from 3,000 flows and churn_new
+# gives every descriptor a new flow. The build is unoptimised because the bench's main process compiles to a
 # single coroutine that takes about 20 minutes to optimise. The kit's clock gate is modelled as the latch
 # that the sign-off derives from Liberty, since a flop on the falling edge would race the bench's inputs.
 BENCH_CHURN_SEEDS = 1 2 3 4
+BENCH_CHURN_TESTS = churn churn_new
 BENCH_CHURN_DIR = build/bench-churn
 BENCH_CHURN_MODELS = rtl/models/mem_inject_pkg.sv rtl/models/fakeram_256x128.sv rtl/models/regfile_model.sv \
                      rtl/models/fakeregfile_128x64.sv rtl/models/fakeregfile_64x64.sv $(BENCH_CHURN_DIR)/clock_gate_cell.sv
@@ -71,21 +73,23 @@ bench-churn:
 	    $(BENCH_CHURN_SOURCES) >$(BENCH_CHURN_DIR)/build.log 2>&1 \
 	    || { tail -n 30 $(BENCH_CHURN_DIR)/build.log; echo "bench-churn: build failed"; exit 1; }
 	@failed=0; \
+	for test in $(BENCH_CHURN_TESTS); do \
 	for seed in $(BENCH_CHURN_SEEDS); do \
-	    log=$(BENCH_CHURN_DIR)/seed$$seed.log; \
+	    log=$(BENCH_CHURN_DIR)/$$test-seed$$seed.log; \
 	    start=$$(date +%s); \
-	    $(BENCH_CHURN_DIR)/obj/bench +verilator+seed+1 +verilator+quiet +test=churn +seed=$$seed \
+	    $(BENCH_CHURN_DIR)/obj/bench +verilator+seed+1 +verilator+quiet +test=$$test +seed=$$seed \
 	        +period_ns=$(BENCH_CHURN_PERIOD) >$$log 2>&1; \
 	    status=$$?; \
 	    last=$$(grep -v '^- ' $$log | tail -n 1); \
 	    grep -E '^(ERROR|churn:)' $$log; \
 	    seconds=$$(($$(date +%s) - start)); \
 	    if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -Eq '^%Error|BENCH FAIL' $$log; then \
-	        echo "PASS churn seed $$seed, $$seconds s"; \
+	        echo "PASS $$test seed $$seed, $$seconds s"; \
 	    else \
-	        echo "FAIL churn seed $$seed, exit status $$status, $$seconds s ($$log)"; \
+	        echo "FAIL $$test seed $$seed, exit status $$status, $$seconds s ($$log)"; \
 	        failed=1; \
 	    fi; \
+	done; \
 	done; \
 	exit $$failed
 

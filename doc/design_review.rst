@@ -30,12 +30,14 @@ reading of the plan against the requirements.
      - high
      - 16 entries. Only the busy slice's descriptors are held at
        ``hash_reg``, the reserve counts only its own descriptors in E2 to E5,
-       and the scanner enqueues only into an empty buffer, or while half of
-       it is free once its row or its slice's lookups have waited 16 cycles.
+       and the scanner enqueues an expiry only with room beyond its slice's
+       lookups in flight (the flow slice's expiry push rule).
      - bench ``+test=workload``: 5% new flows with expiries, at least 1,000
        descriptors per 1,000 cycles, and ``+test=queues`` (installs into one
-       slice fill the buffer); ``make bench-churn`` (nearly every descriptor
-       installs, ``in_ready`` high in every cycle)
+       slice fill the buffer); ``make bench-churn``, runs ``churn`` (keys
+       from 3,000 flows) and ``churn_new`` (a new flow in every descriptor),
+       ``in_ready`` high in every cycle of seeds 1 to 4. Under ``churn_new``
+       2 of 24 seeds held the ingress for 1 to 3 cycles
    * - 2
      - The age row held only stamps, so a free way looked like an old flow.
        An expired way was expired again on every sweep, and after reset

@@ -162,14 +162,39 @@ lookups in E2 to E5, so every ``decide`` finds a free entry. With n at most 4
 the flag rises at F = 5 at the latest. The scanner pushes only while F >= 8
 and never at an edge with a decision, so it never takes the reserve.
 
-Under flow churn nearly every lookup installs, and the scanner retires the
-flows installed some thousands of cycles before, so the cycles without a
-lookup must drain two entries for each lookup. Expiries pushed at F >= 8
-could hold 9 entries, and a burst of installs then met the reserve within a
-few cycles. The scanner therefore waits for an empty buffer, and a burst
-starts from all 16 entries. A row that has waited 16 cycles, or a slice that has had a lookup
-deciding at each of the last 16 edges, pushes at F >= 8, since no drain
-cycle comes while the lookups go on.
+Expiry push rule
+~~~~~~~~~~~~~~~~
+
+The scanner pushes an expiry only at an edge without a decision, so n there
+counts the own lookups in E2 to E4. It needs
+
+==========================================================  ==============
+condition                                                   push while
+==========================================================  ==============
+row has waited fewer than 16 cycles                         F >= n + 12
+row has waited 16 cycles or more                            F >= n + 10
+row urgent (64 cycles), or a lookup decided at each of      F >= 8
+the last 16 edges
+==========================================================  ==============
+
+Under uniform hashing a slice samples a lookup in one cycle in four and
+drains an entry in each of the other three. Under flow churn each lookup
+brings an install and, a few hundred cycles later, an expiry, so the drain
+has two entries to write for each lookup and is busy two cycles in three.
+Take C = (16 - F) + n, the entries that are held or promised to lookups in
+flight. The reserve holds the ingress once C reaches 15. C rises by one for
+each lookup sampled, falls by one for each drain, and rises for an expiry
+only where the rule allows it. The first rule pushes only while C <= 4, so
+expiries enter the buffer between bursts of installs, not in one. A burst
+then meets the reserve only if the slice's lookups outnumber its drain
+cycles by about 11. Counting n matters: a rule on F alone pushed at the start
+of a burst, while the lookups in E2 to E4 still had to install.
+
+A row that is refused for 16 cycles takes the second rule, which keeps C at
+6 or less, and at 64 cycles the sweep bound below takes over. The third rule
+serves a slice that is sent a lookup in nearly every cycle. Its buffer drains
+only where its own traffic pauses, and a pending row that waited for room
+beyond three lookups in flight would hold the ingress at 64 cycles.
 
 Scanner
 -------
@@ -190,9 +215,7 @@ the row's visit, and without expiries it happens every cycle.
 - A hit or install decided at the row read edge or later is not in the read
   data. Its field is masked in the held row and removed from the pending
   row, so such an expiry is dropped and not counted.
-- The lowest remaining field is pushed when no lookup is in E5 and F = 16,
-  or F >= 8 once the row has waited 16 cycles or a lookup has been in E5 in
-  each of the last 16 cycles.
+- The lowest remaining field is pushed under the expiry push rule above.
   The push is ``ev_expiry``, and the field's valid bit is cleared one edge
   later.
 - A lookup in E4 at the push edge takes the expiry into its ``cmp`` merge,
@@ -210,7 +233,7 @@ at 64 cycles it raises ``slice_busy`` until the next visit. With the pending
 row loaded at edge L:
 
 - the count reaches 64 in the cycle before L+65, and the flag is high from
-  L+65. The row has waited more than 16 cycles, so it pushes at F >= 8,
+  L+65. The row is urgent, so it pushes at F >= 8,
 - the last lookup sent was sampled at L+65 and decides at L+69, so no lookup
   is in E5 from the cycle before L+70 on, and the last stamp is written at
   L+70. A read held for that row is taken at L+71 at the latest,

@@ -123,7 +123,9 @@ ways                   2      4
 flows                  2
 cores                  2      16
 write buffer entries   6      16
-scanner push rule      6 (3)  16 (8)
+expiry room            n + 4  n + 12
+late expiry room       n + 3  n + 10
+urgent or starved push 3      8
 age rows swept         4      128
 stamp bits             2      7
 ``TIMEOUT``            1
@@ -132,9 +134,10 @@ scanner early wait     2      16
 lookup run             2      16
 =====================  =====  ======
 
-The push rule is the free count that the scanner needs, and in parentheses
-the count once its row has waited the early wait or its slice has had a
-lookup deciding at as many edges in a row as the lookup run.
+The expiry room is the free count that the scanner needs beyond the lookups
+in flight, and the late room applies once its row has waited the early
+wait. An urgent row, or a slice that has had a lookup deciding at as many
+edges in a row as the lookup run, pushes at the last count.
 
 Six entries is the smallest buffer at which a full pipeline (n = 4) with an
 empty buffer leaves ``slice_busy`` low under the reserve rule F <= n + 1.
@@ -180,7 +183,7 @@ other slices, the sweep bound in cycles, and that every idle flow is
 eventually expired. The last two are bench matters.
 
 The model does not exercise the reserve rule or the scanner's push rule.
-With one set of two ways every push needs a free way or half the buffer free,
+With one set of two ways every push needs a free way or room in the buffer,
 so the buffer cannot overflow whatever the reserve is. A reserve of
 F <= n, and a scanner that pushes at any free count, both pass (see Seeded
 faults). The no-overflow result therefore does not carry to 256 sets, and
@@ -195,8 +198,8 @@ Rumur 2025.02.02, two threads, on a shared 15-core machine.
 run                      states     rules fired  time    result
 =======================  =========  ===========  ======  ==================
 ``sequence_window``      1,233,456  13,321,008   77 s    pass
-``slice_pipeline``       1,793,171  9,353,498    151 s   pass
-``slice_sustained``      657,343    2,462,332    37 s    pass
+``slice_pipeline``       1,832,820  9,508,924    151 s   pass
+``slice_sustained``      665,095    2,491,308    39 s    pass
 ``reset_alone``          1,032      5,651        0 s     error, as expected
 =======================  =========  ===========  ======  ==================
 

@@ -137,19 +137,20 @@ flag is still low can push an install, and F >= n + 2 covers them all. With
 n at most 4 the flag rises at 5 free entries at the latest, so 11 of the 16
 entries take installs and expiries before the ingress is held. With the old
 8 entries the same rule left too little room (finding 1 of the
-`design review <design_review.html>`__). The scanner pushes only into an
-empty buffer, or while at least 8 entries are free once its row has waited
-16 cycles or its slice has had a lookup in each of the last 16 cycles, and
-never at an edge with a decision, so it never takes the reserve. The proof
-is in `Flow slice <flow_slice.html>`__.
+`design review <design_review.html>`__). The scanner pushes an expiry only
+at an edge without a decision and only with room beyond its slice's lookups
+in flight, so it never takes the reserve. The rule and its derivation are in
+`Flow slice <flow_slice.html>`__.
 
-Under flow churn nearly every lookup installs its flow again, and the
-scanner expires each flow some thousands of cycles later. A slice then has
-two entries to drain for each lookup in its three idle cycles in four.
-Expiries pushed at 8 free entries could hold 9 entries, and a burst of
-installs then met the reserve. Pushed into an empty buffer, they leave a
-burst all 16 entries, and the testbench's ``churn`` run holds ``in_ready``
-high in every cycle.
+Under uniform hashing a slice is idle three cycles in four, which leaves
+room to drain an install and an expiry for each lookup. Under flow churn
+nearly every lookup installs a flow and the scanner retires each flow a few
+hundred cycles to some thousands of cycles later, so the drain is busy two
+cycles in three. The expiries are kept out of the bursts of installs, and
+the testbench's ``churn`` and ``churn_new`` runs hold ``in_ready`` high in
+every cycle of seeds 1 to 4. Bursts of one slice's lookups still meet the
+reserve now and then when every descriptor is a new flow (see
+`Verification <verification.html>`__).
 
 Scanner sweep and the timeout rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -371,87 +371,50 @@ push came at the second to the sixth idle cycle.
 Throughput under flow churn
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ``churn`` run holds the ingress to the throughput rule of the plan while
-nearly every descriptor installs a flow. After reset it sets ``TIMEOUT`` 1 and
-``PRESCALE`` 130, the fastest legal setting, and leaves ``THRESHOLD`` at 16.
-Every ready is high, and each core presents its completions in dispatch
-order, 10 cycles after each dispatch transfer. From then on ``in_valid`` is
-high in every cycle. Each descriptor takes a key drawn uniformly from a fixed
-pool of 3,000 random keys, with a random handle and length. A flow therefore
-comes back about every 3,000 cycles, long after it has expired, and the
-scanner retires the flows of about 3,000 cycles before while the new
-descriptors install theirs again. Each key keeps the port drawn for it, so
-the flow invariant can rely on ingress order within a flow.
+The ``churn`` and ``churn_new`` runs hold the ingress to the throughput rule
+of the plan while nearly every descriptor installs a flow. After reset each
+sets ``TIMEOUT`` 1 and ``PRESCALE`` 130, the fastest legal setting, and
+leaves ``THRESHOLD`` at 16. Every ready is high, and each core presents its
+completions in dispatch order, 10 cycles after each dispatch transfer. From
+then on ``in_valid`` is high in every cycle, with a random port, handle and
+length.
 
-After 3,000 cycles of warm-up the run measures 200,000 cycles. It fails if
-``in_ready`` is low in any of them and prints the count and the first ten
-such cycles. It also reports the worst window of 1,000 consecutive cycles,
-which must hold 1,000 descriptors. The drain, the scoreboard, the flow
-invariant and the counter comparison are those of the other runs, and every
-slice must count as many expiries as installs once the traffic has stopped.
+- ``churn`` draws each key uniformly from a fixed pool of 3,000 random keys.
+  A flow therefore comes back about every 3,000 cycles, long after it has
+  expired, and the scanner retires the flows of about 3,000 cycles before
+  while the new descriptors install theirs again. Each key keeps the port
+  drawn for it, so the flow invariant can rely on ingress order within a
+  flow. It measures 200,000 cycles.
+- ``churn_new`` gives every descriptor a new random key, so nearly every
+  lookup installs and the scanner retires each flow a few hundred cycles
+  after its install. It measures 150,000 cycles.
 
-A run takes about 204,500 cycles and 4 to 8 s with the sign-off's build.
-It is kept out of the sign-off list, because every run there is repeated on
-the netlists and for every mutant. ``make bench-churn`` builds the bench with
-Verilator into ``build/bench-churn`` and runs seeds 1 to 4, and each seed
-passes only with ``BENCH PASS`` as its last line. CI runs it as a step of
-its own, and it is one of the project checks of ``make signoff``. The build
-is unoptimised, because the bench's main process takes about 20 minutes to
-compile with optimisation, and a seed then takes 40 to 50 s.
+After 3,000 cycles of warm-up a run fails if ``in_ready`` is low in any
+measured cycle and prints the count and the first ten such cycles. It also
+reports the worst window of 1,000 consecutive cycles, which must hold 1,000
+descriptors. The drain, the scoreboard, the flow invariant and the counter
+comparison are those of the other runs, and every slice must count as many
+expiries as installs once the traffic has stopped.
 
-The run was written against a scanner that pushed an expiry while 8
-entries were free. Expiries could then hold 9 of the 16 entries, a short
-burst of installs met the reserve (F <= n + 1), and every seed failed. The
-scanner now pushes into an empty buffer, or at 8 free entries once its row
-has waited 16 cycles or its slice has had a lookup deciding at each of the
-last 16 edges. Runs in scratch builds with the sign-off's Verilator command:
+The runs are kept out of the sign-off list, because every run there is
+repeated on the netlists and for every mutant. ``make bench-churn`` builds
+the bench with Verilator into ``build/bench-churn`` and runs seeds 1 to 4 of
+each, and each seed passes only with ``BENCH PASS`` as its last line. CI
+runs it as a step of its own, and it is one of the project checks of
+``make signoff``. The build is unoptimised, because the bench's main process
+takes about 20 minutes to compile with optimisation. A seed then takes about
+45 s (``churn``) or 32 s (``churn_new``).
 
-====  ============================  ============================
-seed  push at 8 free                push into an empty buffer
-====  ============================  ============================
-1     6 cycles held, worst 997      pass, worst 1,000
-2     3 cycles held, worst 997      pass, worst 1,000
-3     2 cycles held, worst 998      pass, worst 1,000
-4     5 cycles held, worst 995      pass, worst 1,000
-5     2 cycles held, worst 999      pass, worst 1,000
-6     10 cycles held, worst 995     pass, worst 1,000
-7     8 cycles held, worst 995      pass, worst 1,000
-8     6 cycles held, worst 997      pass, worst 1,000
-====  ============================  ============================
-
-Seeds 9 to 20 and the run without a seed pass too with the new rule. About
-70% of the descriptors install under it, against 91% with the old rule,
-since expiries come later and a flow is often still in the table when it
-comes back. That stays inside the expiry bound of the interface.
-
-Other rules were tried on the way, in scratch copies:
-
-===================================================  ==============================  ====================================
-push while F is at least                             ``churn``                       ``expiry``
-===================================================  ==============================  ====================================
-14, or 8 once the row is urgent                      seeds 1 and 15 and the run      held 6 cycles in most experiments
-                                                     without a seed held (1 to 3
-                                                     cycles), 18 other seeds pass
-16, or 8 once the row is urgent                      346 and 431 cycles held         held
-                                                     (seeds 1 and 15)
-14, or 8 after 32 cycles of waiting                  seeds 1 and 15 held             held
-16, or 8 after 32 cycles of waiting                  seeds 1 to 5 and 15 pass        held 5 to 6 cycles
-16, or 8 after 8 cycles of waiting                   seed 15 held 2 cycles           held 1 cycle once
-16, or 8 after 16 cycles of waiting                  seeds 1 and 15 pass             held 5 to 6 cycles (13 errors)
-===================================================  ==============================  ====================================
-
-A rule on the waiting time alone fails the merge experiment of ``expiry``.
-There the slice has one idle cycle every 56 cycles, and a row refused at
-15 cycles of waiting reaches 64, and holds the ingress, before the next one.
-The count of deciding edges lets such a row take the first idle cycle, as
-the old rule did, and it never counted in the churn runs probed (seed 1).
-
-The run leaves some things open:
+The runs leave some things open:
 
 - ``in_ready`` is the only view of the cause. The reserve and the scanner's
   wait can only be told apart with a probe inside the slice.
-- The cycle at which a burst meets the reserve depends on the seed. A clean
-  pass of 21 runs does not prove that the ingress is never held.
+- The cycle at which a burst meets the reserve depends on the seed. Under
+  ``churn_new`` a slice is now and then sent 15 lookups in 19 cycles, which
+  brings it near the reserve from an empty buffer, and seeds 14 and 18 of
+  seeds 1 to 24 hold the ingress for 3 and 1 cycles (worst windows 997 and
+  999). A clean pass of seeds 1 to 4 does not prove that the ingress is
+  never held.
 - Each flow keeps one port. The load on every port is still uniform, but no
   flow changes port between its descriptors.
 - Built with Debian's Verilator 5.032 instead of the 5.046 that the sign-off

@@ -8,8 +8,10 @@ const
   STAMP_MOD  : 4;      -- two-bit stamps
   TIMEOUT    : 1;
   WAIT_LIMIT : 4;
-  EARLY_WAIT : 2;      -- a row pushes at half free after this wait
-  STARVED_RUN : 2;     -- or after this many deciding edges in a row
+  EXPIRY_ROOM : 4;     -- free entries an expiry needs beyond the lookups in flight
+  LATE_EXPIRY_ROOM : 3;
+  EARLY_WAIT : 2;      -- a row needs only the late room after this wait
+  STARVED_RUN : 2;     -- half the buffer after this many deciding edges in a row
   SUSTAINED  : false;  -- the top sends a lookup whenever slice_busy is low
 
 type
@@ -265,9 +267,16 @@ begin
       pick := w;
     endif;
   end;
-  -- An empty buffer, or half of it once the row is late.
-  expiry_valid := any_candidate & !cmp_stage.valid
-                  & free_count() >= (wait_count >= EARLY_WAIT | lookup_run = STARVED_RUN ? WBUF / 2 : WBUF);
+  -- Room beyond the lookups in flight, less once the row is late, and half
+  -- the buffer for an urgent row or a slice starved of drain cycles.
+  in_flight := (in_stage.valid ? 1 : 0) + (read_stage.valid ? 1 : 0)
+               + (ecc_stage.valid ? 1 : 0) + (cmp_stage.valid ? 1 : 0);
+  if lookup_run = STARVED_RUN | wait_count = WAIT_LIMIT then
+    expiry_valid := any_candidate & !cmp_stage.valid & free_count() >= WBUF / 2;
+  else
+    expiry_valid := any_candidate & !cmp_stage.valid
+                    & free_count() >= in_flight + (wait_count >= EARLY_WAIT ? LATE_EXPIRY_ROOM : EXPIRY_ROOM);
+  endif;
   remaining := exists w : way_t do candidates[w] & !(expiry_valid & w = pick) end;
   next_row := (held_row + 1) % ROWS;
   -- A row is not read at an edge that writes a stamp to it.
@@ -398,8 +407,6 @@ begin
 
   -- SLICE_BUSY AND DRAIN
   -- Both see the registered count and wait, before this edge's updates.
-  in_flight := (in_stage.valid ? 1 : 0) + (read_stage.valid ? 1 : 0)
-               + (ecc_stage.valid ? 1 : 0) + (cmp_stage.valid ? 1 : 0);
   next_busy := free_count() <= in_flight + 1 | wait_count = WAIT_LIMIT;
   drain_take := count > (written ? 1 : 0) + (write_active ? 1 : 0) & !send;
 

@@ -3504,11 +3504,15 @@ module fdr_tb;
   localparam int CHURN_FLOWS = 3000;
   localparam int CHURN_WARMUP = 3000;
   localparam int CHURN_CYCLES = 200000;
+  localparam int CHURN_NEW_CYCLES = 150000;
   localparam int CHURN_WINDOW = 1000;
   localparam int CHURN_DELAY = 10;       // dispatch to completion, in order
   localparam int CHURN_SHOWN = 10;       // held cycles listed in the failure
 
-  task automatic test_churn();
+  // With new_flows set, every descriptor carries a key never used before, so nearly every lookup installs
+  // and the scanner retires each flow a few hundred cycles after its install.
+  task automatic test_churn(input bit new_flows);
+    int     cycles = new_flows ? CHURN_NEW_CYCLES : CHURN_CYCLES;
     longint prescale = smallest_legal_prescale(1);
     longint tick = prescale + 1;
     bit     taken [CHURN_WINDOW];
@@ -3528,7 +3532,7 @@ module fdr_tb;
     set_cores(2'd0, 1'b0, CHURN_DELAY, 1'b1);
     exact_mode = 1'b0;
     safe_gap = tick - 16;
-    new_flow_per_mille = 0;
+    new_flow_per_mille = new_flows ? 1000 : 0;
     pool_size = CHURN_FLOWS;
     for (int i = 0; i < CHURN_FLOWS; i++) begin
       pool_key[i] = random_key(ANY);
@@ -3540,7 +3544,7 @@ module fdr_tb;
 
     // measured cycles
     accepted_start = accepted;
-    for (int i = 0; i < CHURN_CYCLES; i++) begin
+    for (int i = 0; i < cycles; i++) begin
       @(negedge clk);
       if (!in_valid) begin
         fail("ingress source idle in a measured cycle");
@@ -3565,7 +3569,7 @@ module fdr_tb;
     traffic_on = 1'b0;
     drain();
 
-    $display("churn: %0d cycles measured, %0d descriptors, in_ready low in %0d cycles", CHURN_CYCLES, measured,
+    $display("churn: %0d cycles measured, %0d descriptors, in_ready low in %0d cycles", cycles, measured,
              held);
     $display("churn: worst %0d-cycle window %0d descriptors, ending at cycle %0d", CHURN_WINDOW, worst, worst_end);
     if (held > 0) begin
@@ -3608,6 +3612,7 @@ module fdr_tb;
       "install_expiry", "steady_hits", "age_collision", "resets": watchdog_cycles = 40000;
       "age_races": watchdog_cycles = 60000;
       "churn": watchdog_cycles = 300000;
+      "churn_new": watchdog_cycles = 250000;
       default: watchdog_cycles = 30000;
     endcase
 
@@ -3652,7 +3657,8 @@ module fdr_tb;
       "steady_hits": test_steady_hits();
       "key_flush": test_key_flush();
       "age_collision": test_age_collision();
-      "churn": test_churn();
+      "churn": test_churn(1'b0);
+      "churn_new": test_churn(1'b1);
       "age_races": begin
         test_install_expiry();
         restart_bench();

@@ -402,6 +402,10 @@ module flow_slice
   );
 
   // SCANNER
+  logic [2:0] in_flight;
+
+  assign in_flight = 3'(in_valid) + 3'(read_valid) + 3'(ecc_valid) + 3'(cmp_valid);
+
   slice_scanner u_scanner (
     .clk             (clk),
     .clear           (clear || sweep_active),
@@ -414,6 +418,7 @@ module flow_slice
     .touch_set       (last_set),
     .touch_way       (last_way),
     .lookup_deciding (cmp_valid),
+    .lookups_in_flight (in_flight),
     .free_count      (free_count),
     .expiry_valid    (expiry_valid),
     .expiry_set      (expiry_set),
@@ -424,10 +429,8 @@ module flow_slice
   // BUSY
   // Reserve one entry per own lookup in E2 to E5, one for the request
   // sampled now and one for the request sent while the flag is still low.
-  logic [2:0] in_flight;
   logic       reserve_low;
 
-  assign in_flight = 3'(in_valid) + 3'(read_valid) + 3'(ecc_valid) + 3'(cmp_valid);
   assign reserve_low = free_count <= COUNT_BITS'(in_flight) + COUNT_BITS'(1);
 
   always_ff @(posedge clk) begin

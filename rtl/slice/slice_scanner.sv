@@ -21,6 +21,7 @@ module slice_scanner
   input  logic [WAYS-1:0]               touch_way,
 
   input  logic                          lookup_deciding,   // cmp stage valid
+  input  logic [2:0]                    lookups_in_flight, // own lookups in E2 to E5
   input  logic [$clog2(WBUF_ENTRIES):0] free_count,
 
   output logic                          expiry_valid,
@@ -103,20 +104,22 @@ module slice_scanner
 
   // Enqueue only when no lookup decides at the same edge, so that the
   // expiry is the single newest entry and no hit can race it there.
-  // An expiry waits for an empty buffer, which leaves every entry to the
-  // bursts of installs under flow churn. Half the buffer free is enough once
-  // the row has waited EARLY_WAIT cycles, or after lookups at STARVED_RUN
-  // edges in a row, since the buffer drains only in cycles without one. An
-  // urgent row has waited longer, so the sweep bound holds.
+  // An expiry needs room beyond the lookups in flight, which would otherwise
+  // find the entries taken at the start of a burst of installs. A slice with
+  // a lookup deciding at each of the last STARVED_RUN edges drains only in
+  // its own pauses, so it and an urgent row push at half the buffer.
   localparam int COUNT_BITS = $clog2(WBUF_ENTRIES) + 1;
-  localparam int EXPIRY_FREE = WBUF_ENTRIES;
-  localparam int LATE_EXPIRY_FREE = WBUF_ENTRIES / 2;
+  localparam int ROOM_BITS = COUNT_BITS + 1;
+  localparam int EXPIRY_ROOM = 12;
+  localparam int LATE_EXPIRY_ROOM = 10;
+  localparam int STARVED_EXPIRY_FREE = WBUF_ENTRIES / 2;
   localparam int EARLY_WAIT = 16;
   localparam int STARVED_RUN = 16;
   localparam int RUN_BITS = $clog2(STARVED_RUN + 1);
 
   logic [RUN_BITS-1:0] lookup_run;      // edges in a row with a lookup deciding
   logic                late;
+  logic                starved;
   logic                expiry_room;
 
   always_ff @(posedge clk) begin
@@ -127,8 +130,11 @@ module slice_scanner
     end
   end
 
-  assign late = wait_count >= WAIT_BITS'(EARLY_WAIT) || lookup_run == RUN_BITS'(STARVED_RUN);
-  assign expiry_room = free_count >= COUNT_BITS'(late ? LATE_EXPIRY_FREE : EXPIRY_FREE);
+  assign late = wait_count >= WAIT_BITS'(EARLY_WAIT);
+  assign starved = lookup_run == RUN_BITS'(STARVED_RUN);
+  assign expiry_room = starved || urgent ? free_count >= COUNT_BITS'(STARVED_EXPIRY_FREE)
+                                         : ROOM_BITS'(free_count) >= ROOM_BITS'(lookups_in_flight)
+                                                                     + ROOM_BITS'(late ? LATE_EXPIRY_ROOM : EXPIRY_ROOM);
   assign expiry_valid = !clear
                         && candidates != '0
                         && !lookup_deciding
