@@ -27,6 +27,52 @@ proc behind_gate { net } {
 }
 
 set_propagated_clock [all_clocks]
+
+# GATED SUBTREE ROOTS
+# The tree builder roots each clock gate's subtree beside the gate, and the placer packs the gates
+# of one bank together. In trial 61 the roots of flow_slice's 16 write buffer entries sat within
+# 6 by 8 um, and their 64 trunks of 25 to 30 um ran up and down one column of M5. Global routing
+# detoured one of them to 104 um of wire for 55 um of spread, and that entry's registers came out
+# last on the routed wires (356.9 ps against 304.6 ps at the slow corner) where the estimate had
+# them in the middle. Each root goes to the centre of the buffers it drives, which spreads the
+# trunks over 11 um: with trial 61's roots so moved sideways, a global route gave the roots' nets
+# 1.8 to 11.6 ps of wire delay at the slow corner, against 1.6 to 16.9 ps where they were built.
+set centred 0
+foreach gate [$block getInsts] {
+  if { ![string match ICG* [[$gate getMaster] getName]] } {
+    continue
+  }
+  set net [[$gate findITerm GCLK] getNet]
+  set root "NULL"
+  set loads {}
+  for { set depth 0 } { $depth < 8 && $net != "NULL" } { incr depth } {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    set single [lindex $loads 0]
+    if { [llength $loads] != 1 || ![string match BUF* [[[$single getInst] getMaster] getName]] } {
+      break
+    }
+    set root [$single getInst]
+    set net [[$root findITerm Y] getNet]
+  }
+  if { $root == "NULL" || [llength $loads] < 2 } {
+    continue
+  }
+  set xs 0
+  set ys 0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    incr xs $x
+    incr ys $y
+  }
+  $root setLocation [expr { $xs / [llength $loads] }] [expr { $ys / [llength $loads] }]
+  incr centred
+}
+utl::info FLW 979 "$centred gated subtree roots centred on their loads"
 estimate_parasitics -placement
 
 # CLOCK GATE BRANCHES
@@ -242,20 +288,22 @@ foreach inst [lsort -unique $held] {
   [$feed findITerm Y] connect $fed
   [$driver findITerm A] connect $fed
   $feed setPlacementStatus PLACED
-  lappend ::drivers [list $feed $pin $x $y 50.0]
+  lappend ::drivers [list $feed $pin $x $y 50.0 $::env(MACRO_CLOCK_LEAD_PS)]
 }
 
-# The tap is the one whose estimated arrival at the macro (tap, an offset for the two buffers, 0.3
-# ps per um of wire) is nearest the target, among the taps within 40 um of the macro's pin where
-# one of them comes within 15 ps, else within 80 or 160 um. A far tap's long feed wire was 130 ps
-# slower at global route than its estimate in reseq (run 24), and at the fast corner, where the
-# wire's share of the delay is larger, it clocked the macro 115 ps after the registers. The offset starts at 50 ps and is then corrected twice
-# by the measured arrival, because the wire and load vary from macro to macro.
-proc hang_macros { } {
-  global drivers taps target dbu
+# The tap is the one whose estimated arrival at the pin (tap, an offset for the two buffers, 0.3
+# ps per um of wire) is nearest the register mean less the pin's lead, among the taps within 40 um
+# of the pin where one of them comes within 15 ps, else within 80 or 160 um. A far tap's long feed
+# wire was 130 ps slower at global route than its estimate in reseq (run 24), and at the fast
+# corner, where the wire's share of the delay is larger, it clocked the macro 115 ps after the
+# registers. The offset starts at 50 ps and is then corrected twice by the measured arrival,
+# because the wire and load vary from pin to pin.
+proc hang_feeds { } {
+  global drivers taps mean dbu
   set updated {}
   foreach entry $drivers {
-    lassign $entry feed pin x y offset
+    lassign $entry feed pin x y offset lead
+    set target [expr { $mean - $lead }]
     set best ""
     set best_cost 1e9
     foreach reach {40 80 160 1e9} {
@@ -282,21 +330,21 @@ proc hang_macros { } {
       $input disconnect
     }
     $input connect $net
-    lappend updated [list $feed $pin $x $y $offset $estimate]
+    lappend updated [list $feed $pin $x $y $offset $lead $estimate]
   }
   estimate_parasitics -placement
   set drivers {}
   foreach entry $updated {
-    lassign $entry feed pin x y offset estimate
+    lassign $entry feed pin x y offset lead estimate
     set arrival [get_property [get_pins $pin] arrival_max_rise]
     utl::info FLW 972 [format "%s on %s: estimate %.1f ps, arrival %.1f ps" $pin \
       [[[$feed findITerm A] getNet] getName] $estimate $arrival]
-    lappend drivers [list $feed $pin $x $y [expr { $offset + $arrival - $estimate }]]
+    lappend drivers [list $feed $pin $x $y [expr { $offset + $arrival - $estimate }] $lead]
   }
 }
-hang_macros
-hang_macros
-hang_macros
+hang_feeds
+hang_feeds
+hang_feeds
 
 # LEVEL BALANCE
 if { [info exists ::env(CLOCK_BALANCE_TCL)] } {
@@ -308,13 +356,37 @@ if { [info exists ::env(CLOCK_BALANCE_TCL)] } {
 # had 69.1 ps of clock slew at the slow corner and 60.2 ps at typical, against sign-off's 60 ps
 # there. Routed, a clock pin's slew came out about 20% above its estimate here (63.5 ps typical
 # where 60 ps slow was the aim), so a leaf buffer or clock gate with a clock pin above 45 ps at
-# the slow corner is sized up, up to three rounds. Where the driver is already the largest, the
-# pin gets a BUFx4 of its own beside it (in run 23 one register on a BUFx16f leaf read 55.2 ps).
+# the slow corner is sized up, up to three rounds.
+# Where the driver is already the largest, the leaf's slow pins get a leaf buffer of their own,
+# of the leaf driver's size, at their centre and fed from the net that feeds the leaf driver, so
+# that it stands beside the leaf rather than behind it. A BUFx4 behind the leaf for each pin put
+# run 59's 29 such registers of flow_slice 35 to 60 ps after the rest (latest 392.1 ps against
+# 318.4 to 352.8 ps) and its skew at 74.5 ps against 50. A pin behind a clock gate, which feeds
+# no buffer, and a macro's clock pin still get a BUFx4 of their own beside them.
+# A single slow register outside the clock gates is hung on a tap like a macro, with no lead: a
+# BUFx4 beside it and a BUFx4 feed at the tap. In trial 61 such a register sat 100 um from its
+# leaf, and a BUFx16f beside it on the leaf's feed put it last in the tree (359.0 ps against 318.4
+# to 357.2 ps) and hung its wire on the feed of three other leaves.
 set clock_pin_slew [expr { [info exists ::env(CLOCK_PIN_SLEW_PS)] ? $::env(CLOCK_PIN_SLEW_PS) : 45.0 }]
 set larger [dict create BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L \
               BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R \
               ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R]
+
+# a clock buffer driving a new net
+proc clock_buffer { master name feed x y } {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set driven [odb::dbNet_create $block $name]
+  $driven setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $driven
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $driven
+}
+
 set pin_buffers 0
+set split_leaves 0
 for { set round 0 } { $round < 3 } { incr round } {
   set drivers {}
   set slow_pins {}
@@ -342,23 +414,76 @@ for { set round 0 } { $round < 3 } { incr round } {
     $inst swapMaster [[ord::get_db] findMaster [dict get $larger [[$inst getMaster] getName]]]
     incr sized
   }
+  # slow pins by leaf
+  set by_leaf [dict create]
+  set macro_pins {}
   foreach pin $slow_pins {
     set load [sta::sta_to_db_pin $pin]
-    set net [$load getNet]
-    set name clock_pin_buffer_$pin_buffers
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
-    set driven [odb::dbNet_create $block $name]
-    $driven setSigType CLOCK
+    if { [[[$load getInst] getMaster] isBlock] } {
+      lappend macro_pins $load
+    } else {
+      dict lappend by_leaf [[$load getNet] getName] $load
+    }
+  }
+  foreach load $macro_pins {
+    set driven [clock_buffer BUFx4_ASAP7_75t_L clock_pin_buffer_$pin_buffers [$load getNet] \
+      {*}[[$load getInst] getLocation]]
     $load disconnect
     $load connect $driven
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $driven
-    $buffer setLocation {*}[[$load getInst] getLocation]
-    $buffer setPlacementStatus PLACED
     incr pin_buffers
     incr sized
   }
-  utl::info FLW 976 "clock pin slew above $clock_pin_slew ps: $sized leaf drivers sized up or pins buffered"
+  dict for {name loads} $by_leaf {
+    set net [$block findNet $name]
+    set leaf_driver [[driver_of $net] getInst]
+    set feed "NULL"
+    if { [$leaf_driver findITerm A] != "NULL" } {
+      set feed [[$leaf_driver findITerm A] getNet]
+    }
+    if { $feed != "NULL" && [llength $loads] == 1 && ![behind_gate $net] } {
+      set load [lindex $loads 0]
+      set fed [clock_buffer BUFx4_ASAP7_75t_L clock_pin_buffer_feed_$pin_buffers $feed \
+        {*}[$leaf_driver getLocation]]
+      lassign [[$load getInst] getLocation] x y
+      set driven [clock_buffer BUFx4_ASAP7_75t_L clock_pin_buffer_$pin_buffers $fed $x $y]
+      $load disconnect
+      $load connect $driven
+      lappend ::drivers [list [$block findInst clock_pin_buffer_feed_$pin_buffers] \
+        [[$load getInst] getName]/[[$load getMTerm] getName] [expr { double($x) / $dbu }] \
+        [expr { double($y) / $dbu }] 50.0 0.0]
+      utl::info FLW 981 "clock pin slew: [[$load getInst] getName] hung on a tap of its own"
+      incr pin_buffers
+      incr sized
+      continue
+    }
+    if { $feed != "NULL" } {
+      set xs 0
+      set ys 0
+      foreach load $loads {
+        lassign [[$load getInst] getLocation] x y
+        incr xs $x
+        incr ys $y
+      }
+      set driven [clock_buffer [[$leaf_driver getMaster] getName] clock_leaf_split_$split_leaves $feed \
+        [expr { $xs / [llength $loads] }] [expr { $ys / [llength $loads] }]]
+      foreach load $loads {
+        $load disconnect
+        $load connect $driven
+      }
+      utl::info FLW 977 "clock pin slew: [llength $loads] pins of $name on clock_leaf_split_$split_leaves"
+      incr split_leaves
+      incr sized
+      continue
+    }
+    foreach load $loads {
+      set driven [clock_buffer BUFx4_ASAP7_75t_L clock_pin_buffer_$pin_buffers $net {*}[[$load getInst] getLocation]]
+      $load disconnect
+      $load connect $driven
+      incr pin_buffers
+      incr sized
+    }
+  }
+  utl::info FLW 976 "clock pin slew above $clock_pin_slew ps: $sized leaf drivers sized up, leaves split or pins buffered"
   if { $sized == 0 } {
     break
   }
@@ -369,8 +494,8 @@ for { set round 0 } { $round < 3 } { incr round } {
 # 17.7 to 68.2 ps of lead after sizing, against 40).
 measure_target
 collect_taps
-hang_macros
-hang_macros
+hang_feeds
+hang_feeds
 
 # CONSTRAINTS
 # Port delays count from the registers' mean clock arrival, so the SDC is read again now that the
