@@ -98,4 +98,4 @@ bench-churn:
 .PHONY: check-tests
 check-tests:
 	tests/scan_shift/run_cases.sh
-	tests/run_check_tests.sh ir targets flatslew
+	tests/run_check_tests.sh ir bumps targets flatslew

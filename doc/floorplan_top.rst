@@ -73,6 +73,32 @@ The global placer is free inside these regions. No fence holds the top's
 logic, because the pins and the partitions' pins pull each group to its
 place.
 
+One register is placed by the flow. ``axi_main_rst_q``, the ``axi_clk`` register
+on ``rst_n``, goes to the centroid of the other ``axi_clk`` registers right
+after global placement, before the chains are stitched
+(``flow/fdr_top/global_place.tcl``). Its pin stands with the clock pins in
+the middle of the south edge, some 250 um west of the AXI slave. Placed
+beside the pin, the register was hung by the tree step on a far feed through
+three repeaters and arrived 120.2 ps after the ``axi_clk`` register mean at
+SS in run 60's sign-off, against 117.6 ps. Its input from ``rst_n`` then
+crosses the die: repair put three ``BUFx12f`` on the wire, and on the placed
+top built with this move (run 60's netlist and partition views) the path has
++359.1 ps of setup slack and +237.1 ps of hold slack at SS on placement wires,
+against +575.4 and +45.1 ps beside the pin in run 60's placement. After the
+tree step of that build, OpenSTA at SS on placement wires puts the register's
+clock at 713.9 ps, 26.1 ps before the mean of the 132 ``axi_clk`` registers
+(740.0 ps), where run 60's tree put it at 898.5 ps, 175.4 ps after theirs.
+The same build shows a hazard of the tree step: ``clock_tree_synthesis``
+moves clock gates, and it took the AXI slave's check gate
+(``u_axi.u_check_gate``) from (415.6, 64.3) to (315.9, 89.9) um, some 100 um
+from the clone feeds of its registers (run 60: to (413.7, 89.9) um). The
+gate's ``ICGx1`` then drives 26.8 fF at 410 ps of slew, against the 320 ps
+limit, and its registers arrive 94.6 ps after the ``axi_clk`` mean, where run
+60's were 30 ps after it. The scan link from ``axi_main_rst_q`` into one of
+them (``u_axi.timeout_q[3]``) misses hold by 23.8 ps at SS in the tree step's
+report; the stage's other failing hold endpoint there is also in that branch
+(``u_axi.timeout_q[2]``, -1.2 ps). Hold is repaired again after the route.
+
 ECO margin and routing above the reseq
 --------------------------------------
 
@@ -123,7 +149,7 @@ M6                horizontal   0.288       5.4             M5
 M6 over blocks    horizontal   0.288       2.7             partitions, M7
 M7                vertical     0.544       10.8            M6
 M8                horizontal   2.0         6.0             M7
-M9                vertical     2.0         8.0             M8, bumps
+M9                vertical     2.0         10.0            M8, bumps
 ================  ===========  ==========  ==============  ==================
 
 Pitches are those of one VDD and VSS pair. The partitions' supply pins are
@@ -144,10 +170,30 @@ The M9 straps are the top's supply pins.
 The grid is fed from a staggered bump array. Bumps of one rail stand 50 um
 apart in both directions, and a VDD bump and a VSS bump 35 um apart, on a
 25 um grid centred on the die: 55 VDD bumps on the even rows and columns and
-44 VSS bumps on the odd ones. Each bump feeds the M9 straps of its rail under
-its 16 um pad, and the floorplan writes those feed points (four on each strap
-under a pad) to ``power_sources.toml`` in the results, for sign-off's
-``[power]`` sources. The top's share of the IR drop limit is 2%.
+44 VSS bumps on the odd ones. Each bump feeds the M9 straps of its rail that
+lie wholly under its 16 um pad, and the floorplan writes those feed points
+(four on each strap under a pad) to ``power_sources.toml`` in the results,
+for sign-off's ``[power]`` sources. The top's share of the IR drop limit is
+2%.
+
+The M9 straps are drawn from the bump array (``flow/fdr_top/pdn.tcl``):
+five pairs to the 50 um bump pitch, each VSS strap midway between two VDD
+straps, and a strap of the bump's rail 5 um to either side of every bump
+column. Each pad thus covers two straps of its rail with 2 um to spare, and
+a change of die width moves the straps with the array. Up to run 60 the
+straps stood at an 8 um pitch from the core's west edge, so that a bump
+covered one strap or two depending on its place along the die: when the die
+grew 0.43 um, three more VSS bump columns lost a strap, and run 60's
+sign-off fed VDD at 380 points and VSS at 288 and read 2.18% of drop on
+VSS. With the straps on the bump pitch every bump is fed at eight points,
+440 for VDD and 352 for VSS. The wider pitch leaves M9 40% metal for the
+pair rather than 50%. OpenROAD's solver on run 60's placed top (activity 0.1,
+the feed points as sources, grid redrawn in the session) gave a worst VSS
+drop of 7.56 mV with run 60's grid and feeds, 7.45 mV with this grid, and
+7.37 mV with six pairs to the bump pitch (8.333 um); VDD read 7.0 mV in all
+three. ``flow/fdr_top/bumps.tcl`` stops the stage at a bump that is not over
+two straps, and ``scripts/check_bumps.py`` holds the feed file to two straps and
+four points a bump (``make bumps-fdr_top`` runs it before the copy).
 
 On run 28's routed top, with the grid redrawn and the sign-off run's
 instance powers, OpenROAD's own solver gave a worst drop of 12.2 mV on VDD

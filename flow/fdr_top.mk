@@ -100,4 +100,5 @@ synth-fdr_top-blackbox:
 # is what signoff/fdr_top.toml includes.
 .PHONY: bumps-fdr_top
 bumps-fdr_top: $(call stamps,fdr_top)/floorplan.done
+	$(PYTHON) scripts/check_bumps.py $(call results,fdr_top)/power_sources.toml
 	cp $(call results,fdr_top)/power_sources.toml signoff/fdr_top_bumps.toml

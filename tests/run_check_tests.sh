@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
-# Usage: tests/run_check_tests.sh [ir] [targets] [floorplan] [flatslew]   (all when none is named)
+# Usage: tests/run_check_tests.sh [ir] [bumps] [targets] [floorplan] [flatslew]   (all when none is named)
 # Generated databases go to CHECK_TESTS_DIR, by default build/check_tests.
 set -u
 cd "$(dirname "$0")/.."
 
-groups=${*:-ir targets floorplan flatslew}
+groups=${*:-ir bumps targets floorplan flatslew}
 out=${CHECK_TESTS_DIR:-build/check_tests}
 cases=tests/cases
 passed=0
@@ -50,6 +50,22 @@ if [[ " $groups " == *" ir "* ]]; then
     $split $cases/ir_fdr_top.json $cases/ir_flow_slice.json
   expect ir/twice fail "flow_slice: more than one report given" \
     $split $cases/ir_fdr_top.json $cases/ir_flow_slice.json $cases/ir_flow_slice.json $cases/ir_reseq.json
+fi
+
+# BUMPS
+# The committed feed file passes; run 60's, with 31 bumps over one strap, fails.
+if [[ " $groups " == *" bumps "* ]]; then
+  bumps="python3 scripts/check_bumps.py"
+  expect bumps/committed pass "check_bumps: pass" \
+    $bumps signoff/fdr_top_bumps.toml
+  expect bumps/run60_one_strap fail "VSS bump at y 34.400 um: 1 of 2 straps fed (x 484.160 um)" \
+    $bumps $cases/bumps_run60.toml
+  expect bumps/run60_count fail "VSS 288 feed points, 44 bumps" \
+    $bumps $cases/bumps_run60.toml
+  expect bumps/short_strap fail "VSS bump at y 34.400 um: 3 of 4 points on the strap at x 28.525 um" \
+    $bumps $cases/bumps_short_strap.toml
+  expect bumps/missing_file fail "No such file or directory" \
+    $bumps $out/absent/power_sources.toml
 fi
 
 # TARGETS

@@ -5,14 +5,56 @@ whole_buffer_list 0
 source $::env(FLOW_LIB)/port_buffers.tcl
 pull_port_buffers 15.0
 
+# AXI RESET REGISTER
+# The axi_clk register on rst_n moves to the other axi_clk registers' centroid before the chains
+# are stitched. Beside its pin, some 250 um west of the AXI slave, the tree hung it on a far feed
+# through three repeaters, 120.2 ps after the axi_clk register mean at SS in run 60's sign-off
+# against 117.6 ps. The long wire from the pin is left to repair, inside rst_n's input budget.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reset_registers {}
+foreach pin [get_fanout -from [get_ports rst_n] -endpoints_only -flat] {
+  lappend reset_registers [get_full_name [get_cells -of_objects $pin]]
+}
+set moving {}
+set x_sum 0.0
+set y_sum 0.0
+set count 0
+foreach cell [get_cells [all_registers -clock axi_clk]] {
+  set inst [sta::sta_to_db_inst $cell]
+  set master [$inst getMaster]
+  if { [$master isBlock] || [string match ICG* [$master getName]] } {
+    continue
+  }
+  if { [get_full_name $cell] in $reset_registers } {
+    lappend moving $inst
+    continue
+  }
+  set box [$inst getBBox]
+  set x_sum [expr { $x_sum + ([$box xMin] + [$box xMax]) / 2.0 }]
+  set y_sum [expr { $y_sum + ([$box yMin] + [$box yMax]) / 2.0 }]
+  incr count
+}
+if { [llength $moving] == 0 || $count == 0 } {
+  error "axi reset: [llength $moving] axi_clk registers on rst_n, $count others"
+}
+set x_centre [expr { $x_sum / $count }]
+set y_centre [expr { $y_sum / $count }]
+foreach inst $moving {
+  set master [$inst getMaster]
+  $inst setLocation [expr { round($x_centre - [$master getWidth] / 2) }] \
+    [expr { round($y_centre - [$master getHeight] / 2) }]
+  $inst setPlacementStatus PLACED
+  puts [format "axi reset: %s to (%.1f, %.1f) um, the centroid of %d axi_clk registers" \
+    [$inst getName] [expr { $x_centre / $dbu }] [expr { $y_centre / $dbu }] $count]
+}
+
 source $::env(FLOW_LIB)/stitch_scan.tcl
 
 # SPARE BUFFERS
 # The ECO wires each moved completion port through one of these, so that it
 # adds no cell. They stand in a strip along the east edge below the reseq,
 # inputs tied low in groups, and are dont_touch so that repair leaves them.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set reseq ""
 foreach inst [$block getInsts] {

@@ -1,3 +1,19 @@
+# BUMP ARRAY
+# Staggered on a 25 um grid centred on the die, each rail's bumps 50 um apart
+# and 16 um across. The M9 straps below follow it, and flow/fdr_top/bumps.tcl
+# writes the feed points once the grid is drawn.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set bump_step 25.0
+set bump_pad 16.0
+set die_width [expr { double([$die dx]) / $dbu }]
+set die_height [expr { double([$die dy]) / $dbu }]
+set bump_columns [expr { int(($die_width - $bump_pad) / $bump_step) + 1 }]
+set bump_rows [expr { int(($die_height - $bump_pad) / $bump_step) + 1 }]
+set bump_x0 [expr { ($die_width - ($bump_columns - 1) * $bump_step) / 2 }]
+set bump_y0 [expr { ($die_height - ($bump_rows - 1) * $bump_step) / 2 }]
+
 # SUPPLY NETS
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -17,8 +33,14 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offs
 # M8 and M9 carry no signal routes, so their straps are the widest the rules allow.
 # The offset puts the VSS M8 strap over the row where the reseq's current enters.
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 4.0
-# Same M9 centres as before, so the bump feed points stay valid.
-add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 2.0
+# M9 has five pairs to the 50 um bump pitch, each VSS strap midway between two
+# VDD straps, and a VDD strap 5 um to either side of each VDD bump. Every
+# bump then stands midway between two straps of its rail, and the straps move
+# with the array when the die's width changes. At the 8 um pitch of run 60 a
+# bump met one strap or two, depending on its place along the die.
+set m9_offset [expr { fmod($bump_x0 + 5.0 - [[$block getCoreArea] xMin] / double($dbu), 10.0) }]
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 3.0 -pitch 10.0 -offset $m9_offset \
+  -starts_with POWER
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

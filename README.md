@@ -187,7 +187,9 @@ Closed:
   to fail on bad inputs (`make check-tests`, in CI; the floorplan cases
   need both partitions placed and run outside CI). Since 418619f they hold
   the top's SLVT share and hold-buffer area, and its pin sides (with an ECO
-  revision plan), queue macro orientation and scan chains.
+  revision plan), queue macro orientation and scan chains; the top's bump
+  feed file is held to two straps and four points a bump
+  (`scripts/check_bumps.py`).
 
 Open (rows in `signoff/pending`):
 
@@ -195,12 +197,21 @@ Open (rows in `signoff/pending`):
   `axi_clk` register on the `rst_n` port, is 120.2 ps from the port
   registers' mean at SS against 117.6 ps. It stands beside its port, about
   250 um from the AXI slave's registers, behind the tree step's feed
-  repeaters. Fix: place it among the `axi_clk` registers, or hang its clone
-  ahead of all three repeaters.
+  repeaters. In the flow now, not yet through sign-off: the top's placement
+  hook moves it to the other `axi_clk` registers' centroid (placed at
+  (464.4, 24.6) um, its `rst_n` input at +359.1 ps of setup slack at SS).
+  After the tree step of that build its clock is 26.1 ps before the
+  `axi_clk` register mean at SS on placement wires (run 60's tree: 175.4 ps
+  after), but the tree builder moved the AXI check gate 100 um from its
+  registers, and its `ICGx1` drives the wire at 410 ps of slew, with its
+  registers 94.6 ps after the mean (`doc/floorplan_top.rst`).
 - The top's VSS drop (row `fdr_top:ir`): 2.18% against 2%, since the bump
-  array moved with the wider die and three VSS bumps lost a strap. Fix: the
-  bump array anchored to the M9 strap pairs, or the straps on the bump
-  pitch; reruns the top from its floorplan.
+  array moved with the wider die and three VSS bumps lost a strap. In the
+  flow now, not yet through sign-off: the M9 straps on the bump pitch
+  (`doc/floorplan_top.rst`), so that every bump covers two straps of its
+  rail; the floorplan writes 440 VDD and 352 VSS feed points (run 60: 380
+  and 288), and `scripts/check_bumps.py` fails run 60's file. The change
+  reruns the top from its floorplan.
 - Clock skew across the hierarchy (row `flat_timing`): 128.1 ps on clk and
   131.3 ps on axi_clk at SS (run 60), from the slices' own 72.7 ps spread
   (row `partition_skew`; trial 61 brings it to 52.3 ps and is not in the
@@ -239,7 +250,7 @@ Open (rows in `signoff/pending`):
     make cts-views-flow_slice cts-views-reseq
     make route-fdr_top TOP_VIEWS_FROM=cts
                                  # the top on the partitions' post-tree views
-    make bumps-fdr_top           # the bump feed points that the top's sign-off reads
+    make bumps-fdr_top           # the bump feed points that the top's sign-off reads, checked
     make eco-hold-fdr_top        # the top's hold round after its ECO (make final-fdr_top runs it)
     make flat-timing-slow flat-timing-fast
                                  # the whole hierarchy in one timing session a corner
