@@ -440,9 +440,15 @@ Clock tree
 
 The tree is built from LVT ``BUFx4``, ``BUFx8`` and ``BUFx12``. Clock wires
 are estimated with M5's resistance and capacitance, because the tree routes
-on M4 and M5 and the platform's clock estimate is close to M2's. Three steps
+on M4 and M5 and the platform's clock estimate is close to M2's. These steps
 follow the tree builder in ``flow/lib/post_cts.tcl``.
 
+- Gated subtree roots. The tree builder roots each clock gate's subtree
+  beside the gate, and the placer packs a bank's gates together. The root
+  buffer moves to the centre of the buffers it drives. In trial 61 the 16
+  write buffer entries' roots stood within 6 by 8 um, and global routing
+  detoured one root net to 104 um of wire, which left that entry 52 ps
+  after the slice's earliest registers on the routed wires.
 - Clock gate branches. The tree builder puts the clock gates on a tree of
   their own, builds each gate's subtree separately, and pads the ungated
   registers with a chain of delay buffers. In ``flow_slice`` the branches
@@ -466,8 +472,13 @@ follow the tree builder in ``flow/lib/post_cts.tcl``.
   is chosen on an estimate and corrected twice by the measured arrival.
 - Clock pin slew. A leaf buffer or clock gate that drives a register or
   macro clock pin above 45 ps at the slow corner is sized up, for up to
-  three rounds, and a pin whose driver is already the largest gets a
-  ``BUFx4`` of its own. Sign-off allows 60 ps at the typical corner, which
+  three rounds. Where the driver is already the largest, the leaf's slow
+  pins get a buffer of the driver's size at their centre, fed from the net
+  that feeds the leaf, so that they stand beside the leaf and not behind it.
+  A single slow register is hung on a tap like a macro, with no lead, and a
+  pin behind a clock gate or a macro's pin gets a ``BUFx4`` of its own. In
+  run 59 a ``BUFx4`` behind the leaf for each slow pin put 29 registers of
+  ``flow_slice`` 35 to 60 ps after the rest. Sign-off allows 60 ps at the typical corner, which
   runs about 13% below the slow one, and routed wires gave about 20% more
   than their estimate (run 20: 60 ps aimed at, 63.5 ps typical once
   routed). The tree builder itself ignored a clock slew limit set for it.
