@@ -21,6 +21,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_drt.odb 5_1_grt.sdc
 set block [ord::get_db_block]
 set ::clock_tree_built 1
+source $::env(FLOW_LIB)/final_names.tcl
 
 # The mode file measures its port budgets against the registers' mean clock arrival when it is
 # read, so it is read again once the extracted wires are in: read before them, the top's ECO of

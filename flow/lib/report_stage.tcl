@@ -3,6 +3,7 @@ set scene $::env(REPORT_CORNER)
 set ::env(CORNERS) $scene
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(REPORT_DB)
+source $::env(FLOW_LIB)/final_names.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 
