@@ -1,32 +1,31 @@
 # LATE SPLIT LEAVES
 # The tree step feeds a split leaf (clock_leaf_split_*) from the net that feeds its leaf driver,
-# on placement estimates. Routed, run 63's split leaves of the write word came out 36 ps after
-# the register mean at SS and the slice's skew read 50.7 ps against its 50. On the extracted
-# wires, a split leaf whose registers arrive more than 15 ps after the mean moves its
-# input up its own tree, to the net that brings it nearest the mean, never past a clock gate.
-# New wires are estimates here; the route after the ECO and the final report measure them.
+# on placement estimates. Routed, run 63's split leaves of the write word came out 32 and 36 ps
+# after the register mean at SS, and the slice's skew read 50.7 ps against its 50. On the
+# extracted wires, a split leaf whose registers arrive more than 15 ps after the mean moves its
+# input up its own tree, never past a clock gate, to the net that brings it nearest the mean.
+# One level up took run 63's leaves 65 ps earlier, so a BUFx8 ahead of the leaf (27 ps with a
+# light load at SS, as the gate branches' balance buffers read) takes back what overshoots.
 set split_late 15.0
+set delay_buffer_ps 27.0
 set block [ord::get_db_block]
+set delay_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 
 proc mean_of { values } {
   return [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
 }
 
-set arrivals {}
-foreach pin [all_registers -clock_pins] {
-  if { [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock] } {
-    continue
+proc register_mean { } {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    if { ![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock] } {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
   }
-  lappend arrivals [get_property $pin arrival_max_rise]
+  return [mean_of $arrivals]
 }
-set mean [mean_of $arrivals]
 
-set ::eco_clock_changes 0
-foreach split [$block getInsts] {
-  if { ![string match clock_leaf_split_* [$split getName]] } {
-    continue
-  }
-  set input [$split findITerm A]
+proc split_late { split mean } {
   set sinks {}
   foreach iterm [[[$split findITerm Y] getNet] getITerms] {
     if { [$iterm isInputSignal] } {
@@ -34,17 +33,30 @@ foreach split [$block getInsts] {
                        arrival_max_rise]
     }
   }
-  set late [expr { [mean_of $sinks] - $mean }]
+  return [expr { [mean_of $sinks] - $mean }]
+}
+
+set mean [register_mean]
+set moved {}
+set ::eco_clock_changes 0
+global_route -start_incremental
+foreach split [$block getInsts] {
+  if { ![string match clock_leaf_split_* [$split getName]] } {
+    continue
+  }
+  set late [split_late $split $mean]
   if { $late <= $split_late } {
     continue
   }
 
-  # ancestors up to the clock gate or the root
+  # ancestors up to the clock gate or the root, each with or without a delay buffer
+  set input [$split findITerm A]
   set input_arrival [get_property [get_pins [$split getName]/A] arrival_max_rise]
-  set best [$input getNet]
+  set best_net "NULL"
+  set best_buffered 0
   set best_late $late
   set net [$input getNet]
-  for { set level 0 } { $level < 4 } { incr level } {
+  for { set level 0 } { $level < 3 } { incr level } {
     set driver "NULL"
     foreach iterm [$net getITerms] {
       if { [$iterm isOutputSignal] } {
@@ -56,25 +68,59 @@ foreach split [$block getInsts] {
     }
     set net [[$driver findITerm A] getNet]
     set gain [expr { $input_arrival - [get_property [get_pins [$driver getName]/A] arrival_max_rise] }]
-    if { abs($late - $gain) < abs($best_late) } {
-      set best $net
-      set best_late [expr { $late - $gain }]
+    foreach buffered {0 1} {
+      set estimate [expr { $late - $gain + $buffered * $delay_buffer_ps }]
+      if { abs($estimate) < abs($best_late) } {
+        set best_net $net
+        set best_buffered $buffered
+        set best_late $estimate
+      }
     }
   }
-  if { $best == [$input getNet] } {
+  if { $best_net == "NULL" || abs($best_late) > $split_late } {
+    utl::warn FLW 987 [format "%s: %.1f ps after the register mean, no net of its tree within %.0f ps" \
+      [$split getName] $late $split_late]
     continue
   }
-  utl::info FLW 985 [format "%s: %.1f ps after the register mean, moved to %s (%.1f ps estimated)" \
-    [$split getName] $late [$best getName] $best_late]
+
   # Both nets are drawn again, as the reseq's clock step draws its root nets.
   set old [$input getNet]
   $input disconnect
-  $input connect $best
-  foreach net [list $old $best] {
+  set feed $best_net
+  if { $best_buffered } {
+    set name [$split getName]_delay
+    set buffer [odb::dbInst_create $block $delay_master $name]
+    set feed [odb::dbNet_create $block ${name}_net]
+    $feed setSigType CLOCK
+    [$buffer findITerm A] connect $best_net
+    [$buffer findITerm Y] connect $feed
+    $buffer setLocation {*}[$split getLocation]
+    $buffer setPlacementStatus PLACED
+  }
+  $input connect $feed
+  foreach net [list $old $best_net] {
     if { [$net getWire] != "NULL" } {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  utl::info FLW 985 [format "%s: %.1f ps after the register mean, moved to %s%s (%.1f ps estimated)" \
+    [$split getName] $late [$best_net getName] [expr { $best_buffered ? " behind a BUFx8" : "" }] $best_late]
+  lappend moved $split
   incr ::eco_clock_changes
 }
-utl::info FLW 986 "$::eco_clock_changes split leaves moved up their tree"
+global_route -end_incremental
+
+# PARASITICS AGAIN
+# As at the top (flow/fdr_top/eco_clock.tcl): the repair stops on a database changed inside an
+# incremental route of its own (EST-0104) unless estimates, the route's SPEF and the mode file
+# are read again.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_drt.spef
+}
+constrain
+set mean [register_mean]
+foreach split $moved {
+  utl::info FLW 986 [format "%s: %.1f ps after the register mean on estimated new wires" \
+    [$split getName] [split_late $split $mean]]
+}
