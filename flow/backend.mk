@@ -8,7 +8,7 @@ CTS_INPUTS = $(LEVEL_INPUTS) flow/common/place.mk $(BACKEND_SETTINGS) \
              $(wildcard flow/$(1).mk)
 ROUTE_INPUTS = $(LEVEL_INPUTS) flow/common/place.mk $(BACKEND_SETTINGS) flow/lib/post_global_route.tcl flow/lib/pin_padding.tcl \
                $(wildcard flow/$(1)/global_route.tcl)
-ECO_INPUTS = $(LEVEL_INPUTS) $(BACKEND_SETTINGS) flow/lib/eco_extract.tcl flow/lib/eco_route.tcl flow/lib/final_names.tcl \
+ECO_INPUTS = $(LEVEL_INPUTS) $(BACKEND_SETTINGS) flow/lib/eco_extract.tcl flow/lib/eco_route.tcl flow/lib/final_names.tcl flow/lib/eco_access.tcl \
              $(wildcard flow/$(1).mk) \
              $(wildcard flow/$(1)/eco_clock.tcl) $(wildcard flow/$(1)/eco.mk)
 FINAL_INPUTS = $(LEVEL_INPUTS) $(BACKEND_SETTINGS) flow/lib/final_layer_rc.tcl flow/lib/final_names.tcl

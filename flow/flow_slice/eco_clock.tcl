@@ -124,3 +124,8 @@ foreach split $moved {
   utl::info FLW 986 [format "%s: %.1f ps after the register mean on estimated new wires" \
     [$split getName] [split_late $split $mean]]
 }
+
+# DETAILED ROUTE AGAIN AFTER A PIN WITHOUT ACCESS
+# Run 63's ECO route on the kept wires stopped in its second iteration on DRT-1231 at a scan input
+# of a write buffer entry that the ECO had not touched.
+source $::env(FLOW_LIB)/eco_access.tcl
