@@ -6,9 +6,10 @@
 # scan inputs of the dispatch (u_dispatch.disp_valid[12] and refill[0] of group 3), each already
 # behind a hold buffer, whose capture clock came out later than estimated. This round reads the
 # ECO's routed database with the SPEF that the ECO extracted from it, so that every net that
-# existed is timed on its own wires, repairs hold to ECO_HOLD_ROUND_MARGIN (ps) with scan enable
-# free, as the flow does, routes the changes on the kept wires, fills, and writes
-# 5_3_fillcell.odb for 5_route.odb. Its input is never its output, so that it repeats.
+# existed is timed on its own wires, brings the partitions' clocks back to the top's register
+# mean, repairs hold to ECO_HOLD_ROUND_MARGIN (ps) with scan enable free, as the flow does, routes
+# the changes on the kept wires, fills, and writes 5_3_fillcell.odb for 5_route.odb. Its input is
+# never its output, so that it repeats.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 set block [ord::get_db_block]
@@ -22,6 +23,27 @@ proc constrain { } {
 }
 set_dont_use $::env(DONT_USE_CELLS)
 
+# PROCEDURES OF THE ECO'S CLOCK STEP
+# Only the proc commands of eco_clock.tcl are taken: sourced whole, it would run its clock steps
+# again and wrap detailed_route.
+proc source_procs { path names } {
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  set command ""
+  foreach line [split $text \n] {
+    append command $line \n
+    if { ![info complete $command] } {
+      continue
+    }
+    if { [regexp {^\s*proc\s+(\S+)} $command -> name] && $name in $names } {
+      uplevel #0 $command
+    }
+    set command ""
+  }
+}
+source_procs $::env(BLOCK_DIR)/eco_clock.tcl {eco_clock_ahead eco_clock_mean eco_clock_registers eco_change_kinds}
+
 proc report_slack { when } {
   foreach corner $::env(CORNERS) {
     foreach side {max min} {
@@ -30,6 +52,51 @@ proc report_slack { when } {
         [expr { $side == "max" ? "setup" : "hold" }] [get_property $path slack]]
     }
   }
+}
+
+# NETS NAMED AS INSTANCES
+# The clock tree scripts name a buffer and its output net alike. The SPEF names a node inside such
+# a net net:N, which the reader takes for pin N of the instance: it warns (STA-1652, "pin
+# leaf_delay_32:37 not found", 1,001 times in run 60's round) and drops the node's resistors and
+# capacitors. On run 60's ECO database at SS, u_slice0's clock pin read 370.6 ps so and 425.6 ps
+# with its net's wires. Such nets take the final stage's suffix here (flow/lib/final_names.tcl),
+# and a copy of the ECO's SPEF names them alike in its name map.
+proc spef_renamed { spef renamed_spef } {
+  set block [ord::get_db_block]
+  set renamed [dict create]
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if { [$block findInst $name] != "NULL" && [$block findNet ${name}_net] == "NULL" } {
+      $net rename ${name}_net
+      dict set renamed $name 1
+    }
+  }
+  set stream [open $spef]
+  set text [read $stream]
+  close $stream
+  set nets [dict create]
+  foreach {match index} [regexp -all -inline -line {^\*D_NET (\*\d+) } $text] {
+    dict set nets $index 1
+  }
+  set start [string first "*NAME_MAP\n" $text]
+  set end [string first "\n\n" $text $start]
+  if { $start < 0 || $end < 0 } {
+    utl::error FLW 926 "eco hold: no name map in $spef"
+  }
+  set lines {}
+  foreach line [split [string range $text $start [expr { $end - 1 }]] \n] {
+    lassign [split $line] index name
+    if { [dict exists $nets $index] && [dict exists $renamed $name] } {
+      set line "$index ${name}_net"
+    }
+    lappend lines $line
+  }
+  set stream [open $renamed_spef w]
+  puts -nonewline $stream [string range $text 0 [expr { $start - 1 }]]
+  puts -nonewline $stream [join $lines \n]
+  puts -nonewline $stream [string range $text $end end]
+  close $stream
+  utl::info FLW 927 "eco hold: [dict size $renamed] nets named as instances renamed, in $renamed_spef too"
 }
 
 proc read_extracted { spef } {
@@ -45,7 +112,9 @@ proc read_extracted { spef } {
 }
 
 define_process_corner -ext_model_index 0 X
-read_extracted $::env(RESULTS_DIR)/5_2_route_eco.spef
+set routed_spef $::env(RESULTS_DIR)/5_4_eco_hold_input.spef
+spef_renamed $::env(RESULTS_DIR)/5_2_route_eco.spef $routed_spef
+read_extracted $routed_spef
 report_slack "eco route"
 
 if { ![info exists ::env(ECO_HOLD_ROUND_MARGIN)] || $::env(ECO_HOLD_ROUND_MARGIN) == "" } {
@@ -60,6 +129,196 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# PARTITION CLOCKS
+# The ECO's clock step gives a partition BUFx4 delay buffers ahead of its clock driver
+# (<instance>_clock) until its flip-flops' mean lies within 10 ps before the top's clk register
+# mean. It measures on estimates for its new nets and on a SPEF read as above, and in flat timing
+# of run 60 at SS u_slice0's registers came out 27.0 ps after the top's mean and u_reseq's 16.1 ps
+# before it. Here each partition is measured on the ECO's wires and brought within 10 ps of the
+# mean on either side: a delay buffer is added while it is early and the one nearest the driver
+# removed while it is late, each only where the move leaves it nearer the mean, and otherwise the
+# nearest delay buffer takes the size that brings it nearest.
+#
+# A partition's flip-flop mean is its clock pin's arrival plus the mean clock latency of its own
+# final report, as in the ECO, less the arrival at its clock port in that report: the partition's
+# SDC drives every input through a BUFx4 (31.5 ps at the slice's clock port and 34.8 ps at the
+# reseq's, at SS), where the top has its own driver. Counted in, on run 60's ECO database, it put
+# every partition 30 to 33 ps later against the top's mean than run 60's flat timing does.
+set partition_aim_ps 10.0
+set partition_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+                     BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R
+                     BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
+
+proc report_figure { path pattern } {
+  if { ![file readable $path] } {
+    utl::error FLW 928 "eco hold: no report $path"
+  }
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  return [regexp -all -inline -line $pattern $text]
+}
+
+proc partition_latency { master } {
+  set reports $::env(PROJECT_HOME)/build/$master/reports/$::env(FLOW_VARIANT)/final
+  set latency [lindex [report_figure $reports/slow.txt {^clock_latency_mean_ps\s+([-0-9.]+)}] 1]
+  set port {}
+  foreach report {slow_setup.rpt slow_hold.rpt} {
+    foreach {match delay} [report_figure $reports/$report {^\s*([-0-9.]+)\s+[-0-9.]+ \^ clk \(in\)}] {
+      lappend port $delay
+    }
+  }
+  if { $latency == "" || [llength $port] == 0 } {
+    utl::error FLW 929 "eco hold: no clock latency or clock port arrival for $master in $reports"
+  }
+  return [expr { $latency - max(0.0, [tcl::mathfunc::max {*}$port]) }]
+}
+
+# delay buffers ahead of a partition's clock driver, nearest first
+proc partition_delays { inst } {
+  set block [ord::get_db_block]
+  set delays {}
+  set net [[[$block findInst [$inst getName]_clock] findITerm A] getNet]
+  while { [llength [$net getITerms]] == 2 } {
+    set driver [hold_driver $net]
+    if { $driver == "NULL" || ![string match eco_*_partition_delay_* [[$driver getInst] getName]] } {
+      break
+    }
+    lappend delays [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $delays
+}
+
+proc partition_gap { entry target } {
+  lassign $entry inst latency
+  return [expr { [get_property [get_pins [$inst getName]/clk] arrival_max_rise] + $latency - $target }]
+}
+
+proc partition_levels { partitions when } {
+  set target [eco_clock_mean [eco_clock_registers clk]]
+  foreach entry $partitions {
+    set gap [partition_gap $entry $target]
+    utl::info FLW 925 [format "eco hold: %s: %s flip-flops %.1f ps, %+.1f ps from the top's clk register mean %.1f ps" \
+      $when [[lindex $entry 0] getName] [expr { $target + $gap }] $gap $target]
+  }
+  return $target
+}
+
+proc hold_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+set partitions {}
+set latency_of [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { ![[$inst getMaster] isBlock] || $master ni $::env(HELD_PARTITIONS) } {
+    continue
+  }
+  if { ![dict exists $latency_of $master] } {
+    dict set latency_of $master [partition_latency $master]
+  }
+  if { [$block findInst [$inst getName]_clock] == "NULL" } {
+    utl::error FLW 981 "eco hold: no clock driver [$inst getName]_clock for partition [$inst getName]"
+  }
+  lappend partitions [list $inst [dict get $latency_of $master]]
+}
+
+set target [partition_levels $partitions "routed"]
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set added 0
+set removed 0
+set resized 0
+for { set round 0 } { $round < 8 } { incr round } {
+  set moves 0
+  foreach entry $partitions {
+    set inst [lindex $entry 0]
+    set gap [partition_gap $entry $target]
+    if { abs($gap) <= $partition_aim_ps } {
+      continue
+    }
+    set delays [partition_delays $inst]
+    set nearest [lindex $delays 0]
+
+    # remove
+    if { $gap > 0 && $nearest != "" } {
+      set delay [expr { [get_property [get_pins [$nearest getName]/Y] arrival_max_rise]
+                        - [get_property [get_pins [$nearest getName]/A] arrival_max_rise] }]
+      if { abs($gap - $delay) < $gap } {
+        set output [[$nearest findITerm Y] getNet]
+        set input [[$nearest findITerm A] getNet]
+        set loads [lsearch -all -inline -not [$output getITerms] [$nearest findITerm Y]]
+        odb::dbInst_destroy $nearest
+        odb::dbNet_destroy $output
+        foreach iterm $loads {
+          $iterm connect $input
+        }
+        incr removed
+        incr moves
+        continue
+      }
+    }
+
+    # add, kept only where it brings the partition nearer
+    if { $gap < 0 } {
+      set driver [$block findInst [$inst getName]_clock]
+      set name eco_hold_partition_delay_$added
+      set buffer [eco_clock_ahead [$driver findITerm A] $buffer_master $name]
+      [[$buffer findITerm Y] getNet] rename ${name}_net
+      if { abs([partition_gap $entry $target]) < abs($gap) } {
+        incr added
+        incr moves
+        continue
+      }
+      set output [[$buffer findITerm Y] getNet]
+      set input [[$buffer findITerm A] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      [$driver findITerm A] connect $input
+      set delays [partition_delays $inst]
+      set nearest [lindex $delays 0]
+    }
+
+    # resize
+    if { $nearest == "" } {
+      utl::warn FLW 919 [format "eco hold: %s lies %+.1f ps from the top's clk register mean, with no delay buffer to move" \
+        [$inst getName] $gap]
+      continue
+    }
+    set original [[$nearest getMaster] getName]
+    set best $original
+    set best_gap $gap
+    foreach size $partition_sizes {
+      $nearest swapMaster [[ord::get_db] findMaster $size]
+      set trial [partition_gap $entry $target]
+      if { abs($trial) < abs($best_gap) } {
+        set best $size
+        set best_gap $trial
+      }
+    }
+    $nearest swapMaster [[ord::get_db] findMaster $best]
+    if { $best != $original } {
+      incr resized
+      incr moves
+    }
+  }
+  if { $moves == 0 } {
+    break
+  }
+}
+utl::info FLW 912 "eco hold: partition clocks: $added delay buffers added, $removed removed, $resized resized"
+if { $added + $removed + $resized > 0 } {
+  read_extracted $routed_spef
+  partition_levels $partitions "after the partition clocks"
+  report_slack "after the partition clocks"
+}
+
 # LATE LEAF CLONES
 # The tree step hangs a leaf clone on a far feed through BUFx12 repeaters (leaf_feed_*), one for
 # each 60 um. In run 60 axi_main_rst_q, the axi_clk register on the rst_n port, sat behind three
@@ -70,14 +329,6 @@ global_route -start_incremental
 # after the mean, and the repeaters between, left without a load, are removed.
 set late_leaf_ps 100.0
 set late_leaf_aim_ps 75.0
-proc hold_driver { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return $iterm
-    }
-  }
-  return "NULL"
-}
 proc hold_register_mean { clock } {
   set arrivals {}
   foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
@@ -164,7 +415,7 @@ foreach clone [$block getInsts] {
   incr late_leaves
 }
 if { $late_leaves > 0 } {
-  read_extracted $::env(RESULTS_DIR)/5_2_route_eco.spef
+  read_extracted $routed_spef
   report_slack "after the late leaves"
 }
 
@@ -188,6 +439,10 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+
+# CHANGES
+# New cells are counted by name: counted as the difference in cell count, a removed cell cancelled
+# a new one.
 set changed 0
 dict for {name state} $before {
   set inst [$block findInst $name]
@@ -195,8 +450,13 @@ dict for {name state} $before {
     incr changed
   }
 }
-incr changed [expr { [llength [$block getInsts]] - [dict size $before] }]
+foreach inst [$block getInsts] {
+  if { ![dict exists $before [$inst getName]] } {
+    incr changed
+  }
+}
 global_route -end_incremental
+eco_change_kinds
 utl::info FLW 935 "eco hold: $changed cells new, resized, moved or removed"
 
 # ROUTE
@@ -234,3 +494,4 @@ foreach corner $::env(CORNERS) {
 }
 constrain
 report_slack "after eco hold"
+partition_levels $partitions "after eco hold"
