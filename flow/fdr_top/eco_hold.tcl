@@ -205,6 +205,22 @@ proc partition_levels { partitions when } {
   return $target
 }
 
+proc partition_resize { entry buffer target } {
+  set original [[$buffer getMaster] getName]
+  set best $original
+  set best_gap [partition_gap $entry $target]
+  foreach size $::partition_sizes {
+    $buffer swapMaster [[ord::get_db] findMaster $size]
+    set trial [partition_gap $entry $target]
+    if { abs($trial) < abs($best_gap) } {
+      set best $size
+      set best_gap $trial
+    }
+  }
+  $buffer swapMaster [[ord::get_db] findMaster $best]
+  return [expr { $best != $original }]
+}
+
 proc hold_driver { net } {
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
@@ -291,25 +307,23 @@ for { set round 0 } { $round < 8 } { incr round } {
         [$inst getName] $gap]
       continue
     }
-    set original [[$nearest getMaster] getName]
-    set best $original
-    set best_gap $gap
-    foreach size $partition_sizes {
-      $nearest swapMaster [[ord::get_db] findMaster $size]
-      set trial [partition_gap $entry $target]
-      if { abs($trial) < abs($best_gap) } {
-        set best $size
-        set best_gap $trial
-      }
-    }
-    $nearest swapMaster [[ord::get_db] findMaster $best]
-    if { $best != $original } {
+    if { [partition_resize $entry $nearest $target] } {
       incr resized
       incr moves
     }
   }
   if { $moves == 0 } {
     break
+  }
+}
+
+# Every partition's nearest delay buffer then takes the size that brings it nearest the mean. In
+# the round on run 60's ECO database without this step, u_reseq was left at +7.9 ps with a new
+# BUFx4, and flat timing at FF read -3.3 ps of hold from the top's cpl_valid[13] into it.
+foreach entry $partitions {
+  set nearest [lindex [partition_delays [lindex $entry 0]] 0]
+  if { $nearest != "" && [partition_resize $entry $nearest $target] } {
+    incr resized
   }
 }
 utl::info FLW 912 "eco hold: partition clocks: $added delay buffers added, $removed removed, $resized resized"
