@@ -607,11 +607,28 @@ eco-hold-fdr_top``, which its finishing stage follows): the ECO repairs hold
 after a clock step whose new nets carry only placement estimates, and run
 60's ECO read +14.0 ps at FF before its route and -4.1 ps after it. The round
 reads the ECO's routed database with the SPEF that the ECO extracted from
-it, hangs a leaf clone whose latest register is over 100 ps after its
-clock's register mean on the nearest of its feed repeaters whose input is
-within 75 ps of that mean, repairs hold to 10 ps with scan enable free,
-routes on the kept wires (a marker stops it) and fills. On run 60 it put in
-15 hold buffers and left +8.2 ps at FF on its own extraction. Every level is repaired this way;
+it. The tree scripts' nets named like their buffers first take the suffix
+``_net``, in the database and in the SPEF's name map: read as they stand,
+the SPEF's nodes inside those nets are taken for instance pins and their
+wires dropped (1,001 STA-1652 warnings in run 60's round). The round then
+measures each partition's flip-flop mean (its clock pin's arrival plus its
+own final report's mean clock latency, less that report's clock port
+arrival, the partition SDC's BUFx4 driver) against the top's clk register
+mean, and adds, removes or resizes the delay buffers that the ECO's clock
+step put ahead of the partition's clock driver until it lies within 10 ps,
+then gives every partition's nearest delay buffer the size that brings it
+nearest. It hangs a leaf clone whose latest register is over 100 ps after
+its clock's register mean on the nearest of its feed repeaters whose input
+is within 75 ps of that mean, repairs hold to 10 ps with scan enable free,
+counts its changes by kind (FLW 909), routes on the kept wires (a marker
+stops it) and fills. On run 60's ECO database, before the last sizing step
+was added, it found u_slice0 27.3 ps after the top's mean, u_slice2 19.4 ps
+after it and u_reseq 17.9 ps before it at SS, removed two delay buffers and
+added one, and left the five partitions 8.3 ps before to 7.9 ps after the
+mean on its own extraction; it added 23 hold buffers, read +3.4 ps of hold
+at FF, and flat timing's clock skew over both clocks went from 160.7 to
+138.9 ps at SS (clk alone 128.1 to 81.8 ps), while hold at FF fell to
+-3.3 ps from cpl_valid[13] into the later u_reseq. Every level is repaired this way;
 up to run 28 the ``reseq`` and the top only reported, and kept 103 and 13
 slow pins once routed. Filler cells then close the rows. The final stage writes the
 database, netlist, DEF and SPEF, and merges the GDS, where the fake macros

@@ -219,10 +219,17 @@ Open (rows in `signoff/pending`):
   route on the kept wires.
 - Code repeated by the top's hold round: `flow/fdr_top/eco_hold.tcl` repeats
   the ECO's lock-and-legalize step and reading of constraints
-  (`flow/lib/eco_route.tcl`), and the register mean of
-  `flow/fdr_top/eco_clock.tcl`. Sharing them changes the ECO stage's inputs
-  at every level and reruns every ECO; its change count nets removed cells
-  against new ones (15 reads for 15 new and 2 removed).
+  (`flow/lib/eco_route.tcl`), the register mean of its late leaf step, and
+  the partition latency lookup of `flow/fdr_top/eco_clock.tcl`, which is
+  inline there. It takes that file's procedures (register arrivals, mean,
+  delay buffer, change count) by evaluating only its proc commands. Sharing
+  more changes the ECO stage's inputs and reruns every ECO.
+- The top's ECO reads its SPEF with the tree's nets named like their
+  buffers, so its clock step times those nets without their wires (the hold
+  round renames them first). Its partition latency also counts the
+  partition SDC's BUFx4 clock port driver, 31.5 ps for the slice and
+  34.8 ps for the reseq at SS. Both are in `flow/fdr_top/eco_clock.tcl` and
+  `flow/lib/eco_route.tcl`, the ECO stage's inputs.
 - The cell counts are 14% over the unique estimate; the locked planned cell
   figures are twice the specification's estimates (`signoff/pending`).
 - Two mutant survivors, argued unreachable at the ports in
