@@ -24,8 +24,8 @@ proc constrain { } {
 set_dont_use $::env(DONT_USE_CELLS)
 
 # PROCEDURES OF THE ECO'S CLOCK STEP
-# Only the proc commands of eco_clock.tcl are taken: sourced whole, it would run its clock steps
-# again and wrap detailed_route.
+# Only the proc commands of eco_clock.tcl and eco_access.tcl are taken: sourced whole, they would
+# run the clock steps again and wrap detailed_route.
 proc source_procs { path names } {
   set stream [open $path]
   set text [read $stream]
@@ -41,8 +41,14 @@ proc source_procs { path names } {
     }
     set command ""
   }
+  foreach name $names {
+    if { [info procs ::$name] == "" } {
+      utl::error FLW 957 "hold round: no procedure $name in $path"
+    }
+  }
 }
-source_procs $::env(BLOCK_DIR)/eco_clock.tcl {eco_clock_ahead eco_clock_mean eco_clock_registers eco_change_kinds}
+source_procs $::env(BLOCK_DIR)/eco_clock.tcl {eco_clock_ahead eco_clock_mean eco_clock_registers}
+source_procs $::env(FLOW_LIB)/eco_access.tcl {eco_change_kinds}
 
 proc report_slack { when } {
   foreach corner $::env(CORNERS) {

@@ -5,9 +5,11 @@
 # estimates for its clock step's new nets; its routed extraction read -4.1 ps at FF, and the
 # final report -2.7 ps.
 # This file and the script are read by no earlier stage, so that adding them reran none.
-# The round takes the procedures of the ECO's clock step from flow/fdr_top/eco_clock.tcl.
+# The round takes the procedures of the ECO's clock step from flow/fdr_top/eco_clock.tcl and
+# flow/lib/eco_access.tcl.
 ECO_HOLD_ROUND_INPUTS = $(call LEVEL_INPUTS,fdr_top) $(BACKEND_SETTINGS) flow/fdr_top/eco_hold.tcl \
-                        flow/fdr_top/hold_round.mk flow/lib/pin_padding.tcl flow/fdr_top/eco_clock.tcl
+                        flow/fdr_top/hold_round.mk flow/lib/pin_padding.tcl flow/fdr_top/eco_clock.tcl \
+                        flow/lib/eco_access.tcl
 
 # The rules go through eval, as the back-end rules do, so that the level's overrides
 # ($(BACKEND_OVERRIDES_fdr_top): the partitions' typical views) reach ORFS.
