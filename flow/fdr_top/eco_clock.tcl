@@ -9,8 +9,7 @@ source $::env(BLOCK_DIR)/buffer_sizes.tcl
 # (scripts/flat_timing.sh). Two steps, each measured on the extracted wires:
 # - a leaf that clocks registers only and arrives more than 25 ps before clk's median gets BUFx4
 #   delay buffers ahead of its driver until it is within 15 ps (four rounds at most);
-# - a partition whose flip-flops' mean (its clock pin's arrival plus the mean clock latency of
-#   the partition's own final report) lies more than 10 ps before the top's clk register mean
+# - a partition whose flip-flops' mean (below) lies more than 10 ps before the top's clk register mean
 #   gets BUFx4 delay buffers ahead of its clock driver until within 10 ps (eight rounds at most).
 # New nets carry no extracted wires in this session, so the figures here are estimates; the
 # route after the ECO and the final report measure them again.
@@ -138,6 +137,36 @@ for { set round 0 } { $round < 4 } { incr round } {
 utl::info FLW 913 "eco clocks: $delays delay buffers ahead of early leaves"
 
 # PARTITIONS
+# A partition's flip-flop mean is its clock pin's arrival plus the mean clock latency of its own
+# final report, less the arrival at its clock port in that report: the partition's SDC drives
+# every input through a BUFx4 (31.5 ps at the slice's clock port and 34.8 ps at the reseq's, at
+# SS), where the top has its own driver. Counted in, on run 60's ECO database, it put every
+# partition 30 to 33 ps later against the top's mean than run 60's flat timing does.
+proc report_figure { path pattern } {
+  if { ![file readable $path] } {
+    utl::error FLW 914 "eco clocks: no report $path"
+  }
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  return [regexp -all -inline -line $pattern $text]
+}
+
+proc partition_latency { master } {
+  set reports $::env(PROJECT_HOME)/build/$master/reports/$::env(FLOW_VARIANT)/final
+  set latency [lindex [report_figure $reports/slow.txt {^clock_latency_mean_ps\s+([-0-9.]+)}] 1]
+  set port {}
+  foreach report {slow_setup.rpt slow_hold.rpt} {
+    foreach {match delay} [report_figure $reports/$report {^\s*([-0-9.]+)\s+[-0-9.]+ \^ clk \(in\)}] {
+      lappend port $delay
+    }
+  }
+  if { $latency == "" || [llength $port] == 0 } {
+    utl::error FLW 915 "eco clocks: no clock latency or clock port arrival for $master in $reports"
+  }
+  return [expr { $latency - max(0.0, [tcl::mathfunc::max {*}$port]) }]
+}
+
 set latency_of [dict create]
 set partitions {}
 foreach inst [$block getInsts] {
@@ -146,17 +175,7 @@ foreach inst [$block getInsts] {
     continue
   }
   if { ![dict exists $latency_of $master] } {
-    set report $::env(PROJECT_HOME)/build/$master/reports/$::env(FLOW_VARIANT)/final/slow.txt
-    if { ![file exists $report] } {
-      utl::error FLW 914 "eco clocks: no final report $report for the mean clock latency of $master"
-    }
-    set stream [open $report]
-    set text [read $stream]
-    close $stream
-    if { ![regexp -line {^clock_latency_mean_ps\s+([-0-9.]+)} $text -> latency] } {
-      utl::error FLW 915 "eco clocks: $report has no clock_latency_mean_ps"
-    }
-    dict set latency_of $master $latency
+    dict set latency_of $master [partition_latency $master]
   }
   set driver [$block findInst [$inst getName]_clock]
   if { $driver == "NULL" } {

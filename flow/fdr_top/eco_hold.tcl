@@ -47,7 +47,8 @@ proc source_procs { path names } {
     }
   }
 }
-source_procs $::env(BLOCK_DIR)/eco_clock.tcl {eco_clock_ahead eco_clock_mean eco_clock_registers}
+source_procs $::env(BLOCK_DIR)/eco_clock.tcl {eco_clock_ahead eco_clock_mean eco_clock_registers \
+                                              report_figure partition_latency}
 source_procs $::env(FLOW_LIB)/eco_access.tcl {eco_change_kinds}
 
 proc report_slack { when } {
@@ -145,40 +146,11 @@ global_route -start_incremental
 # removed while it is late, each only where the move leaves it nearer the mean, and otherwise the
 # nearest delay buffer takes the size that brings it nearest.
 #
-# A partition's flip-flop mean is its clock pin's arrival plus the mean clock latency of its own
-# final report, as in the ECO, less the arrival at its clock port in that report: the partition's
-# SDC drives every input through a BUFx4 (31.5 ps at the slice's clock port and 34.8 ps at the
-# reseq's, at SS), where the top has its own driver. Counted in, on run 60's ECO database, it put
-# every partition 30 to 33 ps later against the top's mean than run 60's flat timing does.
+# A partition's flip-flop mean is taken as the ECO takes it (partition_latency).
 set partition_aim_ps 10.0
 set partition_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
                      BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R
                      BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
-
-proc report_figure { path pattern } {
-  if { ![file readable $path] } {
-    utl::error FLW 928 "eco hold: no report $path"
-  }
-  set stream [open $path]
-  set text [read $stream]
-  close $stream
-  return [regexp -all -inline -line $pattern $text]
-}
-
-proc partition_latency { master } {
-  set reports $::env(PROJECT_HOME)/build/$master/reports/$::env(FLOW_VARIANT)/final
-  set latency [lindex [report_figure $reports/slow.txt {^clock_latency_mean_ps\s+([-0-9.]+)}] 1]
-  set port {}
-  foreach report {slow_setup.rpt slow_hold.rpt} {
-    foreach {match delay} [report_figure $reports/$report {^\s*([-0-9.]+)\s+[-0-9.]+ \^ clk \(in\)}] {
-      lappend port $delay
-    }
-  }
-  if { $latency == "" || [llength $port] == 0 } {
-    utl::error FLW 929 "eco hold: no clock latency or clock port arrival for $master in $reports"
-  }
-  return [expr { $latency - max(0.0, [tcl::mathfunc::max {*}$port]) }]
-}
 
 # delay buffers ahead of a partition's clock driver, nearest first
 proc partition_delays { inst } {
