@@ -88,16 +88,29 @@ against +575.4 and +45.1 ps beside the pin in run 60's placement. After the
 tree step of that build, OpenSTA at SS on placement wires puts the register's
 clock at 713.9 ps, 26.1 ps before the mean of the 132 ``axi_clk`` registers
 (740.0 ps), where run 60's tree put it at 898.5 ps, 175.4 ps after theirs.
-The same build shows a hazard of the tree step: ``clock_tree_synthesis``
-moves clock gates, and it took the AXI slave's check gate
-(``u_axi.u_check_gate``) from (415.6, 64.3) to (315.9, 89.9) um, some 100 um
-from the clone feeds of its registers (run 60: to (413.7, 89.9) um). The
-gate's ``ICGx1`` then drives 26.8 fF at 410 ps of slew, against the 320 ps
-limit, and its registers arrive 94.6 ps after the ``axi_clk`` mean, where run
-60's were 30 ps after it. The scan link from ``axi_main_rst_q`` into one of
-them (``u_axi.timeout_q[3]``) misses hold by 23.8 ps at SS in the tree step's
-report; the stage's other failing hold endpoint there is also in that branch
-(``u_axi.timeout_q[2]``, -1.2 ps). Hold is repaired again after the route.
+The same build showed a hazard of the tree step: ``clock_tree_synthesis``
+moves each clock gate to the middle of its registers' bounding box. The AXI
+slave's check gate (``u_axi.u_check_gate``) clocks 21 registers just east of
+``u_slice3`` and 11 in the channel west of it, so the tree builder put the gate
+at (364.7, 89.9) um, on the slice, and the legalizer moved it 48.8 um to
+(315.9, 89.9) um (run 60: to (413.7, 89.9) um).
+Its ``ICGx1`` then drove 26.8 fF at 410 ps of slew, its registers arrived
+94.6 ps after the ``axi_clk`` mean, and the scan link from ``axi_main_rst_q``
+into ``u_axi.timeout_q[3]`` missed hold by 23.8 ps at SS in the tree step's
+report. The top's balance step (``flow/fdr_top/clock_balance.tcl``) now takes
+out the tree builder's buffers behind such a gate, moves the gate to the
+middle of its largest group of registers and gives each group a leaf driver
+of its own. After ``make cts-fdr_top``, OpenSTA on ``4_cts.odb`` with
+placement wires puts the gate at (415.1, 75.3) um, its output at 22.6 ps of
+slew, and its 32 registers 8.1 to 16.9 ps after the ``axi_clk`` register mean
+at SS (4.6 to 19.0 ps at typical, clock pin slew at most 19.8 ps there);
+``axi_main_rst_q`` is 7.4 ps after the mean. The tree step's report reads
++13.4 ps of hold at SS with no failing endpoint (before: -23.8 ps, two) and
+63.2 ps of clock skew (before: 125.9 ps). The wire to the west group is
+100 um long and crosses the slice: the west leaf driver's input reads 91.3 ps
+of slew at SS and 86.1 ps at typical, above the 60 ps that the tree step aims
+at on clock nets, though its registers' pins read 20 ps. Hold is repaired
+again after the route.
 
 ECO margin and routing above the reseq
 --------------------------------------

@@ -483,7 +483,15 @@ follow the tree builder in ``flow/lib/post_cts.tcl``.
   than their estimate (run 20: 60 ps aimed at, 63.5 ps typical once
   routed). The tree builder itself ignored a clock slew limit set for it.
   The macros are then hung again on the new arrivals.
-- At the top (``flow/fdr_top/clock_balance.tcl``) the partitions' clock pins
+- At the top (``flow/fdr_top/clock_balance.tcl``) a clock gate whose
+  registers stand in groups more than 40 um apart (``GATE_GROUP_UM``), with
+  the middle of their bounding box on a partition, loses the tree builder's
+  buffers behind it: the tree builder had put the gate there and the
+  legalizer moved it to the partition's nearer edge, 100 um from most of the
+  AXI check gate's registers. The gate moves to the middle of its largest
+  group and feeds, through a ``BUFx12`` beside it, a ``BUFx12`` leaf driver in
+  the middle of each group.
+- At the top the partitions' clock pins
   are held off the tree as well (``HELD_PARTITIONS``). The tree builder
   balanced them by their views' insertion delay and clocked the top's own
   registers 693 to 887 ps late, 194 ps apart (run 22). Each partition now

@@ -32,6 +32,164 @@ proc collect_taps { } {
   utl::info FLW 977 "[llength $::taps] taps on clk's ungated tree for the macros"
 }
 
+# CLOCK GATES AMONG THEIR REGISTERS
+# The tree builder moves each clock gate to the middle of its registers' bounding box and spans
+# the gate's tree over that box. The AXI check gate clocks 21 registers east of u_slice3 and 11 in
+# the channel west of it, so the gate and its tree's branch points fell on the slice, and the
+# legalizer put them up to 49 um away at whichever edge lay nearer: east in run 60, west in the
+# tree of ef75ce5, where the gate's ICGx1 drove 100 um of wire to the east registers (410 ps).
+# A gate whose registers' box has its middle on a partition and whose registers stand in groups
+# more than GATE_GROUP_UM apart loses the tree builder's buffers and dummy loads. It moves to the
+# middle of its largest group and drives a BUFx12 beside it, which feeds a BUFx12 leaf driver in
+# the middle of each group.
+proc gate_subtree { net } {
+  set buffers {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set output [$inst findITerm Y]
+    if { [string match BUF* $master] && [$output getNet] != "NULL" } {
+      lappend buffers $inst
+      lassign [gate_subtree [$output getNet]] below_buffers below_sinks
+      lappend buffers {*}$below_buffers
+      lappend sinks {*}$below_sinks
+    } elseif { [string match clkload* [$inst getName]] } {
+      lappend buffers $inst
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return [list $buffers $sinks]
+}
+
+# groups of sinks, each sink within the gap of another of its group, largest first
+proc sink_groups { sinks gap } {
+  set groups {}
+  set left $sinks
+  while { [llength $left] > 0 } {
+    set group [lrange $left 0 0]
+    set left [lrange $left 1 end]
+    for { set index 0 } { $index < [llength $group] } { incr index } {
+      lassign [[[lindex $group $index] getInst] getLocation] x0 y0
+      set rest {}
+      foreach sink $left {
+        lassign [[$sink getInst] getLocation] x y
+        if { abs($x - $x0) + abs($y - $y0) <= $gap } {
+          lappend group $sink
+        } else {
+          lappend rest $sink
+        }
+      }
+      set left $rest
+    }
+    lappend groups $group
+  }
+  return [lsort -command { apply {{a b} { expr { [llength $b] - [llength $a] } }} } $groups]
+}
+
+proc on_partition { sinks } {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign [[$sink getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 }]
+  set y [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 }]
+  foreach box $::partition_boxes {
+    if { $x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc sink_centre { sinks } {
+  set x 0
+  set y 0
+  foreach sink $sinks {
+    lassign [[$sink getInst] getLocation] sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+  }
+  return [list [expr { $x / [llength $sinks] }] [expr { $y / [llength $sinks] }]]
+}
+
+set block [ord::get_db_block]
+set ::partition_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] in $::env(HELD_PARTITIONS) } {
+    lappend ::partition_boxes [$inst getBBox]
+  }
+}
+set gate_gap [expr { ([info exists ::env(GATE_GROUP_UM)] ? $::env(GATE_GROUP_UM) : 40.0) * $::dbu }]
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set gate_leaves 0
+foreach gate [$block getInsts] {
+  if { ![string match ICG* [[$gate getMaster] getName]] } {
+    continue
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  if { $gated == "NULL" } {
+    continue
+  }
+  lassign [gate_subtree $gated] buffers sinks
+  if { [llength $sinks] == 0 || ![on_partition $sinks] } {
+    continue
+  }
+  set groups [sink_groups $sinks $gate_gap]
+  if { [llength $groups] < 2 } {
+    continue
+  }
+  lassign [$gate getLocation] from_x from_y
+  foreach inst $buffers {
+    set output [$inst findITerm Y]
+    if { $output != "NULL" && [$output getNet] != "NULL" } {
+      odb::dbNet_destroy [$output getNet]
+    }
+    odb::dbInst_destroy $inst
+  }
+  lassign [sink_centre [lindex $groups 0]] gate_x gate_y
+  $gate setLocation $gate_x $gate_y
+  $gate setPlacementStatus PLACED
+
+  set name gate_feed_$gate_leaves
+  set feed [odb::dbInst_create $block $buffer_master $name]
+  set fed [odb::dbNet_create $block $name]
+  $fed setSigType CLOCK
+  [$feed findITerm A] connect $gated
+  [$feed findITerm Y] connect $fed
+  $feed setLocation $gate_x $gate_y
+  $feed setPlacementStatus PLACED
+  foreach group $groups {
+    set name gate_leaf_$gate_leaves
+    set leaf [odb::dbInst_create $block $buffer_master $name]
+    set driven [odb::dbNet_create $block $name]
+    $driven setSigType CLOCK
+    [$leaf findITerm A] connect $fed
+    [$leaf findITerm Y] connect $driven
+    foreach sink $group {
+      if { [$sink getNet] != "NULL" } {
+        $sink disconnect
+      }
+      $sink connect $driven
+    }
+    $leaf setLocation {*}[sink_centre $group]
+    $leaf setPlacementStatus PLACED
+    incr gate_leaves
+  }
+  utl::info FLW 957 [format "%s from (%.1f, %.1f) to (%.1f, %.1f) um: %d buffers taken out, %s registers in groups" \
+    [$gate getName] [expr { double($from_x) / $::dbu }] [expr { double($from_y) / $::dbu }] \
+    [expr { double($gate_x) / $::dbu }] [expr { double($gate_y) / $::dbu }] [llength $buffers] \
+    [join [lmap group $groups { llength $group }] " and "]]
+}
+estimate_parasitics -placement
+
 # BRANCH BALANCE BY CLOCK
 # The tree builder clocks the 72 clock gates from a tree of its own and pads the ungated
 # registers' tree to match, and over a die that the partitions cover its buffers stand where the

@@ -202,9 +202,11 @@ Open (rows in `signoff/pending`):
   (464.4, 24.6) um, its `rst_n` input at +359.1 ps of setup slack at SS).
   After the tree step of that build its clock is 26.1 ps before the
   `axi_clk` register mean at SS on placement wires (run 60's tree: 175.4 ps
-  after), but the tree builder moved the AXI check gate 100 um from its
-  registers, and its `ICGx1` drives the wire at 410 ps of slew, with its
-  registers 94.6 ps after the mean (`doc/floorplan_top.rst`).
+  after). The tree builder had moved the AXI check gate 100 um from most of
+  its registers; the top's balance step now puts it back among them, and
+  after `make cts-fdr_top` its registers stand 8.1 to 16.9 ps after the
+  `axi_clk` mean at SS, `axi_main_rst_q` 7.4 ps after it, and the tree
+  step's SS hold is +13.4 ps (`doc/floorplan_top.rst`).
 - The top's VSS drop (row `fdr_top:ir`): 2.18% against 2%, since the bump
   array moved with the wider die and three VSS bumps lost a strap. In the
   flow now, not yet through sign-off: the M9 straps on the bump pitch
