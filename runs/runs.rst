@@ -842,6 +842,34 @@ repository that the run read; a run on a scratch copy says what it changed.
      - 0 router markers (7,805, 1,587, 1,107, 43, 10, 9, 9, 0)
      - 18,920 final
      - not read
+   * - 62
+     - flow_slice from trial 61's placement in a scratch copy, with the tree step of 1899949
+       (4 threads), a trial
+     - ad571f7 (the tree step of 1899949) on a copy of trial 61's build folder
+     - final report; views and sign-off not run
+     - +17.1 after the tree; +21.1 at global route; +22.7 final
+     - 0
+     - +21.3 at SS and +9.6 at FF after the tree; +23.6 and +5.5 final; register clock skew
+       34.3 and 24.0 ps after the tree, 42.1 and 30.6 ps final (SS and FF)
+     - 0
+     - not read
+     - not read
+     - hold buffers 5.7% of cell area
+   * - 63
+     - flow_slice from synthesis (4, 6 and 8 threads), then ``signoff run --record``
+     - 70b3b46 (to placement), 1899949 (tree to views), b4c8caa (ECO drawing the whole route
+       again, finishing and views)
+     - views and a recorded sign-off (runs/signoff.csv)
+     - +107.7 placed; -5.9 after the tree; +0.5 at global route; -16.0 routed (route report);
+       +5.9 after the ECO (its extraction); -7.8 final
+     - -7.8 final (1 endpoint)
+     - +21.5 at SS and +9.7 at FF after the tree; +8.2 at FF at global route; +18.3 and +8.0
+       final; register clock skew 35.7 and 24.7 ps after the tree, 46.7 and 32.8 ps final
+     - 0
+     - 0 router markers (route 9,029 to 0 in 8 iterations; the ECO's whole route 9,397 to 0 in
+       12)
+     - 18,872 final
+     - 2,920.6 (cells); 22.4% SLVT; hold buffers 4.9% of cell area
 
 Records of the runs that decided something:
 
@@ -878,6 +906,8 @@ Records of the runs that decided something:
   <r18_thirteenth_pass.rst>`__ (runs 57 to 59)
 - `Fourteenth pass: the top on the routed views of runs 57 and 59, its hold round, flat timing
   <r19_fourteenth_pass.rst>`__ (runs 60 and 61)
+- `Fifteenth pass: the scanner under all-new-flow churn, the slices' tree, both partitions again
+  <r20_fifteenth_pass.rst>`__ (runs 62 to 64)
 
 ``runs/signoff.csv`` holds the figures of each whole sign-off run, written by
 ``signoff run --record`` (``make signoff``).

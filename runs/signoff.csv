@@ -17,18 +17,18 @@ fdr_top,wire_length_um,398012
 flow_slice,bench_cycles,13693
 flow_slice,bench_descriptors_per_kcycle,1000
 flow_slice,bench_latency_cycles,9
-flow_slice,cell_area_um2,2929.34
-flow_slice,core_area_um2,15175.3
-flow_slice,die_area_um2,16310.9
+flow_slice,cell_area_um2,2920.62
+flow_slice,core_area_um2,15184.4
+flow_slice,die_area_um2,16320.3
 flow_slice,excepted_endpoints,0
 flow_slice,exceptions,2
-flow_slice,hold_slack_ns,0.008434
+flow_slice,hold_slack_ns,0.007984
 flow_slice,period_ns,1.176
-flow_slice,power_mw,24.3615
-flow_slice,setup_slack_ns,0.014162
-flow_slice,synth_cells,16019
+flow_slice,power_mw,24.5302
+flow_slice,setup_slack_ns,0.006074
+flow_slice,synth_cells,16244
 flow_slice,timed_endpoints,13962
-flow_slice,wire_length_um,237215
+flow_slice,wire_length_um,217389
 reseq,bench_cycles,13693
 reseq,bench_descriptors_per_kcycle,1000
 reseq,bench_latency_cycles,9
