@@ -264,9 +264,9 @@ Open (rows in `signoff/pending`):
     make bench-churn             # the testbench's churn runs, seeds 1 to 4 of each (Verilator, about 6 min)
     make model                   # the Murphi models (outside CI; needs rumur)
 
-CI (`.ci/run`) in a fresh clone of cbbe1b0 with an empty HOME passed every
-step (11 passed, 0 failed, the churn run among them) in about 10 minutes.
-The commit after cbbe1b0 changes this paragraph of the README only.
+CI (`.ci/run`) in a fresh clone of 0e2f5ca with an empty HOME passed every
+step (11 passed, 0 failed, the churn runs among them). The commit after
+0e2f5ca changes this paragraph of the README only.
 
 `build/` is a scratch folder (a link to a cache folder on the build machine);
 everything in it is rebuilt from committed files.
