@@ -7,7 +7,7 @@ package fdr_pkg;
   localparam int SET_BITS = 8;
   localparam int AGE_FIELD_BITS = 32 / WAYS;
   localparam int STAMP_BITS = AGE_FIELD_BITS - 1;
-  localparam int WBUF_ENTRIES = 16;
+  localparam int WBUF_ENTRIES = 32;
   localparam int SWEEP_CYCLES = 16384;  // worst scanner sweep, stalls included
 
   // CONFIGURATION

@@ -104,15 +104,17 @@ module slice_scanner
 
   // Enqueue only when no lookup decides at the same edge, so that the
   // expiry is the single newest entry and no hit can race it there.
-  // An expiry needs room beyond the lookups in flight, which would otherwise
-  // find the entries taken at the start of a burst of installs. A slice with
-  // a lookup deciding at each of the last STARVED_RUN edges drains only in
-  // its own pauses, so it and an urgent row push at half the buffer.
+  // An expiry needs room beyond the lookups in flight, so that the entries
+  // held or promised stay at 8 or fewer (16 once the row has waited), and a
+  // burst of installs has the rest of the buffer. A slice with a lookup
+  // deciding at each of the last STARVED_RUN edges drains only in its own
+  // pauses, so it and an urgent row push at 8 free entries, which the sweep
+  // bound counts on.
   localparam int COUNT_BITS = $clog2(WBUF_ENTRIES) + 1;
   localparam int ROOM_BITS = COUNT_BITS + 1;
-  localparam int EXPIRY_ROOM = 12;
-  localparam int LATE_EXPIRY_ROOM = 10;
-  localparam int STARVED_EXPIRY_FREE = WBUF_ENTRIES / 2;
+  localparam int EXPIRY_ROOM = WBUF_ENTRIES - 8;
+  localparam int LATE_EXPIRY_ROOM = WBUF_ENTRIES - 16;
+  localparam int STARVED_EXPIRY_FREE = 8;
   localparam int EARLY_WAIT = 16;
   localparam int STARVED_RUN = 16;
   localparam int RUN_BITS = $clog2(STARVED_RUN + 1);
