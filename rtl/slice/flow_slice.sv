@@ -5,8 +5,8 @@ module flow_slice
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  scan_en,
-  input  logic [7:0]            scan_in,
-  output logic [7:0]            scan_out,
+  input  logic [11:0]           scan_in,   // 12 chains of at most 500 flops
+  output logic [11:0]           scan_out,
 
   input  logic                  req_valid,
   input  logic [7:0]            req_set,
@@ -42,7 +42,7 @@ module flow_slice
   // SCAN
   // Chains are stitched after synthesis.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [7:0] scan_in_unused;
+  logic [11:0] scan_in_unused;
   /* verilator lint_on UNUSEDSIGNAL */
   assign scan_in_unused = scan_in;
   assign scan_out = '0;
