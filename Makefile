@@ -27,8 +27,8 @@ pictures:
 # SCAN SHIFT
 # Every chain of a level flushed in Icarus, on its final netlist unless SCAN_NETLIST names
 # another. At the top the partitions stand as stubs that pass their chains on.
-SCAN_PARTITIONS_fdr_top = --partition u_slice0=0 --partition u_slice1=8 --partition u_slice2=16 \
-                          --partition u_slice3=24 --partition u_reseq=32
+SCAN_PARTITIONS_fdr_top = --partition u_slice0=0 --partition u_slice1=12 --partition u_slice2=24 \
+                          --partition u_slice3=36 --partition u_reseq=48
 .PHONY: scan-shift-flow_slice scan-shift-reseq scan-shift-fdr_top
 scan-shift-flow_slice scan-shift-reseq scan-shift-fdr_top: scan-shift-%:
 	$(PYTHON) scripts/scan_shift.py \

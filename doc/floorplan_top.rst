@@ -230,9 +230,9 @@ dispatch        above the band, one group per core from core 0 at the   north
                 west end (valid, ready, 64 data bits)
 ingress         across the band                                         west
 clocks, resets  in the channel between ``u_slice1`` and ``u_slice2``,   south
-                with ``scan_en`` and the top's clk chains (40 to 48)
+                with ``scan_en`` and the top's clk chains (56 to 64)
 scan            each slice's chains below it, the ``reseq``'s chains    south
-                and chain 49 below the control region
+                and chain 65 below the control region
 AXI4-Lite       below the control region, east of the scan pins         south
 ==============  ======================================================  ======
 
@@ -267,7 +267,7 @@ setting ``ECO_PORT_BUDGETS = 1`` in ``flow/fdr_top/config.mk`` selects them
 in ``func.sdc``, and sign-off reads the same file without it. The completion
 and egress ports pass through to the ``reseq``, whose own budgets (700 and
 570 ps) leave the top 112 ps and 100 ps for the wire and the port buffer.
-The last chain (49), on ``scan_in[49]`` and ``scan_out[49]``, is timed against ``axi_clk``.
+The last chain (65), on ``scan_in[65]`` and ``scan_out[65]``, is timed against ``axi_clk``.
 
 Status
 ------

@@ -300,16 +300,17 @@ function is unchanged. The scan flop's ``SE`` goes to ``scan_en``, and ``SI``
 stays on the flop's own ``QN`` until the chains are stitched.
 
 Right after global placement the flops of each clock domain are ordered along
-a serpentine over horizontal bands and cut into 8 chains of equal length,
-from ``scan_in[i]`` to ``scan_out[i]`` (through the port buffers). Each
-``SDFH`` inverts from ``SI`` to ``QN``, so a chain of odd length inverts, and
-``scan_chains.txt`` in the reports records the order and the parity of every
-chain. The clock gates' ``SE`` pins stay on ``scan_en``.
+a serpentine over horizontal bands and cut into chains of equal length, from
+``scan_in[i]`` to ``scan_out[i]`` (through the port buffers). The slice has 12
+chains of at most 500 flops, the ``reseq`` 8. Each ``SDFH`` inverts from
+``SI`` to ``QN``, so a chain of odd length inverts, and ``scan_chains.txt`` in
+the reports records the order and the parity of every chain. The clock gates'
+``SE`` pins stay on ``scan_en``.
 
 ==============  ==========  ======  ===============
 partition       scan flops  chains  longest chain
 ==============  ==========  ======  ===============
-``flow_slice``  3,130       8       392
+``flow_slice``  5,116       12      427
 ``reseq``       3,064       8       383
 ==============  ==========  ======  ===============
 
@@ -358,10 +359,11 @@ that their pins face east and the east pair in R0, each with open core, a
 keep-out and a clear halo along its pin edge. Every port must be on its
 interface's edge as given in `Integration notes <integration.html>`__, Pins
 and budgets. The option ``--revision eco`` checks the ECO revision's plan,
-in which the completion ports are on the east edge. The top must have 50
-chains. Chains 0 to 39 run from the top's scan ports through buffers to the
-partitions' own scan pins, eight to each instance, and chains 40 to 48 on
-``clk`` and chain 49 on ``axi_clk`` are traced through the top's own flops.
+in which the completion ports are on the east edge. The top must have 66
+chains. Chains 0 to 55 run from the top's scan ports through buffers to the
+partitions' own scan pins, 12 to each slice and 8 to the ``reseq``, and chains
+56 to 64 on ``clk`` and chain 65 on ``axi_clk`` are traced through the top's
+own flops.
 
 Results
 -------

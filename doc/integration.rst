@@ -48,7 +48,7 @@ dispatch        ``disp_*``     1,056  ``clk``      north  529 ps       529 ps
 completion      ``cpl_*``      1,120  ``clk``      north  470 ps       470 ps
 egress          ``eg_*``       66     ``clk``      east   470 ps       470 ps
 AXI4-Lite       ``s_axi_*``    106    ``axi_clk``  south  1,176 ps     1,176 ps
-scan            ``scan_*``     101    shift        south  2.0 ns       2.0 ns
+scan            ``scan_*``     133    shift        south  2.0 ns       2.0 ns
 clocks, resets                 4                   south
 ==============  =============  =====  ===========  =====  ===========  ============
 
@@ -61,20 +61,20 @@ Scan
 ----
 
 Scan shift runs at 100 MHz with ``scan_en`` high, and both clock ports are
-driven by the tester. There are 50 chains, each of at most 500 flip-flops,
+driven by the tester. There are 66 chains, each of at most 500 flip-flops,
 and none mixes ``clk`` and ``axi_clk``. In the RTL every ``scan_out`` bit is
 0, because the chains are inserted after synthesis.
 
 ==============  ==========================  =======================
 chains          level                       clock
 ==============  ==========================  =======================
-0 to 7          ``u_slice0``                ``clk``
-8 to 15         ``u_slice1``                ``clk``
-16 to 23        ``u_slice2``                ``clk``
-24 to 31        ``u_slice3``                ``clk``
-32 to 39        ``u_reseq``                 ``clk``
-40 to 48        ``fdr_top`` own             ``clk``
-49              ``fdr_top`` own             ``axi_clk``
+0 to 11         ``u_slice0``                ``clk``
+12 to 23        ``u_slice1``                ``clk``
+24 to 35        ``u_slice2``                ``clk``
+36 to 47        ``u_slice3``                ``clk``
+48 to 55        ``u_reseq``                 ``clk``
+56 to 64        ``fdr_top`` own             ``clk``
+65              ``fdr_top`` own             ``axi_clk``
 ==============  ==========================  =======================
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. Macros are not on the

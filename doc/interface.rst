@@ -56,8 +56,8 @@ port                 dir    width  clock        edge   meaning
 ``s_axi_rdata``      out    32     ``axi_clk``  south  read data
 ``s_axi_rresp``      out    2      ``axi_clk``  south  read response
 ``scan_en``          in     1      shift        south  scan enable, low in ``func``
-``scan_in``          in     50     shift        south  scan chain inputs
-``scan_out``         out    50     shift        south  scan chain outputs, 0 in RTL
+``scan_in``          in     66     shift        south  scan chain inputs
+``scan_out``         out    66     shift        south  scan chain outputs, 0 in RTL
 ===================  =====  =====  ===========  =====  =================================================
 
 Words

@@ -320,15 +320,15 @@ DFT and clock gating
 
 Full scan replaces every flip-flop with an SDFH cell after synthesis. Chains
 are stitched by location, hold at most 500 flip-flops each and never mix
-``clk`` and ``axi_clk``. Each partition has 8 chains and the top has 10 of
-its own, which gives 50 chains on the top ports. The top's chain 49 carries
-the ``axi_clk`` flip-flops and chains 40 to 48 its ``clk`` flip-flops, so the
-top may hold up to 4,500 ``clk`` flip-flops. Its first synthesis gives 4,048
-flip-flops, about 3,915 on ``clk`` (435 a chain), which is why the top has
-two more chains than a partition (finding 10 of the
-`design review <design_review.html>`__). The slice's and the ``reseq``'s 8
-chains hold up to 4,000 each, and the first scan insertion gives 3,130 and
-2,912 flip-flops, with longest chains of 392 and 364. The chain mapping is given in
+``clk`` and ``axi_clk``. The slice has 12 chains, the ``reseq`` 8 and the
+top 10 of its own, which gives 66 chains on the top ports. The top's chain 65
+carries the ``axi_clk`` flip-flops and chains 56 to 64 its ``clk``
+flip-flops, so the top may hold up to 4,500 ``clk`` flip-flops. Its first
+synthesis gives 4,048 flip-flops, about 3,915 on ``clk`` (435 a chain),
+which is why the top has two more chains than the ``reseq`` (finding 10 of
+the `design review <design_review.html>`__). The slice's 32-entry write
+buffer gives it 5,116 flip-flops, 427 a chain at most, and the ``reseq``'s
+first scan insertion gives 2,912, with a longest chain of 364. The chain mapping is given in
 `Integration notes <integration.html>`__.
 
 Register banks with an enable (pipeline payloads, window entries,

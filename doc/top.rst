@@ -254,8 +254,8 @@ Banks with an enable use ``clock_gate``: the skid and ``in_reg`` payloads,
 ``hash_reg``, the five delay stages, ``result_reg``, the drop notice, the 16
 ``disp_reg`` payloads, the configuration registers, the live key, the 37
 counters and the AXI write, rule and read data registers. That is 75 gates.
-``scan_en`` goes to every gate and every partition. Chains ``[8*s +: 8]`` go
-to slice *s*, ``[32 +: 8]`` to ``reseq``. Chains 40 to 49 are the top's own
+``scan_en`` goes to every gate and every partition. Chains ``[12*s +: 12]``
+go to slice *s*, ``[48 +: 8]`` to ``reseq``. Chains 56 to 65 are the top's own
 and are stitched after synthesis, so their outputs are 0 in RTL.
 
 Size

@@ -30,10 +30,10 @@ QUEUE_MASTER = "fakeregfile_64x64"
 QUEUE_ORIENTS = ["MY", "MY", "R0", "R0"]
 
 # SCAN AT THE TOP
-# Chains 0 to 39 pass through to the partitions, eight to an instance, from their first index.
-CHAIN_OWNERS = {"u_slice0": 0, "u_slice1": 8, "u_slice2": 16, "u_slice3": 24, "u_reseq": 32}
-PARTITION_CHAINS = 8
-TOP_CHAIN_CLOCKS = {**{chain: "clk" for chain in range(40, 49)}, 49: "axi_clk"}
+# Chains 0 to 55 pass through to the partitions: first chain and chain count of each instance.
+CHAIN_OWNERS = {"u_slice0": (0, 12), "u_slice1": (12, 12), "u_slice2": (24, 12), "u_slice3": (36, 12),
+                "u_reseq": (48, 8)}
+TOP_CHAIN_CLOCKS = {**{chain: "clk" for chain in range(56, 65)}, 65: "axi_clk"}
 
 # Edge of every port, by interface. The first pattern that matches a port binds.
 PIN_SIDES = {
@@ -400,8 +400,8 @@ class Checker:
             self.miss(f"flip-flop {name} is not a scan flop")
         owners = {}
         if self.name == TOP:
-            owners = {first + local: (inst, local) for inst, first in CHAIN_OWNERS.items()
-                      for local in range(PARTITION_CHAINS)}
+            owners = {first + local: (inst, local) for inst, (first, count) in CHAIN_OWNERS.items()
+                      for local in range(count)}
         seen = set()
         index = 0
         while True:

@@ -126,15 +126,15 @@ if [[ " $groups " == *" floorplan "* ]]; then
     $floorplan --block fdr_top --db $databases/top_eco_placed.odb --floorplan $databases/top_good_floorplan.odb
   expect floorplan/top_queue_r0 fail "macro u_dispatch.g_group\[0\].u_queues.u_queue.u_macro is R0, not MY" \
     $floorplan --block fdr_top --db $databases/top_queue_r0_placed.odb --floorplan $databases/top_good_floorplan.odb
-  expect floorplan/top_chain_broken fail "chain 44 does not reach scan_out[44]" \
+  expect floorplan/top_chain_broken fail "chain 60 does not reach scan_out[60]" \
     $floorplan --block fdr_top --db $databases/top_chain_broken_placed.odb --floorplan $databases/top_good_floorplan.odb
-  expect floorplan/top_chain_forked fail "chain 46 forks after 1 flops to 2 scan inputs and no port" \
+  expect floorplan/top_chain_forked fail "chain 62 forks after 1 flops to 2 scan inputs and no port" \
     $floorplan --block fdr_top --db $databases/top_chain_forked_placed.odb --floorplan $databases/top_good_floorplan.odb
-  expect floorplan/top_chain_swapped fail "chain 8 does not reach u_slice1 scan_in[0]" \
+  expect floorplan/top_chain_swapped fail "chain 12 does not reach u_slice1 scan_in[0]" \
     $floorplan --block fdr_top --db $databases/top_chain_swapped_placed.odb --floorplan $databases/top_good_floorplan.odb
-  expect floorplan/top_chain_clock fail "chain 49 is clocked by clk, not axi_clk" \
+  expect floorplan/top_chain_clock fail "chain 65 is clocked by clk, not axi_clk" \
     $floorplan --block fdr_top --db $databases/top_chain_clock_placed.odb --floorplan $databases/top_good_floorplan.odb
-  expect floorplan/top_chain_count fail "49 chains, expected 50" \
+  expect floorplan/top_chain_count fail "65 chains, expected 66" \
     $floorplan --block fdr_top --db $databases/top_chain_count_placed.odb --floorplan $databases/top_good_floorplan.odb
   expect floorplan/top_channel_12um fail "channel u_slice0 / u_slice1 is 12.000 um wide" \
     $floorplan --block fdr_top --db $databases/top_good_placed.odb --floorplan $databases/top_channel_12um_floorplan.odb

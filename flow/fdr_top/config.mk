@@ -43,9 +43,9 @@ export POWER_SOURCES = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLO
 # The top's own cells fill a tenth of the free area. A lower density spreads
 # the north band's logic and gives the placer far fewer fillers to move.
 export PLACE_DENSITY = 0.40
-# The top's own chains are 40 to 48 on clk and 49 on axi_clk. Chains 0 to 39
+# The top's own chains are 56 to 64 on clk and 65 on axi_clk. Chains 0 to 55
 # pass through to the partitions.
-export SCAN_CHAIN_MAP = clk {40 41 42 43 44 45 46 47 48} axi_clk {49}
+export SCAN_CHAIN_MAP = clk {56 57 58 59 60 61 62 63 64} axi_clk {65}
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/global_place.tcl
 # The resizer keeps its whole buffer list for global placement and repair_design
 # (flow/fdr_top/buffer_sizes.tcl, also sourced by the top's global route and ECO scripts).

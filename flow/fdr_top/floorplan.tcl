@@ -141,26 +141,46 @@ pin_row left [expr { $band_y + 1.0 }] [expr { $die_height - 1.0 }] {in_valid in_
 # control region. The AXI reset enters with the AXI pins: from the middle
 # channel its one register (axi_rst_q) was placed beside the pin, 220 um from
 # the rest of axi_clk's tree, and its clock arrived 137 ps after that clock's
-# median at the slow corner (a tree trial on run 39's placement).
-set axi_chain [expr { [llength [get_ports {scan_in[*]}]] - 1 }]
+# median at the slow corner (a tree trial on run 39's placement). The top's
+# own chains are those of SCAN_CHAIN_MAP, which the scan stitching reads too.
 set middle [expr { $edge + 2 * $slice_width + 1.5 * $channel }]
 set ports {rst_n clk axi_clk scan_en}
-for { set chain 40 } { $chain < $axi_chain } { incr chain } {
+foreach chain [dict get $::env(SCAN_CHAIN_MAP) clk] {
   lappend ports "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 pin_row bottom [expr { $middle - 3.0 }] [expr { $middle + 3.0 }] $ports
-for { set slice 0 } { $slice < 4 } { incr slice } {
-  set chains {}
-  for { set chain [expr { 8 * $slice }] } { $chain < 8 * ($slice + 1) } { incr chain } {
-    lappend chains "scan_in\[$chain\]" "scan_out\[$chain\]"
+
+# scan_in and scan_out of chains first to first + count - 1
+proc chain_ports { first count } {
+  set ports {}
+  for { set chain $first } { $chain < $first + $count } { incr chain } {
+    lappend ports "scan_in\[$chain\]" "scan_out\[$chain\]"
   }
-  set start [expr { $edge + $slice * ($slice_width + $channel) + $slice_width / 4 }]
-  pin_row bottom $start [expr { $start + $slice_width / 2 }] $chains
+  return $ports
 }
-set chains {}
-foreach chain [list 32 33 34 35 36 37 38 39 $axi_chain] {
-  lappend chains "scan_in\[$chain\]" "scan_out\[$chain\]"
+
+# Chains pass through to the partitions in instance order, from chain 0, each
+# partition taking as many as it has scan inputs.
+proc scan_inputs { inst } {
+  set count 0
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if { [string match {scan_in\[*\]} [$mterm getName]] } {
+      incr count
+    }
+  }
+  return $count
 }
+set first 0
+set index 0
+foreach slice $slices {
+  set count [scan_inputs $slice]
+  set start [expr { $edge + $index * ($slice_width + $channel) + $slice_width / 4 }]
+  pin_row bottom $start [expr { $start + $slice_width / 2 }] [chain_ports $first $count]
+  incr first $count
+  incr index
+}
+set chains [chain_ports $first [scan_inputs $reseq]]
+lappend chains {*}[chain_ports [dict get $::env(SCAN_CHAIN_MAP) axi_clk] 1]
 pin_row bottom $reseq_x [expr { $reseq_x + $reseq_width / 4 }] $chains
 
 # AXI4-LITE PINS

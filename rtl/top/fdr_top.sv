@@ -43,9 +43,9 @@ module fdr_top
   output logic [1:0]    s_axi_rresp,
   input  logic          scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [49:0]   scan_in,        // [49:40] feed chains inserted after synthesis
+  input  logic [65:0]   scan_in,        // [65:56] feed chains inserted after synthesis
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [49:0]   scan_out
+  output logic [65:0]   scan_out
 );
 
   localparam int COUNTERS = SLICES * 8 + 5;
@@ -183,8 +183,8 @@ module fdr_top
     .clk                  (clk),
     .rst_n                (rst_q),
     .scan_en              (scan_en),
-    .scan_in              (scan_in[0 +: 8]),
-    .scan_out             (scan_out[0 +: 8]),
+    .scan_in              (scan_in[0 +: 12]),
+    .scan_out             (scan_out[0 +: 12]),
     .req_valid            (req_valid[0]),
     .req_set              (req_set),
     .req_key              (req_key),
@@ -210,8 +210,8 @@ module fdr_top
     .clk                  (clk),
     .rst_n                (rst_q),
     .scan_en              (scan_en),
-    .scan_in              (scan_in[8 +: 8]),
-    .scan_out             (scan_out[8 +: 8]),
+    .scan_in              (scan_in[12 +: 12]),
+    .scan_out             (scan_out[12 +: 12]),
     .req_valid            (req_valid[1]),
     .req_set              (req_set),
     .req_key              (req_key),
@@ -237,8 +237,8 @@ module fdr_top
     .clk                  (clk),
     .rst_n                (rst_q),
     .scan_en              (scan_en),
-    .scan_in              (scan_in[16 +: 8]),
-    .scan_out             (scan_out[16 +: 8]),
+    .scan_in              (scan_in[24 +: 12]),
+    .scan_out             (scan_out[24 +: 12]),
     .req_valid            (req_valid[2]),
     .req_set              (req_set),
     .req_key              (req_key),
@@ -264,8 +264,8 @@ module fdr_top
     .clk                  (clk),
     .rst_n                (rst_q),
     .scan_en              (scan_en),
-    .scan_in              (scan_in[24 +: 8]),
-    .scan_out             (scan_out[24 +: 8]),
+    .scan_in              (scan_in[36 +: 12]),
+    .scan_out             (scan_out[36 +: 12]),
     .req_valid            (req_valid[3]),
     .req_set              (req_set),
     .req_key              (req_key),
@@ -349,8 +349,8 @@ module fdr_top
     .clk              (clk),
     .rst_n            (rst_q),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[32 +: 8]),
-    .scan_out         (scan_out[32 +: 8]),
+    .scan_in          (scan_in[48 +: 8]),
+    .scan_out         (scan_out[48 +: 8]),
     .cpl_valid        (cpl_valid),
     .cpl_ready        (completion_ready),
     .cpl_data         (cpl_data),
@@ -475,6 +475,6 @@ module fdr_top
 
   // SCAN
   // The top's own chains are inserted after synthesis.
-  assign scan_out[40 +: 10] = '0;
+  assign scan_out[56 +: 10] = '0;
 
 endmodule

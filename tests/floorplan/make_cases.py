@@ -23,6 +23,15 @@ SLICE_Y = 5.13
 RESEQ_AT = (422.16, 110.16)
 QUEUE_Y = 182.83
 QUEUES = [f"u_dispatch.g_group\\[{group}\\].u_queues.u_queue.u_macro" for group in range(4)]
+
+# SCAN
+# First chain and chain count of each partition instance. The top's own chains follow, the last on
+# axi_clk.
+CHAIN_OWNERS = {"u_slice0": (0, 12), "u_slice1": (12, 12), "u_slice2": (24, 12), "u_slice3": (36, 12),
+                "u_reseq": (48, 8)}
+MASTER_CHAINS = {"flow_slice": 12, "reseq": 8}
+OWN_CHAINS = range(56, 65)
+AXI_CHAIN = 65
 FLOPS_PER_CHAIN = 3
 
 
@@ -128,6 +137,10 @@ def new_net(odb, block, name, *iterms):
     return net
 
 
+def chain_ports(chains):
+    return [f"scan_{side}[{chain}]" for chain in chains for side in ("in", "out")]
+
+
 def build_top(odb):
     """The top's floorplan from the kit's abstracts and stand-in partition abstracts."""
     database = odb.dbDatabase.create()
@@ -147,7 +160,7 @@ def build_top(odb):
         master.setType("BLOCK")
         master.setWidth(round(width * dbu))
         master.setHeight(round(height * dbu))
-        for chain in range(8):
+        for chain in range(MASTER_CHAINS[master_name]):
             for port, direction in ((f"scan_in[{chain}]", "INPUT"), (f"scan_out[{chain}]", "OUTPUT")):
                 pin = odb.dbMPin_create(odb.dbMTerm_create(master, port, direction, "SIGNAL"))
                 x = round((1.0 + chain * 0.5 + (0.24 if direction == "OUTPUT" else 0)) * dbu)
@@ -198,13 +211,14 @@ def build_top(odb):
     pin_row(odb, block, bus_order(names, "cpl_"), "north", RESEQ_AT[0], RESEQ_AT[0] + RESEQ_SIZE[0])
     pin_row(odb, block, bus_order(names, "eg_"), "east", RESEQ_AT[1], RESEQ_AT[1] + RESEQ_SIZE[1])
     middle = 5.0 + 2 * SLICE_SIZE[0] + 1.5 * 10.0
-    own = [f"scan_{side}[{chain}]" for chain in range(40, 49) for side in ("in", "out")]
+    own = chain_ports(OWN_CHAINS)
     pin_row(odb, block, ["rst_n", "clk", "axi_clk", "scan_en"] + own, "south", middle - 3.0, middle + 3.0)
-    for slice_index, x in enumerate(SLICE_X):
-        chains = [f"scan_{side}[{chain}]" for chain in range(8 * slice_index, 8 * slice_index + 8)
-                  for side in ("in", "out")]
+    for name, x in zip(SLICES, SLICE_X):
+        first, count = CHAIN_OWNERS[name]
+        chains = chain_ports(range(first, first + count))
         pin_row(odb, block, chains, "south", x + SLICE_SIZE[0] / 4, x + 3 * SLICE_SIZE[0] / 4)
-    chains = [f"scan_{side}[{chain}]" for chain in list(range(32, 40)) + [49] for side in ("in", "out")]
+    first, count = CHAIN_OWNERS["u_reseq"]
+    chains = chain_ports(list(range(first, first + count)) + [AXI_CHAIN])
     pin_row(odb, block, chains, "south", RESEQ_AT[0], RESEQ_AT[0] + RESEQ_SIZE[0] / 4)
     pin_row(odb, block, ["axi_rst_n"] + bus_order(names, "s_axi_"), "south",
             RESEQ_AT[0] + RESEQ_SIZE[0] / 3, DIE[0] - 5.0)
@@ -227,8 +241,10 @@ def build_top(odb):
 
 
 def stitch_top(odb, block):
-    """Port buffers and scan chains: 0 to 39 through the partitions, 40 to 49 on the top's flops."""
-    for chain in range(50):
+    """Port buffers and scan chains: 0 to 55 through the partitions, 56 to 65 on the top's flops."""
+    owners = {first + local: (name, local) for name, (first, count) in CHAIN_OWNERS.items()
+              for local in range(count)}
+    for chain in range(AXI_CHAIN + 1):
         scan_in = block.findBTerm(f"scan_in[{chain}]")
         scan_out = block.findBTerm(f"scan_out[{chain}]")
         x_in = (scan_in.getBBox().xMin() + scan_in.getBBox().xMax()) / 2 / block.getDbUnitsPerMicron()
@@ -238,21 +254,22 @@ def stitch_top(odb, block):
         head.findITerm("A").connect(scan_in.getNet())
         tail.findITerm("Y").connect(scan_out.getNet())
         previous = new_net(odb, block, f"scan_in_{chain}_buffered", head.findITerm("Y"))
-        if chain < 40:
-            partition = block.findInst((SLICES + ["u_reseq"])[chain // 8])
-            partition.findITerm(f"scan_in[{chain % 8}]").connect(previous)
-            new_net(odb, block, f"scan_out_{chain}_partition", partition.findITerm(f"scan_out[{chain % 8}]"),
+        if chain in owners:
+            name, local = owners[chain]
+            partition = block.findInst(name)
+            partition.findITerm(f"scan_in[{local}]").connect(previous)
+            new_net(odb, block, f"scan_out_{chain}_partition", partition.findITerm(f"scan_out[{local}]"),
                     tail.findITerm("A"))
             continue
-        clock = block.findNet("axi_clk" if chain == 49 else "clk")
-        x, y = (480.0, 50.0) if chain == 49 else (20.0 + 12.0 * (chain - 40), 212.0)
+        clock = block.findNet("axi_clk" if chain == AXI_CHAIN else "clk")
+        x, y = (480.0, 50.0) if chain == AXI_CHAIN else (20.0 + 12.0 * (chain - OWN_CHAINS[0]), 212.0)
         for index in range(FLOPS_PER_CHAIN):
             flop = add_cell(odb, block, "SDFHx1_ASAP7_75t_R", f"chain{chain}_flop{index}", x + 1.5 * index, y)
             flop.findITerm("SI").connect(previous)
             flop.findITerm("CLK").connect(clock)
             flop.findITerm("SE").connect(block.findNet("scan_en"))
             previous = new_net(odb, block, f"chain{chain}_flop{index}_scan", flop.findITerm("QN"))
-            if chain == 45 and index == 1:
+            if chain == 61 and index == 1:
                 previous = repaired_link(odb, block, previous, x + 1.5 * index, y)
         tail.findITerm("A").connect(previous)
 
@@ -260,14 +277,14 @@ def stitch_top(odb, block):
 def repaired_link(odb, block, net, x, y):
     """A link as repair leaves it: the flop's output also drives logic, and the next scan input
     hangs behind a repair buffer and a hold buffer, beside another logic load."""
-    logic = add_cell(odb, block, "INVx1_ASAP7_75t_R", "chain45_logic0", x, y + 1.08)
+    logic = add_cell(odb, block, "INVx1_ASAP7_75t_R", "chain61_logic0", x, y + 1.08)
     logic.findITerm("A").connect(net)
-    repair = add_cell(odb, block, "BUFx2_ASAP7_75t_R", "chain45_repair", x + 0.5, y + 1.08)
+    repair = add_cell(odb, block, "BUFx2_ASAP7_75t_R", "chain61_repair", x + 0.5, y + 1.08)
     repair.findITerm("A").connect(net)
-    hold = add_cell(odb, block, "HB1xp67_ASAP7_75t_R", "chain45_hold", x + 1.0, y + 1.08)
-    new_net(odb, block, "chain45_repaired", repair.findITerm("Y"), hold.findITerm("A"))
-    held = new_net(odb, block, "chain45_held", hold.findITerm("Y"))
-    logic = add_cell(odb, block, "INVx1_ASAP7_75t_R", "chain45_logic1", x + 1.5, y + 1.08)
+    hold = add_cell(odb, block, "HB1xp67_ASAP7_75t_R", "chain61_hold", x + 1.0, y + 1.08)
+    new_net(odb, block, "chain61_repaired", repair.findITerm("Y"), hold.findITerm("A"))
+    held = new_net(odb, block, "chain61_held", hold.findITerm("Y"))
+    logic = add_cell(odb, block, "INVx1_ASAP7_75t_R", "chain61_logic1", x + 1.5, y + 1.08)
     logic.findITerm("A").connect(held)
     return held
 
@@ -325,23 +342,23 @@ def main():
     write(odb, database, args.out, "top_queue_r0_placed.odb")
 
     # TOP, OWN CHAIN BROKEN
-    # The second flop of chain 44 takes its scan input from a net of its own.
+    # The second flop of chain 60 takes its scan input from a net of its own.
     database, block = load(odb, placed)
-    scan_input = block.findInst("chain44_flop1").findITerm("SI")
+    scan_input = block.findInst("chain60_flop1").findITerm("SI")
     scan_input.disconnect()
-    new_net(odb, block, "chain44_open", scan_input)
+    new_net(odb, block, "chain60_open", scan_input)
     write(odb, database, args.out, "top_chain_broken_placed.odb")
 
     # TOP, OWN CHAIN FORKED
-    # The third flop of chain 46 takes its scan input from the first flop, as the second does.
+    # The third flop of chain 62 takes its scan input from the first flop, as the second does.
     database, block = load(odb, placed)
-    scan_input = block.findInst("chain46_flop2").findITerm("SI")
+    scan_input = block.findInst("chain62_flop2").findITerm("SI")
     scan_input.disconnect()
-    scan_input.connect(block.findInst("chain46_flop0").findITerm("QN").getNet())
+    scan_input.connect(block.findInst("chain62_flop0").findITerm("QN").getNet())
     write(odb, database, args.out, "top_chain_forked_placed.odb")
 
     # TOP, PARTITION CHAINS SWAPPED
-    # Chains 8 and 9 enter u_slice1 on each other's scan inputs.
+    # Chains 12 and 13 enter u_slice1 on each other's scan inputs.
     database, block = load(odb, placed)
     first = block.findInst("u_slice1").findITerm("scan_in[0]")
     second = block.findInst("u_slice1").findITerm("scan_in[1]")
@@ -355,14 +372,14 @@ def main():
     # TOP, AXI CHAIN ON CLK
     database, block = load(odb, placed)
     for index in range(FLOPS_PER_CHAIN):
-        clock_pin = block.findInst(f"chain49_flop{index}").findITerm("CLK")
+        clock_pin = block.findInst(f"chain{AXI_CHAIN}_flop{index}").findITerm("CLK")
         clock_pin.disconnect()
         clock_pin.connect(block.findNet("clk"))
     write(odb, database, args.out, "top_chain_clock_placed.odb")
 
-    # TOP, NO CHAIN 49
+    # TOP, NO CHAIN 65
     database, block = load(odb, placed)
-    odb.dbBTerm_destroy(block.findBTerm("scan_in[49]"))
+    odb.dbBTerm_destroy(block.findBTerm(f"scan_in[{AXI_CHAIN}]"))
     write(odb, database, args.out, "top_chain_count_placed.odb")
 
     # TOP, 12 UM CHANNEL

@@ -37,8 +37,8 @@ module reset_x_tb;
   logic [31:0]   s_axi_rdata;
   logic [1:0]    s_axi_rresp;
   logic          scan_en = 1'b0;
-  logic [49:0]   scan_in = '0;
-  logic [49:0]   scan_out;
+  logic [65:0]   scan_in = '0;
+  logic [65:0]   scan_out;
 
   int errors = 0;
   int reset_cycles = 8;

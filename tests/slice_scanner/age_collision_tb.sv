@@ -21,7 +21,7 @@ module age_collision_tb;
   logic                  slice_busy;
   logic                  ev_expiry;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [7:0]            scan_out;
+  logic [11:0]           scan_out;
   logic                  ev_lookup, ev_hit, ev_install, ev_reject_full, ev_reject_nocore;
   logic                  ev_ecc_corrected, ev_ecc_uncorrectable;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -32,7 +32,7 @@ module age_collision_tb;
     .clk                  (clk),
     .rst_n                (rst_n),
     .scan_en              (1'b0),
-    .scan_in              (8'd0),
+    .scan_in              (12'd0),
     .scan_out             (scan_out),
     .req_valid            (req_valid),
     .req_set              (req_set),
