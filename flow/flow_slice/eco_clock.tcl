@@ -40,6 +40,78 @@ set mean [register_mean]
 set moved {}
 set ::eco_clock_changes 0
 global_route -start_incremental
+
+# GATES WITH A LATE ENABLE
+# The tree step pads a gated subtree with balance buffers between the gate and its subtree, so
+# the gate itself is clocked up to 100 ps before the register mean. The write word's gate takes
+# its enable from req_valid, whose budget counts from the mean: in run 66 that path read -75 ps at
+# SS at global route, with four balance buffers below the gate. A gate whose enable has less than
+# gate_margin of setup slack gets its balance buffers ahead of it instead, which clocks the gate
+# later by their delay and leaves its subtree's arrival as it was.
+set gate_margin 20.0
+foreach gate [$block getInsts] {
+  if { ![string match ICG* [[$gate getMaster] getName]] } {
+    continue
+  }
+  set output [$gate findITerm GCLK]
+  set net [$output getNet]
+  set chain {}
+  while { 1 } {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    if { [llength $loads] != 1 || ![string match clock_balance_* [[[lindex $loads 0] getInst] getName]] } {
+      break
+    }
+    lappend chain [[lindex $loads 0] getInst]
+    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
+  if { [llength $chain] == 0 } {
+    continue
+  }
+  set enable [get_pins -quiet [$gate getName]/ENA]
+  if { [llength $enable] != 1 } {
+    utl::error FLW 982 "[$gate getName]: enable pin not found in timing"
+  }
+  set slack [get_property $enable slack_max]
+  if { $slack >= $gate_margin } {
+    continue
+  }
+
+  # clock net, balance buffers, gate, subtree
+  set input [$gate findITerm CLK]
+  set feed [$input getNet]
+  set gated [$output getNet]
+  set subtree $net
+  set loads {}
+  foreach iterm [$subtree getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  $input disconnect
+  set first [[lindex $chain 0] findITerm A]
+  $first disconnect
+  $first connect $feed
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $gated
+  }
+  $input connect $subtree
+  foreach changed_net [list $feed $gated $subtree] {
+    if { [$changed_net getWire] != "NULL" } {
+      odb::dbWire_destroy [$changed_net getWire]
+    }
+  }
+  utl::info FLW 983 [format "%s: enable setup slack %.1f ps, %d balance buffers moved ahead of the gate" \
+    [$gate getName] $slack [llength $chain]]
+  incr ::eco_clock_changes
+}
+
+# split leaves
 foreach split [$block getInsts] {
   if { ![string match clock_leaf_split_* [$split getName]] } {
     continue
