@@ -36,6 +36,56 @@ proc split_late { split mean } {
   return [expr { [mean_of $sinks] - $mean }]
 }
 
+# branch of a clock net: the clock gate or root above its chain of buffers
+proc branch_key { net } {
+  global branch_keys
+  set name [$net getName]
+  if { [info exists branch_keys($name)] } {
+    return $branch_keys($name)
+  }
+  set key ""
+  set current $net
+  for { set depth 0 } { $depth < 16 } { incr depth } {
+    set driver "NULL"
+    foreach iterm [$current getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "NULL" || ![string match BUF* [[$driver getMaster] getName]] } {
+      set key [expr { $driver == "NULL" ? "root" : [$driver getName] }]
+      break
+    }
+    set current [[$driver findITerm A] getNet]
+  }
+  set branch_keys($name) $key
+  return $key
+}
+
+# registers below a buffer, through at most two more buffers
+proc registers_below { inst } {
+  set pins {}
+  set level [list $inst]
+  for { set depth 0 } { $depth < 3 && [llength $level] } { incr depth } {
+    set next {}
+    foreach buffer $level {
+      foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        set load [$iterm getInst]
+        if { [string match BUF* [[$load getMaster] getName]] } {
+          lappend next $load
+        } else {
+          lappend pins [get_pins [$load getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+    }
+    set level $next
+  }
+  return $pins
+}
+
 set mean [register_mean]
 set moved {}
 set ::eco_clock_changes 0
@@ -111,13 +161,54 @@ foreach gate [$block getInsts] {
   incr ::eco_clock_changes
 }
 
-# split leaves
+# EMPTY SPLIT LEAVES
+# The tree step can take a split leaf's registers back onto another leaf, which leaves the split
+# with no load (run 66: six of them). They are removed.
 foreach split [$block getInsts] {
   if { ![string match clock_leaf_split_* [$split getName]] } {
     continue
   }
-  set late [split_late $split $mean]
-  if { $late <= $split_late } {
+  set output [[$split findITerm Y] getNet]
+  set loads 0
+  foreach iterm [$output getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr loads
+    }
+  }
+  if { $loads > 0 } {
+    continue
+  }
+  set input [[$split findITerm A] getNet]
+  utl::info FLW 984 "[$split getName]: no load, removed"
+  odb::dbInst_destroy $split
+  odb::dbNet_destroy $output
+  if { [$input getWire] != "NULL" } {
+    odb::dbWire_destroy [$input getWire]
+  }
+  incr ::eco_clock_changes
+}
+
+# LEAVES OFF THE MEAN
+# Split leaves, and the feeds of lone registers hung on a tap, whose registers arrive more than
+# split_late from the mean. A split leaf moves up its own tree as above. Where no ancestor serves,
+# as where the split stands 90 um from the buffer that feeds it (run 66), it and a feed may take
+# the net of the same branch whose nearest load stands within nearby_um, at that load's arrival.
+set nearby_um 30.0
+set dbu [$block getDbUnitsPerMicron]
+foreach split [$block getInsts] {
+  if { ![string match clock_leaf_split_* [$split getName]] && ![string match clock_pin_buffer_feed_* [$split getName]] } {
+    continue
+  }
+  set pins [registers_below $split]
+  if { [llength $pins] == 0 } {
+    continue
+  }
+  set arrivals {}
+  foreach pin $pins {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  set late [expr { [mean_of $arrivals] - $mean }]
+  if { abs($late) <= $split_late } {
     continue
   }
 
@@ -149,8 +240,43 @@ foreach split [$block getInsts] {
       }
     }
   }
+  if { abs($best_late) > $split_late } {
+    set key [branch_key [$input getNet]]
+    lassign [$split getLocation] x y
+    foreach net [$block getNets] {
+      if { [$net getSigType] != "CLOCK" || $net == [$input getNet] || $net == [[$split findITerm Y] getNet]
+           || [string match *_delay_net [$net getName]] } {
+        continue
+      }
+      set nearest "NULL"
+      set distance [expr { $nearby_um * $dbu }]
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] || [$iterm getInst] == $split } {
+          continue
+        }
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        set span [expr { abs($load_x - $x) + abs($load_y - $y) }]
+        if { $span < $distance } {
+          set nearest $iterm
+          set distance $span
+        }
+      }
+      if { $nearest == "NULL" || [branch_key $net] != $key } {
+        continue
+      }
+      set arrival [get_property [get_pins [[$nearest getInst] getName]/[[$nearest getMTerm] getName]] arrival_max_rise]
+      foreach buffered {0 1} {
+        set estimate [expr { $late - ($input_arrival - $arrival) + $buffered * $delay_buffer_ps }]
+        if { abs($estimate) < abs($best_late) } {
+          set best_net $net
+          set best_buffered $buffered
+          set best_late $estimate
+        }
+      }
+    }
+  }
   if { $best_net == "NULL" || abs($best_late) > $split_late } {
-    utl::warn FLW 987 [format "%s: %.1f ps after the register mean, no net of its tree within %.0f ps" \
+    utl::warn FLW 987 [format "%s: %.1f ps from the register mean, no net of its tree within %.0f ps" \
       [$split getName] $late $split_late]
     continue
   }
@@ -175,7 +301,7 @@ foreach split [$block getInsts] {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  utl::info FLW 985 [format "%s: %.1f ps after the register mean, moved to %s%s (%.1f ps estimated)" \
+  utl::info FLW 985 [format "%s: %.1f ps from the register mean, moved to %s%s (%.1f ps estimated)" \
     [$split getName] $late [$best_net getName] [expr { $best_buffered ? " behind a BUFx8" : "" }] $best_late]
   lappend moved $split
   incr ::eco_clock_changes
@@ -193,8 +319,12 @@ foreach corner $::env(CORNERS) {
 constrain
 set mean [register_mean]
 foreach split $moved {
-  utl::info FLW 986 [format "%s: %.1f ps after the register mean on estimated new wires" \
-    [$split getName] [split_late $split $mean]]
+  set arrivals {}
+  foreach pin [registers_below $split] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  utl::info FLW 986 [format "%s: %.1f ps from the register mean on estimated new wires" \
+    [$split getName] [expr { [mean_of $arrivals] - $mean }]]
 }
 
 # DETAILED ROUTE AGAIN AFTER A PIN WITHOUT ACCESS
