@@ -89,6 +89,35 @@ proc registers_below { inst } {
 set mean [register_mean]
 set moved {}
 set ::eco_clock_changes 0
+
+# EMPTY SPLIT LEAVES
+# The tree step can take a split leaf's registers back onto another leaf, which leaves the split
+# with no load (run 66: six of them). They are removed before the incremental route starts, which
+# otherwise stops the repair's route on the destroyed net (GRT-0703).
+foreach split [$block getInsts] {
+  if { ![string match clock_leaf_split_* [$split getName]] } {
+    continue
+  }
+  set output [[$split findITerm Y] getNet]
+  set loads 0
+  foreach iterm [$output getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr loads
+    }
+  }
+  if { $loads > 0 } {
+    continue
+  }
+  set input [[$split findITerm A] getNet]
+  utl::info FLW 984 "[$split getName]: no load, removed"
+  odb::dbInst_destroy $split
+  odb::dbNet_destroy $output
+  if { [$input getWire] != "NULL" } {
+    odb::dbWire_destroy [$input getWire]
+  }
+  incr ::eco_clock_changes
+}
+
 global_route -start_incremental
 
 # GATES WITH A LATE ENABLE
@@ -158,33 +187,6 @@ foreach gate [$block getInsts] {
   }
   utl::info FLW 983 [format "%s: enable setup slack %.1f ps, %d balance buffers moved ahead of the gate" \
     [$gate getName] $slack [llength $chain]]
-  incr ::eco_clock_changes
-}
-
-# EMPTY SPLIT LEAVES
-# The tree step can take a split leaf's registers back onto another leaf, which leaves the split
-# with no load (run 66: six of them). They are removed.
-foreach split [$block getInsts] {
-  if { ![string match clock_leaf_split_* [$split getName]] } {
-    continue
-  }
-  set output [[$split findITerm Y] getNet]
-  set loads 0
-  foreach iterm [$output getITerms] {
-    if { [$iterm isInputSignal] } {
-      incr loads
-    }
-  }
-  if { $loads > 0 } {
-    continue
-  }
-  set input [[$split findITerm A] getNet]
-  utl::info FLW 984 "[$split getName]: no load, removed"
-  odb::dbInst_destroy $split
-  odb::dbNet_destroy $output
-  if { [$input getWire] != "NULL" } {
-    odb::dbWire_destroy [$input getWire]
-  }
   incr ::eco_clock_changes
 }
 
