@@ -45,12 +45,17 @@ unit-checks:
 
 # BENCH UNDER FLOW CHURN
 # The churn runs are 150,000 to 200,000 measured cycles, too long for the sign-off's netlist and mutant
-# repeats, so they run here for a fixed list of seeds. churn draws its keys from 3,000 flows and churn_new
-# gives every descriptor a new flow. The build is unoptimised because the bench's main process compiles to a
-# single coroutine that takes about 20 minutes to optimise. The kit's clock gate is modelled as the latch
-# that the sign-off derives from Liberty, since a flop on the falling edge would race the bench's inputs.
-BENCH_CHURN_SEEDS = 1 2 3 4
-BENCH_CHURN_TESTS = churn churn_new
+# repeats, so they run here for a fixed list of test and seed pairs. churn, churn_6000 and churn_10000 draw
+# their keys from 3,000, 6,000 and 10,000 flows and churn_new gives every descriptor a new flow. Each test
+# runs seeds 1 and 2 and one more: churn 15, churn_6000 18, churn_10000 19 and churn_new 40 held the ingress
+# for 2 to 5 cycles on the scanner and 16-entry write buffer before daee421, so the list fails on that design.
+# The runs go two at a time, and their lines come out in list order once all have ended. The build is
+# unoptimised because the bench's main process compiles to a single coroutine that takes about 20 minutes
+# to optimise. The kit's clock gate is modelled as the latch that the sign-off derives from Liberty, since a
+# flop on the falling edge would race the bench's inputs.
+BENCH_CHURN_RUNS = churn/1 churn/2 churn/15 churn_6000/1 churn_6000/2 churn_6000/18 \
+                   churn_10000/1 churn_10000/2 churn_10000/19 churn_new/1 churn_new/2 churn_new/40
+BENCH_CHURN_JOBS = 2
 BENCH_CHURN_DIR = build/bench-churn
 BENCH_CHURN_MODELS = rtl/models/mem_inject_pkg.sv rtl/models/fakeram_256x128.sv rtl/models/regfile_model.sv \
                      rtl/models/fakeregfile_128x64.sv rtl/models/fakeregfile_64x64.sv $(BENCH_CHURN_DIR)/clock_gate_cell.sv
@@ -72,24 +77,36 @@ bench-churn:
 	    --top-module fdr_tb --Mdir $(BENCH_CHURN_DIR)/obj -o bench -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 \
 	    $(BENCH_CHURN_SOURCES) >$(BENCH_CHURN_DIR)/build.log 2>&1 \
 	    || { tail -n 30 $(BENCH_CHURN_DIR)/build.log; echo "bench-churn: build failed"; exit 1; }
-	@failed=0; \
-	for test in $(BENCH_CHURN_TESTS); do \
-	for seed in $(BENCH_CHURN_SEEDS); do \
-	    log=$(BENCH_CHURN_DIR)/$$test-seed$$seed.log; \
-	    start=$$(date +%s); \
-	    $(BENCH_CHURN_DIR)/obj/bench +verilator+seed+1 +verilator+quiet +test=$$test +seed=$$seed \
-	        +period_ns=$(BENCH_CHURN_PERIOD) >$$log 2>&1; \
-	    status=$$?; \
-	    last=$$(grep -v '^- ' $$log | tail -n 1); \
-	    grep -E '^(ERROR|churn:)' $$log; \
-	    seconds=$$(($$(date +%s) - start)); \
-	    if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -Eq '^%Error|BENCH FAIL' $$log; then \
+	@lane=0; \
+	while [ $$lane -lt $(BENCH_CHURN_JOBS) ]; do \
+	    ( index=0; \
+	    for run in $(BENCH_CHURN_RUNS); do \
+	        if [ $$((index % $(BENCH_CHURN_JOBS))) -eq $$lane ]; then \
+	            test=$${run%/*}; seed=$${run#*/}; log=$(BENCH_CHURN_DIR)/$$test-seed$$seed.log; \
+	            start=$$(date +%s); \
+	            $(BENCH_CHURN_DIR)/obj/bench +verilator+seed+1 +verilator+quiet +test=$$test +seed=$$seed \
+	                +period_ns=$(BENCH_CHURN_PERIOD) >$$log 2>&1; \
+	            status=$$?; \
+	            echo "$$status $$(($$(date +%s) - start))" >$$log.status; \
+	        fi; \
+	        index=$$((index + 1)); \
+	    done ) & \
+	    lane=$$((lane + 1)); \
+	done; \
+	wait; \
+	failed=0; \
+	for run in $(BENCH_CHURN_RUNS); do \
+	    test=$${run%/*}; seed=$${run#*/}; log=$(BENCH_CHURN_DIR)/$$test-seed$$seed.log; \
+	    status=none; seconds=0; \
+	    if [ -s $$log.status ]; then read status seconds <$$log.status; fi; \
+	    last=$$(grep -v '^- ' $$log 2>/dev/null | tail -n 1); \
+	    grep -E '^(ERROR|churn:)' $$log 2>/dev/null; \
+	    if [ "$$status" = 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -Eq '^%Error|BENCH FAIL' $$log; then \
 	        echo "PASS $$test seed $$seed, $$seconds s"; \
 	    else \
 	        echo "FAIL $$test seed $$seed, exit status $$status, $$seconds s ($$log)"; \
 	        failed=1; \
 	    fi; \
-	done; \
 	done; \
 	exit $$failed
 

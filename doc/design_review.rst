@@ -10,8 +10,9 @@ fix and the run that covers it. Field widths between all interfaces, the
 and the completion, release and credit loop in normal traffic were checked
 and found to close.
 Rows from 10 on are faults found later, in the unit chapters, the first
-synthesis counts and the first bench runs. Rows from 17 on come from a second
-reading of the plan against the requirements.
+synthesis counts and the first bench runs. Rows 17 and 18 come from a second
+reading of the plan against the requirements, and row 19 from the bench's
+runs under flow churn.
 
 .. list-table::
    :header-rows: 1
@@ -28,16 +29,13 @@ reading of the plan against the requirements.
        cycles, which is likely with new flows, held every port, and a cycle
        model gave 55% to 77% of line rate with all-new flows.
      - high
-     - 16 entries. Only the busy slice's descriptors are held at
+     - 32 entries (row 19). Only the busy slice's descriptors are held at
        ``hash_reg``, the reserve counts only its own descriptors in E2 to E5,
        and the scanner enqueues an expiry only with room beyond its slice's
        lookups in flight (the flow slice's expiry push rule).
      - bench ``+test=workload``: 5% new flows with expiries, at least 1,000
        descriptors per 1,000 cycles, and ``+test=queues`` (installs into one
-       slice fill the buffer); ``make bench-churn``, runs ``churn`` (keys
-       from 3,000 flows) and ``churn_new`` (a new flow in every descriptor),
-       ``in_ready`` high in every cycle of seeds 1 to 4. Under ``churn_new``
-       2 of 24 seeds held the ingress for 1 to 3 cycles
+       slice fill the buffer); the churn runs of row 19
    * - 2
      - The age row held only stamps, so a free way looked like an old flow.
        An expired way was expired again on every sweep, and after reset
@@ -225,3 +223,20 @@ reading of the plan against the requirements.
        the model) and the scanner unit check ``tests/slice_scanner/run.sh``
        (one flow hitting every cycle, no collision, its idle neighbour
        expired once). All bench runs pass
+   * - 19
+     - Under flow churn every lookup brings an install and, later, an
+       expiry. With 16 entries the reserve holds the ingress once 15 are
+       held or promised, and a slice that is sent about 15 lookups in 19
+       cycles gets there from a nearly empty buffer. The ingress was held
+       for 1 to 5 cycles in 23 of 192 seeds of the bench's churn runs,
+       whatever rule placed the expiries.
+     - high
+     - 32 entries, with expiries pushed only while at most 8 entries are
+       held or promised (16 once the row has waited 16 cycles), so that a
+       burst has 23 more lookups than drain cycles to go before the
+       reserve. Urgent rows still push at 8 free entries, so the sweep
+       bound is unchanged. The slice's 5,116 flip-flops take 12 scan chains.
+     - ``make bench-churn`` (``churn``, ``churn_6000``, ``churn_10000`` and
+       ``churn_new``, seeds 1 and 2 of each, and seeds 15, 18, 19 and 40,
+       which held the ingress before the change); seeds 1 to 64 of
+       ``churn`` and ``churn_new`` and 1 to 32 of the other two pass

@@ -6,7 +6,7 @@ single-port fakeram_256x128 per way (``u_way0`` and up) and one
 fakeregfile_128x64 for the age stamps (``u_age``). It looks up every
 descriptor that the top steers to it, returns a hit, an install or a reject
 with a fixed latency, and retires idle flows in the background. A slice takes
-a lookup every cycle. Installs and expiries wait in a 16-entry write buffer
+a lookup every cycle. Installs and expiries wait in a 32-entry write buffer
 and are written to the way macros in cycles without a lookup.
 
 Ports
@@ -16,8 +16,8 @@ Ports
 port                              dir    meaning
 ================================  =====  ==================================================================
 ``clk``, ``rst_n``                in     clock, and the top's registered reset, registered again here
-``scan_en``, ``scan_in[7:0]``     in     scan enable and chain inputs, unused in RTL
-``scan_out[7:0]``                 out    0 in RTL
+``scan_en``, ``scan_in[11:0]``    in     scan enable and chain inputs, unused in RTL
+``scan_out[11:0]``                out    0 in RTL
 ``req_valid``                     in     lookup for this slice, from ``hash_reg`` (E1), sampled at E2
 ``req_set[7:0]``                  in     set (hash bits [9:2])
 ``req_key[103:0]``                in     flow key
@@ -171,8 +171,8 @@ counts the own lookups in E2 to E4. It needs
 ==========================================================  ==============
 condition                                                   push while
 ==========================================================  ==============
-row has waited fewer than 16 cycles                         F >= n + 12
-row has waited 16 cycles or more                            F >= n + 10
+row has waited fewer than 16 cycles                         F >= n + 24
+row has waited 16 cycles or more                            F >= n + 16
 row urgent (64 cycles), or a lookup decided at each of      F >= 8
 the last 16 edges
 ==========================================================  ==============
@@ -181,20 +181,28 @@ Under uniform hashing a slice samples a lookup in one cycle in four and
 drains an entry in each of the other three. Under flow churn each lookup
 brings an install and, a few hundred cycles later, an expiry, so the drain
 has two entries to write for each lookup and is busy two cycles in three.
-Take C = (16 - F) + n, the entries that are held or promised to lookups in
-flight. The reserve holds the ingress once C reaches 15. C rises by one for
+Take C = (32 - F) + n, the entries that are held or promised to lookups in
+flight. The reserve holds the ingress once C reaches 31. C rises by one for
 each lookup sampled, falls by one for each drain, and rises for an expiry
-only where the rule allows it. The first rule pushes only while C <= 4, so
-expiries enter the buffer between bursts of installs, not in one. A burst
-then meets the reserve only if the slice's lookups outnumber its drain
-cycles by about 11. Counting n matters: a rule on F alone pushed at the start
-of a burst, while the lookups in E2 to E4 still had to install.
+only where the rule allows it. The first rule pushes only while C <= 8, so
+expiries enter the buffer between bursts of installs, and counting n keeps
+them out of the start of a burst whose lookups are still in E2 to E4.
 
-A row that is refused for 16 cycles takes the second rule, which keeps C at
-6 or less, and at 64 cycles the sweep bound below takes over. The third rule
-serves a slice that is sent a lookup in nearly every cycle. Its buffer drains
-only where its own traffic pauses, and a pending row that waited for room
-beyond three lookups in flight would hold the ingress at 64 cycles.
+Above C = 8 only lookups raise C. Each step up is a lookup (one cycle in
+four) and each step down a drain (three in four), so every further entry is
+about three times less likely to be reached than the one before. A burst
+has to outnumber its slice's drain cycles by 23 to reach the reserve, about
+3^-23 (10^-11) against an excursion from C = 8. With 16 entries the same
+walk from C = 4 met the reserve at C = 15, 11 steps up, and it held the
+ingress for 1 to 5 cycles in 23 of 192 seeds of the testbench's churn runs.
+No rule on the expiries alone mends that, since a burst of installs needs
+the room even with no expiry in the buffer.
+
+A row that is refused for 16 cycles takes the second rule, which pushes
+while C <= 16, and at 64 cycles the sweep bound below takes over. The third
+rule serves a slice that is sent a lookup in nearly every cycle. Its buffer
+drains only where its own traffic pauses, and a pending row that waited for
+room beyond three lookups in flight would hold the ingress at 64 cycles.
 
 Scanner
 -------
@@ -239,7 +247,7 @@ row loaded at edge L:
   L+70. A read held for that row is taken at L+71 at the latest,
 - drain writes start at L+67, one per edge, and free an entry one edge
   later. At L+67 at most two own lookups are still in flight, so the reserve
-  leaves at most 14 entries and at most 16 with their installs. After 8
+  leaves at most 30 entries and at most 32 with their installs. After 8
   frees (edges L+68 to L+75) at least 8 entries are free,
 - the first expiry is pushed at L+76, and the rest follow one per cycle,
   because the drain frees one entry for every entry pushed. The last of at
@@ -265,11 +273,13 @@ flow is visited while its age lies between ``TIMEOUT`` + 1 and
     ``TIMEOUT`` + T\ :sub:`s` < 2^``STAMP_BITS``
 
 which is the rule that the register block enforces. A hold costs the
-ingress about 20 cycles, and it needs a row that has waited 64 cycles, which
-takes a lookup for this slice in nearly every cycle. A single flow that hits
-its slice in every cycle costs about 7 cycles of hold each time the scanner
-reaches its row, which is 3.5% of line rate. Under uniform hashing a held
-read is usually taken in the next cycle.
+ingress about 20 cycles, and it needs a row that has waited 64 cycles. Past
+16 cycles the row is pushed whenever C <= 16, so it waits that long only
+while C stays above 16 for 48 cycles, which takes a lookup for this slice in
+at least half of them. A single flow that hits its slice in every cycle
+costs about 7 cycles of hold each time the scanner reaches its row, which is
+3.5% of line rate. Under uniform hashing a held read is usually taken in the
+next cycle.
 
 Where requests meet
 -------------------

@@ -122,9 +122,9 @@ sets                   1      256
 ways                   2      4
 flows                  2
 cores                  2      16
-write buffer entries   6      16
-expiry room            n + 4  n + 12
-late expiry room       n + 3  n + 10
+write buffer entries   6      32
+expiry room            n + 4  n + 24
+late expiry room       n + 3  n + 16
 urgent or starved push 3      8
 age rows swept         4      128
 stamp bits             2      7

@@ -79,7 +79,7 @@ needs no arbitration there.
 A slice reads every way of the set, corrects it, compares the keys and
 decides in one cycle between a hit, an install on a core below its queue
 threshold, or a rejection. Installs and expiries go into a write buffer of
-16 entries, which drains in cycles without a lookup. Under uniform hashing a
+32 entries, which drains in cycles without a lookup. Under uniform hashing a
 slice is idle three cycles in four, which leaves room to drain an install
 and an expiry for each lookup. A background scanner reads one age row
 per cycle and expires flows that have been idle longer than ``TIMEOUT``. The
@@ -134,10 +134,11 @@ A slice sets ``slice_busy`` when its free count F is no more than the number
 n of its own descriptors in E2 to E5 plus one (F <= n + 1). Besides those n,
 the descriptor sampled at that edge and one more sent while the registered
 flag is still low can push an install, and F >= n + 2 covers them all. With
-n at most 4 the flag rises at 5 free entries at the latest, so 11 of the 16
-entries take installs and expiries before the ingress is held. With the old
-8 entries the same rule left too little room (finding 1 of the
-`design review <design_review.html>`__). The scanner pushes an expiry only
+n at most 4 the flag rises at 5 free entries at the latest, so 27 of the 32
+entries take installs and expiries before the ingress is held. With 8
+entries the same rule left too little room (finding 1 of the
+`design review <design_review.html>`__), and with 16 a burst of one slice's
+installs under flow churn still met it (finding 19). The scanner pushes an expiry only
 at an edge without a decision and only with room beyond its slice's lookups
 in flight, so it never takes the reserve. The rule and its derivation are in
 `Flow slice <flow_slice.html>`__.
@@ -146,11 +147,11 @@ Under uniform hashing a slice is idle three cycles in four, which leaves
 room to drain an install and an expiry for each lookup. Under flow churn
 nearly every lookup installs a flow and the scanner retires each flow a few
 hundred cycles to some thousands of cycles later, so the drain is busy two
-cycles in three. The expiries are kept out of the bursts of installs, and
-the testbench's ``churn`` and ``churn_new`` runs hold ``in_ready`` high in
-every cycle of seeds 1 to 4. Bursts of one slice's lookups still meet the
-reserve now and then when every descriptor is a new flow (see
-`Verification <verification.html>`__).
+cycles in three. The expiries are kept out of the bursts of installs, and a
+burst must outnumber its slice's drain cycles by 23 to meet the reserve. The
+testbench's churn runs hold ``in_ready`` high in every cycle of
+seeds 1 to 64 of ``churn`` and ``churn_new`` and seeds 1 to 32 of
+``churn_6000`` and ``churn_10000`` (see `Verification <verification.html>`__).
 
 Scanner sweep and the timeout rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -36,7 +36,8 @@ expiry run places single gaps in otherwise back-to-back traffic.
 
 Every run has a watchdog in cycles (30,000, or 40,000 for the ``workload``,
 ``completions``, ``install_expiry``, ``steady_hits``, ``age_collision`` and
-``resets`` runs, 60,000 for ``age_races``, 60,000 for ``flow_table``, 90,000 for ``expiry`` and 300,000 for ``churn``) and bounds every wait on a handshake or a drain. The ``queues``,
+``resets`` runs, 60,000 for ``age_races``, 60,000 for ``flow_table``, 250,000 for ``expiry`` and
+``churn_new`` and 300,000 for the other churn runs) and bounds every wait on a handshake or a drain. The ``queues``,
 ``completions`` and ``expiry`` runs go on after a fresh ``rst_n`` with the
 bench's defaults, ``expiry`` twice.
 
@@ -141,7 +142,7 @@ runs, so some of the parts below share one: ``resets`` goes on with
 ``reset_ports`` and ``reset_responses`` after a restart each, and
 ``age_races`` runs ``install_expiry`` and then ``age_collision``. Every part
 can still be run alone by its own name. The sign-off list has eleven runs.
-The ``churn`` run is kept out of it and is described under
+The churn runs are kept out of it and are described under
 `Throughput under flow churn`_.
 
 .. list-table::
@@ -177,7 +178,9 @@ The ``churn`` run is kept out of it and is described under
        16 keys under the new key. Second part: a single-bit error in each of
        the 117 used bits of every way of every slice (117 full sets per
        slice), then a lookup of every flow. A double-bit error in every way
-       of one set per slice, each flow looked up twice.
+       of one set per slice, each flow looked up twice, then four installs
+       of another set, in eight rounds so that the corrupt installs pass
+       through every write buffer entry.
      - status and core of every descriptor, the slice of each key through its
        lookup counter, every counter at two points, staged key read-back, the
        injections taking place. Second part: every corrupt flow still hits
@@ -338,13 +341,15 @@ reads the write buffer in the next cycle. Each idle cycle also drains exactly
 one buffer entry. The experiment uses that to put a lookup on both sides of
 the push while the idle flow's own install is still in the buffer:
 
-- 16 to 31 flows in rows of their own and a neighbour set filled up to the
+- 16 to 47 flows in rows of their own and a neighbour set filled up to the
   chosen way are installed and written to the ways. The number of flows sets
   the buffer entry in which the idle flow's install will land, counted as
-  installs plus expiries since ``rst_n``.
+  installs plus expiries since ``rst_n``. Installing them can take longer
+  than a tick, so they are all looked up again just ahead of the stream
+  below, in the stream's order.
 - Back to back: six new flows, then a full set whose way ``w`` is the idle
-  flow, then hits of every flow but the idle one. That leaves ten entries,
-  with six or more ahead of the idle flow's install.
+  flow, then hits of every flow but the idle one in turn. That leaves ten
+  entries, with six or more ahead of the idle flow's install.
 - From one tick after the install, every 57 cycles: one idle cycle, a hit of
   the neighbour (way ``w`` of another set) and a new key of the idle flow's
   set (the probe). The slice's expiry counter is read between idle cycles.
@@ -352,8 +357,10 @@ the push while the idle flow's own install is still in the buffer:
 With six older entries the install is still in the buffer at the sixth idle
 cycle, and the expiry must be pushed by then. The flow becomes eligible
 within two ticks (262 cycles) of its install, and its row is visited within
-128 cycles while no other row waits. A push also needs eight free entries,
-which the second idle cycle gives. The 57-cycle spacing keeps a row that was
+128 cycles while no other row waits. The slice has had a lookup deciding at
+every edge since the last idle cycle, so a push needs eight free entries,
+which the buffer has at every idle cycle. The hits take turns apart from the
+idle cycles, so no flow misses two rounds and times out. The 57-cycle spacing keeps a row that was
 refused at one idle cycle under the scanner's 64-cycle wait, so the ingress
 is never held. The experiment checks that
 
@@ -364,27 +371,35 @@ is never held. The experiment checks that
   ``in_ready`` stays high,
 - every flow left idle has expired by the slice's next experiment.
 
-The 64 experiments put the idle flow's install in every buffer entry of
-every slice and the idle flow in every way of every slice. In our runs the
-push came at the second to the sixth idle cycle.
+The 128 experiments put the idle flow's install in every buffer entry of
+every slice and the idle flow in every way of every slice. In seeds 1 to 4
+of ``+test=expiry`` the push came at the first to the sixth idle cycle.
+
+Each experiment is run a second time with the idle flow's set installed
+with the pool and written to the ways before the stream, and its idle
+cycles starting at once. The probe at the push then finds the idle flow in
+its way macro and must see the way free through the buffered expiry alone.
+After every experiment the idle flow's own key is looked up once more and
+must be dropped as set full, since the probe holds its way.
 
 Throughput under flow churn
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ``churn`` and ``churn_new`` runs hold the ingress to the throughput rule
-of the plan while nearly every descriptor installs a flow. After reset each
-sets ``TIMEOUT`` 1 and ``PRESCALE`` 130, the fastest legal setting, and
-leaves ``THRESHOLD`` at 16. Every ready is high, and each core presents its
+The churn runs hold the ingress to the throughput rule of the plan while
+nearly every descriptor installs a flow. After reset each sets ``TIMEOUT``
+1 and ``PRESCALE`` 130, the fastest legal setting, and leaves
+``THRESHOLD`` at 16. Every ready is high, and each core presents its
 completions in dispatch order, 10 cycles after each dispatch transfer. From
 then on ``in_valid`` is high in every cycle, with a random port, handle and
 length.
 
-- ``churn`` draws each key uniformly from a fixed pool of 3,000 random keys.
-  A flow therefore comes back about every 3,000 cycles, long after it has
-  expired, and the scanner retires the flows of about 3,000 cycles before
+- ``churn``, ``churn_6000`` and ``churn_10000`` draw each key uniformly
+  from a fixed pool of 3,000, 6,000 or 10,000 random keys. A flow therefore
+  comes back about a pool's length of cycles later, long after it has
+  expired, and the scanner retires the flows of a pool's length before
   while the new descriptors install theirs again. Each key keeps the port
   drawn for it, so the flow invariant can rely on ingress order within a
-  flow. It measures 200,000 cycles.
+  flow. They measure 200,000 cycles.
 - ``churn_new`` gives every descriptor a new random key, so nearly every
   lookup installs and the scanner retires each flow a few hundred cycles
   after its install. It measures 150,000 cycles.
@@ -398,23 +413,39 @@ expiries as installs once the traffic has stopped.
 
 The runs are kept out of the sign-off list, because every run there is
 repeated on the netlists and for every mutant. ``make bench-churn`` builds
-the bench with Verilator into ``build/bench-churn`` and runs seeds 1 to 4 of
-each, and each seed passes only with ``BENCH PASS`` as its last line. CI
-runs it as a step of its own, and it is one of the project checks of
-``make signoff``. The build is unoptimised, because the bench's main process
-takes about 20 minutes to compile with optimisation. A seed then takes about
-45 s (``churn``) or 32 s (``churn_new``).
+the bench with Verilator into ``build/bench-churn`` and runs seeds 1 and 2
+of each run and one seed more of each (``churn`` 15, ``churn_6000`` 18,
+``churn_10000`` 19, ``churn_new`` 40), two at a time. Each passes only with
+``BENCH PASS`` as its last line. CI runs it as a step of its own, and it is
+one of the project checks of ``make signoff``. The build is unoptimised,
+because the bench's main process takes about 20 minutes to compile with
+optimisation. A seed then takes 35 to 67 s.
+
+The same bench was run over many seeds, three at a time, on the RTL before
+and after the 32-entry write buffer (logs in scratch folders, not kept):
+
+==============  ======  =============================  ==============
+run             seeds   d1a690a (16 entries): held     daee421: held
+==============  ======  =============================  ==============
+``churn``       1-64    1 (2 cycles)                   0
+``churn_6000``  1-32    3 (1 to 3 cycles)              0
+``churn_10000`` 1-32    8 (1 to 4 cycles)              0
+``churn_new``   1-64    11 (1 to 5 cycles)             0
+==============  ======  =============================  ==============
+
+The worst windows on d1a690a held 995 to 999 descriptors. The seeds that
+``make bench-churn`` adds are the ones of each run with the most held
+cycles there, so the list fails on that design. On daee421 ``churn`` seed 1
+installs 185,445 of 203,000 descriptors and ``churn_new`` seed 1 152,963 of
+153,000.
 
 The runs leave some things open:
 
 - ``in_ready`` is the only view of the cause. The reserve and the scanner's
   wait can only be told apart with a probe inside the slice.
-- The cycle at which a burst meets the reserve depends on the seed. Under
-  ``churn_new`` a slice is now and then sent 15 lookups in 19 cycles, which
-  brings it near the reserve from an empty buffer, and seeds 14 and 18 of
-  seeds 1 to 24 hold the ingress for 3 and 1 cycles (worst windows 997 and
-  999). A clean pass of seeds 1 to 4 does not prove that the ingress is
-  never held.
+- A clean pass over a few hundred seeds does not prove that the ingress is
+  never held. The flow slice chapter derives how far a burst must outrun the
+  drain to meet the reserve.
 - Each flow keeps one port. The load on every port is still uniform, but no
   flow changes port between its descriptors.
 - Built with Debian's Verilator 5.032 instead of the 5.046 that the sign-off

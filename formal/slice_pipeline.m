@@ -11,7 +11,8 @@ const
   EXPIRY_ROOM : 4;     -- free entries an expiry needs beyond the lookups in flight
   LATE_EXPIRY_ROOM : 3;
   EARLY_WAIT : 2;      -- a row needs only the late room after this wait
-  STARVED_RUN : 2;     -- half the buffer after this many deciding edges in a row
+  STARVED_RUN : 2;     -- urgent free count after this many deciding edges in a row
+  URGENT_FREE : 3;     -- free entries for an urgent row or a starved slice
   SUSTAINED  : false;  -- the top sends a lookup whenever slice_busy is low
 
 type
@@ -267,12 +268,12 @@ begin
       pick := w;
     endif;
   end;
-  -- Room beyond the lookups in flight, less once the row is late, and half
-  -- the buffer for an urgent row or a slice starved of drain cycles.
+  -- Room beyond the lookups in flight, less once the row is late, and a
+  -- fixed free count for an urgent row or a slice starved of drain cycles.
   in_flight := (in_stage.valid ? 1 : 0) + (read_stage.valid ? 1 : 0)
                + (ecc_stage.valid ? 1 : 0) + (cmp_stage.valid ? 1 : 0);
   if lookup_run = STARVED_RUN | wait_count = WAIT_LIMIT then
-    expiry_valid := any_candidate & !cmp_stage.valid & free_count() >= WBUF / 2;
+    expiry_valid := any_candidate & !cmp_stage.valid & free_count() >= URGENT_FREE;
   else
     expiry_valid := any_candidate & !cmp_stage.valid
                     & free_count() >= in_flight + (wait_count >= EARLY_WAIT ? LATE_EXPIRY_ROOM : EXPIRY_ROOM);

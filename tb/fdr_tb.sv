@@ -55,8 +55,8 @@ module fdr_tb;
   logic [31:0]   s_axi_rdata;
   logic [1:0]    s_axi_rresp;
   logic          scan_en = 1'b0;
-  logic [49:0]   scan_in = '0;
-  logic [49:0]   scan_out;
+  logic [65:0]   scan_in = '0;
+  logic [65:0]   scan_out;
 
   fdr_top dut (.*);
 
@@ -178,7 +178,7 @@ module fdr_tb;
   int          port_only = ANY;
   int          forbid_core = ANY;
   longint      forbid_from = 64'h7FFF_FFFF_FFFF;
-  localparam int POOL_CAPACITY = 4096;
+  localparam int POOL_CAPACITY = 16384;
   logic [103:0] pool_key [POOL_CAPACITY];
   logic [1:0]  pool_port [POOL_CAPACITY];
   int          idle_run = 0;
@@ -2625,7 +2625,7 @@ module fdr_tb;
     end
   endtask
 
-  task automatic merge_slice(input int s, input longint tick, input int way, input int entry);
+  task automatic merge_slice(input int s, input longint tick, input int way, input int entry, input bit written);
     logic [103:0] hits [$];
     logic [103:0] older [$];
     logic [103:0] probe;
@@ -2635,12 +2635,15 @@ module fdr_tb;
     int           set_index;
     int           near_index;
     int           pool_count;
+    int           pool_flows;
+    int           next_hit;
     int           probe_core;
     int           first_gap;
     int           push_gap;
     int           gaps_run;
     int           gap_position [MERGE_GAPS];
     logic [37:0]  probe_handle [MERGE_GAPS];
+    logic [37:0]  idle_handle;
     logic [31:0]  seen [MERGE_GAPS];
     logic [31:0]  base;
     logic [31:0]  count;
@@ -2678,6 +2681,14 @@ module fdr_tb;
         send(make_descriptor(key, hits.size() % PORTS));
       end
     end
+
+    // With written set, the idle flow's set is installed with them and written to the ways ahead of the
+    // stream, so a lookup that misses the buffered expiry finds the idle flow in its way macro.
+    if (written) begin
+      for (int w = 0; w < WAYS; w++) begin
+        send(make_descriptor(bucket_key[set_index][w], w % PORTS));
+      end
+    end
     drain();
     wait_cycles(40);
     while (older.size() < MERGE_OLDER) begin
@@ -2688,24 +2699,33 @@ module fdr_tb;
       end
     end
 
+    pool_flows = hits.size();
+
     // installs: older flows, then the idle flow's set in way order
-    probe_core = (next_core[s] + MERGE_OLDER + WAYS) % CORES;
+    probe_core = (next_core[s] + MERGE_OLDER + (written ? 0 : WAYS)) % CORES;
     foreach (older[i]) begin
       stream.push_back(make_descriptor(older[i], i % PORTS));
       hits.push_back(older[i]);
     end
     for (int w = 0; w < WAYS; w++) begin
-      stream.push_back(make_descriptor(bucket_key[set_index][w], w % PORTS));
+      if (!written) begin
+        stream.push_back(make_descriptor(bucket_key[set_index][w], w % PORTS));
+      end
       if (w != way) begin
         hits.push_back(bucket_key[set_index][w]);
       end
     end
 
     // hits, and from one tick on an idle cycle, the neighbour and the probe in every period
-    first_gap = MERGE_OLDER + way + int'(tick) + 8;
+    // The hits take turns apart from the stream position, so that the probe pairs never skip the same flow.
+    // With written set the idle flow was installed before the stream and can expire at any time in it, so
+    // the idle cycles start at once, and a row refused at one still waits under 64 cycles.
+    first_gap = written ? MERGE_OLDER + 8 : MERGE_OLDER + way + int'(tick) + 8;
+    next_hit = stream.size();
     for (int j = 0; j < MERGE_GAPS; j++) begin
       while (stream.size() < first_gap + j * MERGE_PERIOD) begin
-        stream.push_back(make_descriptor(hits[stream.size() % hits.size()], stream.size() % PORTS));
+        stream.push_back(make_descriptor(hits[next_hit % hits.size()], stream.size() % PORTS));
+        next_hit++;
       end
       gap_position[j] = stream.size();
       descriptor = make_descriptor(neighbour, 0);
@@ -2718,9 +2738,15 @@ module fdr_tb;
       stream.push_back(descriptor);
     end
     while (stream.size() < first_gap + MERGE_GAPS * MERGE_PERIOD) begin
-      stream.push_back(make_descriptor(hits[stream.size() % hits.size()], stream.size() % PORTS));
+      stream.push_back(make_descriptor(hits[next_hit % hits.size()], stream.size() % PORTS));
+      next_hit++;
     end
 
+    // The pool can take longer than a tick to install, so its flows are looked up again just ahead of the
+    // stream and in the stream's order. None then times out before the stream comes back to it.
+    for (int i = 0; i < pool_flows; i++) begin
+      send(make_descriptor(hits[(MERGE_OLDER + WAYS + i) % pool_flows], i % PORTS));
+    end
     reg_read(slice_counter(s, EVENT_EXPIRIES), base);
     reg_read(slice_counter(s, EVENT_INSTALLS), installs_before);
     wait_ingress_empty();
@@ -2759,15 +2785,30 @@ module fdr_tb;
 
     reg_read(slice_counter(s, EVENT_EXPIRIES), count);
     reg_read(slice_counter(s, EVENT_INSTALLS), installs_after);
-    $display("expiry merge: slice %0d way %0d entry %0d, expiry pushed at idle cycle %0d", s, way, entry, push_gap);
+    $display("expiry merge: slice %0d way %0d entry %0d%s, expiry pushed at idle cycle %0d", s, way, entry,
+             written ? " written" : "", push_gap);
+
+    // The idle flow's own key after its expiry: the probe holds its way, so the set is full.
+    descriptor = make_descriptor(bucket_key[set_index][way], 0);
+    descriptor.unpredicted = 1'b1;
+    idle_handle = descriptor.handle;
+    watch_status[idle_handle] = ANY;
+    send(descriptor);
+    drain();
+    if (watch_status[idle_handle] != int'(STATUS_DROP_SET_FULL)) begin
+      fail($sformatf("slice %0d: the expired flow's key gave status %0d core %0d, expected set full", s,
+                     watch_status[idle_handle], watch_core[idle_handle]));
+    end
+    watch_status.delete(idle_handle);
+    watch_core.delete(idle_handle);
     if (count != base + 1) begin
       fail($sformatf("slice %0d: %0d expiries for one idle flow", s, count - base));
     end
-    if (installs_after - installs_before != 32'(MERGE_OLDER + WAYS + 1)) begin
+    if (installs_after - installs_before != 32'(MERGE_OLDER + (written ? 0 : WAYS) + 1)) begin
       fail($sformatf("slice %0d: %0d installs, expected %0d", s, installs_after - installs_before,
-                     MERGE_OLDER + WAYS + 1));
+                     MERGE_OLDER + (written ? 0 : WAYS) + 1));
     end
-    if (push_gap == ANY || push_gap > MERGE_OLDER - 1) begin
+    if (push_gap == ANY || (!written && push_gap > MERGE_OLDER - 1)) begin
       fail($sformatf("slice %0d: expiry pushed at idle cycle %0d, not by %0d", s, push_gap, MERGE_OLDER - 1));
     end
     for (int j = 0; j < gaps_run; j++) begin
@@ -2795,13 +2836,15 @@ module fdr_tb;
     reg_read(slice_counter(s, EVENT_EXPIRIES), expiries);
   endtask
 
-  // Every slice has an experiment for every buffer entry, which also puts the idle flow in every way.
+  // Every slice has an experiment for every buffer entry, which also puts the idle flow in every way, once
+  // with the idle flow's install in the buffer and once with it already in its way macro.
   task automatic test_expiry_merge();
     longint prescale = smallest_legal_prescale(1);
 
     reg_write(ADDR_TIMEOUT, 32'd1);
     reg_write(ADDR_PRESCALE, 32'(prescale));
     set_cores(2'd0, 1'b0, 4);
+    safe_gap = prescale + 1 - 16;
     fill_buckets(5000);
     for (int s = 0; s < SLICES; s++) begin
       merge_left[s] = 0;
@@ -2809,7 +2852,12 @@ module fdr_tb;
     end
     for (int entry = 0; entry < WBUF_ENTRIES; entry++) begin
       for (int s = 0; s < SLICES; s++) begin
-        merge_slice(s, prescale + 1, (entry + s) % WAYS, entry);
+        merge_slice(s, prescale + 1, (entry + s) % WAYS, entry, 1'b0);
+      end
+    end
+    for (int entry = 0; entry < WBUF_ENTRIES; entry++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        merge_slice(s, prescale + 1, (entry + s) % WAYS, entry, 1'b1);
       end
     end
     wait_cycles(int'(2 * (prescale + 1)) + 400);
@@ -2997,10 +3045,12 @@ module fdr_tb;
 
   // TEST: ECC
   localparam int CODE_BITS = 117;   // used bits of a way word
+  localparam int DOUBLE_ROUNDS = WBUF_ENTRIES / 4;
 
   task automatic test_ecc();
     int sweep_sets [SLICES][CODE_BITS];
-    int double_sets [SLICES];
+    int double_sets [SLICES][DOUBLE_ROUNDS];
+    int filler_sets [SLICES][DOUBLE_ROUNDS];
     logic [127:0] mask;
     logic [103:0] key;
     int index;
@@ -3012,7 +3062,10 @@ module fdr_tb;
       for (int j = 0; j < CODE_BITS; j++) begin
         sweep_sets[s][j] = take_bucket(s, WAYS);
       end
-      double_sets[s] = take_bucket(s, WAYS);
+      for (int round = 0; round < DOUBLE_ROUNDS; round++) begin
+        double_sets[s][round] = take_bucket(s, WAYS);
+        filler_sets[s][round] = take_bucket(s, WAYS);
+      end
     end
 
     // single-bit error in every bit
@@ -3042,26 +3095,37 @@ module fdr_tb;
     check_counters(1'b0);
 
     // double-bit errors
-    for (int s = 0; s < SLICES; s++) begin
-      index = double_sets[s];
-      for (int w = 0; w < WAYS; w++) begin
-        key = bucket_key[index][w];
-        mask = '0;
-        mask[7 * w] = 1'b1;
-        mask[60 + 13 * w] = 1'b1;
-        install_with_error(key, w, mask);
-        table_error[s][index % SETS][way_of(key)] = 2;
-        table_valid[s][index % SETS][way_of(key)] = 1'b0;
-      end
-    end
-    // The macro keeps the corrupt word until the new install is written, so each lookup waits for the last.
-    for (int round = 0; round < 2; round++) begin
+    // A round pushes twelve entries a slice: four corrupt installs, their four installs again and four
+    // installs of another set. Over the rounds the corrupt installs pass through every buffer entry, and a
+    // drained entry that still showed its key would turn the lookup after it into a hit.
+    for (int round = 0; round < DOUBLE_ROUNDS; round++) begin
       for (int s = 0; s < SLICES; s++) begin
+        index = double_sets[s][round];
         for (int w = 0; w < WAYS; w++) begin
-          send(make_descriptor(bucket_key[double_sets[s]][w], 3));
-          drain();
+          key = bucket_key[index][w];
+          mask = '0;
+          mask[7 * w] = 1'b1;
+          mask[60 + 13 * w] = 1'b1;
+          install_with_error(key, w, mask);
+          table_error[s][index % SETS][way_of(key)] = 2;
+          table_valid[s][index % SETS][way_of(key)] = 1'b0;
         end
       end
+      // The macro keeps the corrupt word until the new install is written, so each lookup waits for the last.
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int s = 0; s < SLICES; s++) begin
+          for (int w = 0; w < WAYS; w++) begin
+            send(make_descriptor(bucket_key[double_sets[s][round]][w], 3));
+            drain();
+          end
+        end
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        for (int w = 0; w < WAYS; w++) begin
+          send(make_descriptor(bucket_key[filler_sets[s][round]][w], w));
+        end
+      end
+      drain();
     end
     check_counters(1'b0);
   endtask
@@ -3497,10 +3561,11 @@ module fdr_tb;
   endtask
 
   // TEST: FLOW CHURN
-  // A descriptor in every cycle, its flow drawn uniformly from 3,000 fixed keys, so a flow comes back about
-  // 3,000 cycles later, long after its timeout. Nearly every descriptor installs its flow again while the
-  // scanner retires the flows of about 3,000 cycles before, and installs and expiries share the write
-  // buffer of every slice. The ingress must not be held in any measured cycle.
+  // A descriptor in every cycle, its flow drawn uniformly from a fixed pool of keys (3,000 for churn, 6,000
+  // and 10,000 for churn_6000 and churn_10000), so a flow comes back about a pool's length of cycles later,
+  // long after its timeout. Nearly every descriptor installs its flow again while the scanner retires the
+  // flows of a pool's length before, and installs and expiries share the write buffer of every slice. The
+  // ingress must not be held in any measured cycle.
   localparam int CHURN_FLOWS = 3000;
   localparam int CHURN_WARMUP = 3000;
   localparam int CHURN_CYCLES = 200000;
@@ -3511,7 +3576,7 @@ module fdr_tb;
 
   // With new_flows set, every descriptor carries a key never used before, so nearly every lookup installs
   // and the scanner retires each flow a few hundred cycles after its install.
-  task automatic test_churn(input bit new_flows);
+  task automatic test_churn(input bit new_flows, input int flows);
     int     cycles = new_flows ? CHURN_NEW_CYCLES : CHURN_CYCLES;
     longint prescale = smallest_legal_prescale(1);
     longint tick = prescale + 1;
@@ -3533,8 +3598,8 @@ module fdr_tb;
     exact_mode = 1'b0;
     safe_gap = tick - 16;
     new_flow_per_mille = new_flows ? 1000 : 0;
-    pool_size = CHURN_FLOWS;
-    for (int i = 0; i < CHURN_FLOWS; i++) begin
+    pool_size = flows;
+    for (int i = 0; i < flows; i++) begin
       pool_key[i] = random_key(ANY);
       pool_port[i] = 2'($urandom_range(PORTS - 1));
       pool_used[i] = 1'b1;
@@ -3607,11 +3672,11 @@ module fdr_tb;
     case (test_name)
       "workload": watchdog_cycles = 40000;
       "completions": watchdog_cycles = 40000;
-      "expiry": watchdog_cycles = 90000;
+      "expiry": watchdog_cycles = 250000;
       "flow_table": watchdog_cycles = 60000;
       "install_expiry", "steady_hits", "age_collision", "resets": watchdog_cycles = 40000;
       "age_races": watchdog_cycles = 60000;
-      "churn": watchdog_cycles = 300000;
+      "churn", "churn_6000", "churn_10000": watchdog_cycles = 300000;
       "churn_new": watchdog_cycles = 250000;
       default: watchdog_cycles = 30000;
     endcase
@@ -3657,8 +3722,10 @@ module fdr_tb;
       "steady_hits": test_steady_hits();
       "key_flush": test_key_flush();
       "age_collision": test_age_collision();
-      "churn": test_churn(1'b0);
-      "churn_new": test_churn(1'b1);
+      "churn": test_churn(1'b0, CHURN_FLOWS);
+      "churn_6000": test_churn(1'b0, 6000);
+      "churn_10000": test_churn(1'b0, 10000);
+      "churn_new": test_churn(1'b1, CHURN_FLOWS);
       "age_races": begin
         test_install_expiry();
         restart_bench();
