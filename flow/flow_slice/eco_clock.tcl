@@ -92,8 +92,7 @@ set ::eco_clock_changes 0
 
 # EMPTY SPLIT LEAVES
 # The tree step can take a split leaf's registers back onto another leaf, which leaves the split
-# with no load (run 66: six of them). They are removed before the incremental route starts, which
-# otherwise stops the repair's route on the destroyed net (GRT-0703).
+# with no load (run 66: six of them). They are removed.
 foreach split [$block getInsts] {
   if { ![string match clock_leaf_split_* [$split getName]] } {
     continue
@@ -118,7 +117,6 @@ foreach split [$block getInsts] {
   incr ::eco_clock_changes
 }
 
-global_route -start_incremental
 
 # GATES WITH A LATE ENABLE
 # The tree step pads a gated subtree with balance buffers between the gate and its subtree, so
@@ -184,6 +182,7 @@ foreach gate [$block getInsts] {
     if { [$changed_net getWire] != "NULL" } {
       odb::dbWire_destroy [$changed_net getWire]
     }
+    $changed_net setNonDefaultRule NULL
   }
   utl::info FLW 983 [format "%s: enable setup slack %.1f ps, %d balance buffers moved ahead of the gate" \
     [$gate getName] $slack [llength $chain]]
@@ -302,18 +301,17 @@ foreach split [$block getInsts] {
     if { [$net getWire] != "NULL" } {
       odb::dbWire_destroy [$net getWire]
     }
+    $net setNonDefaultRule NULL
   }
   utl::info FLW 985 [format "%s: %.1f ps from the register mean, moved to %s%s (%.1f ps estimated)" \
     [$split getName] $late [$best_net getName] [expr { $best_buffered ? " behind a BUFx8" : "" }] $best_late]
   lappend moved $split
   incr ::eco_clock_changes
 }
-global_route -end_incremental
 
 # PARASITICS AGAIN
-# As at the top (flow/fdr_top/eco_clock.tcl): the repair stops on a database changed inside an
-# incremental route of its own (EST-0104) unless estimates, the route's SPEF and the mode file
-# are read again.
+# The hold repair reads estimates for the new wires and the route's SPEF for the rest, and the
+# mode file again (EST-0104 otherwise, as at the top).
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_drt.spef

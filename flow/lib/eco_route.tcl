@@ -116,6 +116,12 @@ repair_design -slew_margin [eco_setting ECO_SLEW_MARGIN] -cap_margin 0
 if { [eco_setting ECO_SETUP_MARGIN] > 0 } {
   repair_timing -setup -setup_margin [eco_setting ECO_SETUP_MARGIN]
 }
+# A level's clock step that edits the tree (ECO_LATE_CLOCK_TCL) runs inside the repair's
+# incremental route, ahead of the hold repair. Run ahead of the route session, the edits of run
+# 66's slice stopped the setup repair on GRT-0703, with or without a route session of their own.
+if { [info exists ::env(ECO_LATE_CLOCK_TCL)] && $::env(ECO_LATE_CLOCK_TCL) != "" } {
+  source $::env(ECO_LATE_CLOCK_TCL)
+}
 # The HB delay cells are freed for hold repair only. Left free, they were taken as wire buffers
 # on the top's AXI read path, three of them for 615 ps (run 33: -267.9 ps).
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
