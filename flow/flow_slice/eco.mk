@@ -8,4 +8,8 @@
 # gate whose enable is short of setup ahead of the gate. The ECO draws the
 # whole route again: on the kept wires, run 63's ECO stopped twice on DRT-1231 at pins it had not
 # touched and its third attempt held at 350 markers, so the repair was dropped (FLW 995).
-ECO_OVERRIDES_flow_slice = ECO_SETUP_MARGIN=10 ECO_LATE_CLOCK_TCL=$(PROJECT_HOME)/flow/flow_slice/eco_clock.tcl
+# Hold is repaired to 20 ps: run 66's first finish, whose clock step moved split leaves onto new
+# wires that the repair saw as estimates, read -17.2 ps at SS and -7.2 ps at FF in sign-off on four
+# scan inputs of write buffer entry 30, whose leaves had moved.
+ECO_OVERRIDES_flow_slice = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=20 \
+                           ECO_LATE_CLOCK_TCL=$(PROJECT_HOME)/flow/flow_slice/eco_clock.tcl
