@@ -309,6 +309,97 @@ foreach split [$block getInsts] {
   incr ::eco_clock_changes
 }
 
+# CLOCK PIN SLEW
+# Routed, run 66's leaf of write buffer entry 13, a BUFx8 20 um from its registers, gave their clock
+# pins 82.7 ps at SS and 77.1 ps at TT against the 60 ps limit. The leaf driver of a register clock
+# pin over clock_slew_ps at SS is sized up to BUFx16f.
+set clock_slew_ps 55.0
+set strong_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set sized {}
+foreach pin [all_registers -clock_pins] {
+  if { [get_property $pin slew_max] <= $clock_slew_ps } {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if { [[$inst getMaster] isBlock] } {
+    continue
+  }
+  set driver "NULL"
+  foreach iterm [[[$inst findITerm [get_property $pin lib_pin_name]] getNet] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    }
+  }
+  if { $driver == "NULL" || [lsearch -exact $sized $driver] >= 0
+       || ![string match BUFx* [[$driver getMaster] getName]] || [$driver getMaster] == $strong_master } {
+    continue
+  }
+  utl::info FLW 988 [format "%s: clock pin slew %.1f ps at %s, %s sized up to BUFx16f" [$driver getName] \
+    [get_property $pin slew_max] [get_full_name $pin] [[$driver getMaster] getName]]
+  $driver swapMaster $strong_master
+  lappend sized $driver
+  incr ::eco_clock_changes
+}
+
+# A sized leaf whose far pins are still over the limit gives them a BUFx16f of its own at their
+# centre, fed from the leaf driver's input net, or moves there itself if every pin is over it.
+foreach driver $sized {
+  set output [[$driver findITerm Y] getNet]
+  set slow {}
+  foreach iterm [$output getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if { [get_property $pin slew_max] > $clock_slew_ps } {
+      lappend slow $iterm
+    }
+  }
+  if { [llength $slow] == 0 } {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $slow {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+
+  # every pin slow: the driver itself moves to their centre
+  if { [llength $slow] == [llength [$output getITerms]] - 1 } {
+    $driver setLocation [expr { $sum_x / [llength $slow] }] [expr { $sum_y / [llength $slow] }]
+    foreach net [list $output [[$driver findITerm A] getNet]] {
+      if { [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+      $net setNonDefaultRule NULL
+    }
+    utl::info FLW 991 "[$driver getName]: all [llength $slow] clock pins over $clock_slew_ps ps, moved to their centre"
+    continue
+  }
+  set name clock_slew_split_$::eco_clock_changes
+  set split [odb::dbInst_create $block $strong_master $name]
+  set split_net [odb::dbNet_create $block ${name}_net]
+  $split_net setSigType CLOCK
+  [$split findITerm A] connect [[$driver findITerm A] getNet]
+  [$split findITerm Y] connect $split_net
+  foreach iterm $slow {
+    $iterm disconnect
+    $iterm connect $split_net
+  }
+  $split setLocation [expr { $sum_x / [llength $slow] }] [expr { $sum_y / [llength $slow] }]
+  $split setPlacementStatus PLACED
+  foreach net [list $output [[$driver findITerm A] getNet]] {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $net setNonDefaultRule NULL
+  }
+  utl::info FLW 991 "[$driver getName]: [llength $slow] clock pins over $clock_slew_ps ps moved to $name"
+  incr ::eco_clock_changes
+}
+
 # PARASITICS AGAIN
 # The hold repair reads estimates for the new wires and the route's SPEF for the rest, and the
 # mode file again (EST-0104 otherwise, as at the top).
