@@ -589,7 +589,15 @@ detailed route (+11.0 ps at SS at global route, -2.5 ps on the extracted
 route ahead of the ECO, ``runs/r12_seventh_pass.rst``), +14.9 ps after the
 ECO, and its sign-off passes slack with +8.3 ps at SS on the first of the
 three enables (``runs/r13_eighth_pass.rst``). A level's clock
-step on the extracted wires (``ECO_CLOCK_TCL``) can run ahead of the repair:
+step on the extracted wires runs ahead of the repair (``ECO_CLOCK_TCL``:
+the top and the ``reseq``) or inside the repair's route session after the
+setup repair and ahead of the hold repair (``ECO_LATE_CLOCK_TCL``:
+``flow_slice``, whose tree edits ahead of the repair stopped its route on
+GRT-0703 in run 66). The slice's step
+(``flow/flow_slice/eco_clock.tcl``) moves split leaves off the register
+mean, puts a clock gate's balance buffers ahead of it where its enable is
+short of setup, and sizes up, splits or moves leaf drivers over 55 ps of
+clock pin slew at SS. The top's step runs ahead of the repair:
 the top's (``flow/fdr_top/eco_clock.tcl``) delays leaves more than 25 ps
 before ``clk``'s median, and partitions whose flip-flops (clock pin arrival
 plus the mean latency of the partition's final report) come more than 10 ps

@@ -870,6 +870,41 @@ repository that the run read; a run on a scratch copy says what it changed.
        12)
      - 18,872 final
      - 2,920.6 (cells); 22.4% SLVT; hold buffers 4.9% of cell area
+   * - 64
+     - reseq from its tree (4 threads), on the tree step of 1899949
+     - 1899949
+     - detailed route with 7 router markers at the 14-iteration cut; its ECO's route on the
+       kept wires held at 55 markers and was lost with its build machine
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - 7 router markers (route); ECO route not finished
+     - not recorded
+     - not recorded
+   * - 65
+     - reseq from synthesis (6 threads) on a new build machine, ``make views-reseq``
+     - daee421 (to the route); the ECO at cd1b209
+     - ECO route on the kept wires, under way at the record (2 markers at its 11th iteration)
+     - +12.3 routed (ECO's extraction)
+     - not recorded
+     - +23.2 at SS and +9.0 at FF routed
+     - 0
+     - 7 router markers at the route's 14-iteration cut; ECO route under way
+     - not recorded
+     - not recorded
+   * - 66
+     - flow_slice from synthesis (6 threads) with the 32-entry write buffer and 12 scan chains
+     - 064160e (to the route); ECO at 4439e6b
+     - first finish and an unrecorded sign-off (SIGNOFF FAIL: slack, clocks); the ECO again at 48bcd74, under way
+     - -75.3 at global route before repair, -11.8 after; -41.0 routed (ECO's extraction);
+       +10.1 after the ECO's setup repair; +15.3 first finish (sign-off)
+     - 0 first finish
+     - +3.9 at SS and -1.7 at FF routed; -17.2 at SS and -7.2 at FF first finish (sign-off, 4 endpoints); register clock skew 80.5 ps at SS, clock pin slew 77.1 ps at TT
+     - 0
+     - route 15,570 to 0 in 15 iterations; the ECO's whole route 14,883 to 0 in 7; drc passed (44 windows)
+     - 25,792 synthesized, 30,504 placed (first finish)
+     - 4,728.8 (cells, first finish)
 
 Records of the runs that decided something:
 
@@ -908,6 +943,8 @@ Records of the runs that decided something:
   <r19_fourteenth_pass.rst>`__ (runs 60 and 61)
 - `Fifteenth pass: the scanner under all-new-flow churn, the slices' tree, both partitions again
   <r20_fifteenth_pass.rst>`__ (runs 62 to 64)
+- `Sixteenth pass: the 32-entry write buffer, 12 slice chains, both partitions from synthesis
+  <r21_sixteenth_pass.rst>`__ (runs 64 to 66)
 
 ``runs/signoff.csv`` holds the figures of each whole sign-off run, written by
 ``signoff run --record`` (``make signoff``).

@@ -9,11 +9,12 @@ hardened partitions: `flow_slice`, placed four times, and `reseq`.
 
 ![flow_slice after routing](doc/pictures/flow_slice_final.png)
 
-`flow_slice` after routing and fill (run 63, signed off): the four way macros at the west
-and east edges, the age macro at the north end of the centre column, and the
-slice's logic between them, coloured by unit (drawn by
-`scripts/layout_picture.py`, filler cells left out). The `reseq` and the top
-after routing are in `doc/pictures/`.
+`flow_slice` after routing and fill (run 66's first finish, not signed off):
+the four way macros at the west and east edges, the age macro at the north
+end of the centre column, and the slice's logic between them, coloured by
+unit, the 32-entry write buffer filling most of the column (drawn
+by `scripts/layout_picture.py`, filler cells left out). The `reseq` and the
+top after routing are in `doc/pictures/` (runs 57 and 60).
 
 The specification is in `doc/`: the plan (`doc/plan.rst`), the ports and
 registers (`doc/interface.rst`), the unit chapters, the review table
@@ -22,64 +23,54 @@ the flow and floorplan notes (`doc/flow.rst`, `doc/floorplan_top.rst`).
 
 ## Status
 
-The design is **not signed off as a whole**. This pass changed the slice's
-scanner for all-new-flow churn and the clock tree step of every level, so
-both partitions are being built again and the top must then be built on
-their new views. At this commit:
+The design is **not signed off as a whole**. This pass enlarged the slice's
+write buffer from 16 to 32 entries, because bursts of installs under flow
+churn still held the ingress with 16 (design review, row 19), and gave the
+slice 12 scan chains and the top 66. Every level was then built again from
+synthesis on a new build machine. At this commit:
 
-- `flow_slice` (run 63, `runs/r20_fifteenth_pass.rst`): **SIGNOFF PASS**,
-  27 checks passed (setup +6.1 ps at SS, hold +8.0 ps at FF), register
-  clock skew 46.7 ps at SS and 32.8 ps at FF against its 50 ps
-  (`scripts/check_targets.py`); scan shift passes (8 chains, 3,142 scan
-  flops).
-- `reseq` (run 64): being built again from its tree, since the tree step
-  is one of its inputs; its ECO was routing at this commit, and it is not
-  yet signed off on the new tree step. Run 54 had signed it off.
-- `fdr_top`: not yet built on the new views. Its last build (run 60,
-  `runs/r19_fourteenth_pass.rst`) read run 59's and run 57's views; its
-  figures below are those of run 60 and no longer describe the design.
-  Its mends for the next build are in the flow, not yet through sign-off:
-  the M9 straps on the bump pitch (row `fdr_top:ir`), the `axi_clk` reset
-  register placed among its clock's registers and the AXI check gate put
-  back among its registers after the tree builder (row `fdr_top:clocks`),
-  and the hold round's partition balance on the ECO's routed wires (row
-  `flat_timing`).
+- `flow_slice` (run 66, `runs/r21_sixteenth_pass.rst`): **not signed off**.
+  Its first finish failed sign-off on hold (-17.2 ps at SS, -7.2 ps at FF,
+  four scan inputs of one buffer entry) and on clock pin slew (77.1 ps at
+  TT against 60, 14 pins of one leaf); its other 25 checks passed, drc, lvs
+  and mutants among them. Its ECO was run again with a 20 ps hold margin and
+  a clock pin slew step (48bcd74); that run was routing at this commit.
+- `reseq` (run 65): rebuilt from synthesis; its ECO was routing at this
+  commit (2 markers after 11 iterations). It is not signed
+  off on this pass's flow; run 54 (repeated by run 57) was its last SIGNOFF
+  PASS.
+- `fdr_top`: not built on the new partitions. Its RTL changed (66 scan
+  chains), and its die grows with the slice (each slice about 16.5 um
+  wider). Its last build (run 60, `runs/r19_fourteenth_pass.rst`) read the
+  views of the 16-entry slice; its figures in the tables below no longer
+  describe the design. Its mends from the last pass are still not through a
+  build: the M9 straps on the bump pitch (row `fdr_top:ir`), the `axi_clk`
+  reset register among its clock's registers and the AXI check gate back
+  among its registers (row `fdr_top:clocks`), and the hold round's
+  partition balance on the ECO's routed wires (row `flat_timing`).
 
 ![fdr_top after routing](doc/pictures/fdr_top_final.png)
 
-The top after routing and fill (run 60): the four slices in a row with the
-`reseq` at the north-east, the four queue macros in the north band, and the
-top's own logic in the band and east of the slices, coloured by unit.
-
-Run 60's recorded sign-off ended in SIGNOFF OPEN (28 checks passed), with
-clocks (`axi_main_rst_q` at 120.2 ps against 117.6 ps of port skew) and ir
-(VSS 2.18% against 2%) open. Flat timing of run 60's hierarchy passed slack
-and slew at both corners and missed the 100 ps skew (160.7 ps at SS over
-both clocks).
+The top after routing and fill (run 60, with the 16-entry slices): the four
+slices in a row with the `reseq` at the north-east, the four queue macros in
+the north band, and the top's own logic in the band and east of the slices,
+coloured by unit.
 
 Also in this pass:
 
-- The scanner pushes an expiry only with room beyond its slice's lookups in
-  flight (70b3b46, `doc/flow_slice.rst`, expiry push rule). The bench's new
-  `churn_new` run (a new flow in every descriptor) failed seeds 2 to 4 on
-  the old rule and passes seeds 1 to 4 now; seeds 14 and 18 of seeds 1 to
-  24 still hold the ingress for 3 and 1 cycles (row `churn_bursts`).
-- The tree step centres each clock gate's subtree root on its buffers,
-  splits a slow leaf beside the leaf instead of behind it, and hangs a lone
-  slow register on a tap (1899949); the top's tree step puts a clock gate
-  whose registers stand apart back among them (4003ae3).
-- The ECO and stage reports rename nets named like their buffers before
-  they extract or read parasitics: the ECO had read such clock nets
-  without their wires (STA-1652 in every level's ECO log). The DRT-1231
-  retry of the ECO route is shared by the top and `flow_slice`.
-- The top's bump file is checked (`scripts/check_bumps.py`, in the check
-  tests).
-
-Run 63's figures come from its build with make (placement at 70b3b46, tree
-to views at 1899949, its last ECO, finishing and views at b4c8caa) and its
-recorded `signoff run` on that database, whose record is in the commit that
-follows b4c8caa with these notes. The macros have typical views only, so
-every slack is an estimate.
+- The bench's churn runs cover pools of 3,000, 6,000 and 10,000 keys and
+  all-new flows. On the 16-entry buffer (d1a690a) 23 of 192 seeds held the
+  ingress for 1 to 5 cycles; on the 32-entry buffer (daee421) none did
+  (`doc/verification.rst`, throughput under flow churn). `make bench-churn`
+  runs seeds 1 and 2 of each and the seed of each that held longest before.
+- The expiry merge experiment also runs with the idle flow already in its
+  way macro, and the ECC part's double-bit rounds pass through every buffer
+  entry, for two survivors of the sign-off's new mutant draw.
+- `flow_slice`'s ECO clock step runs inside the repair's route session, puts
+  the balance buffers of a clock gate whose enable is short of setup ahead
+  of the gate (the write word's gate on the `req_valid` port path), removes
+  split leaves left without a load, and may move a late split leaf onto a
+  nearby net of its branch.
 
 ### RTL freeze
 
@@ -89,75 +80,77 @@ review table, rows 17 and 18): the AXI4-Lite slave keeps a raised response
 through `rst_n` alone (aaa531d), and the slice's scanner repeats an age row
 read that meets a stamp write to the same row (1a5af26). Later RTL changes
 need a reason from a report, a review or a failing test, named in their
-commit. Two have come since, each for a failing bench run under flow churn:
-the scanner's push rule (f9ced3b) and its room beyond the lookups in flight
-(70b3b46).
+commit. Four have come since, each for failing bench runs under flow churn:
+the scanner's push rule (f9ced3b), its room beyond the lookups in flight
+(70b3b46), the 32-entry write buffer with its push rule (daee421), and the
+slice's 12 scan chains and the top's 66 that its flip-flops need (064160e,
+28a00f6).
 
 | outline | size (um) | area |
 |---|---|---|
-| `flow_slice` partition | 94.45 x 172.80 (core 90.13 x 168.48, 56.0% starting utilization) | 16,320 um2 |
+| `flow_slice` partition | 110.97 x 172.80 (core 106.65 x 168.48, 56% starting utilization) | 19,176 um2 |
 | `reseq` partition | 114.48 x 93.42 (core 110.16 x 89.10, 56.7% starting utilization) | 10,695 um2 |
-| `fdr_top` die | 542.05 x 218.80 | 118,601 um2 (0.119 mm2) |
+| `fdr_top` die | 542.05 x 218.80 on the 16-entry slice (run 60); not drawn for the present slice | 118,601 um2 (0.119 mm2) |
 
 The partitions' cores follow from 56% of their cells and macros; the top's
 die follows from the partitions, the 10 um channels, the 5 um edge margins,
 the 36 um north band and the 15 um ECO margin above the `reseq`
-(`doc/floorplan_top.rst`). The scanner change of f9ced3b took the slice
-from 94.28 to 94.39 um wide (run 59), and the top's die with it (run 60);
-the scanner change of 70b3b46 took it to 94.45 um (run 63), and the top's
-die has not been drawn for it yet.
+(`doc/floorplan_top.rst`). The 32-entry buffer took the slice from 94.45 to
+110.97 um wide (run 66), and the top's die has not been drawn for it.
 
 ## Targets and results
 
-`flow_slice`'s figures are run 63's. The `reseq`'s are run 57's and the
-top's run 60's, both built on the tree step and, for the top, the views
-before this pass, so they do not describe the present flow.
+`flow_slice`'s figures are those of run 66's first finish and its sign-off
+(not recorded), on the RTL of this pass. The `reseq`'s are run 57's and the
+top's run 60's: both were built on the 16-entry slice and the tree step
+before the last pass, so they do not describe the present design.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| throughput | 1 descriptor a cycle (1,000 per kcycle) | 1,000 per kcycle; under flow churn 1,000 in every 1,000 cycles in `churn` and `churn_new` seeds 1 to 4, **but `churn_new` seeds 14 and 18 of 1 to 24 hold 3 and 1 cycles (row `churn_bursts`)** | signoff bench, runs 63, 57 and 60; `make bench-churn` and seeds 5 to 24 of the same build, 70b3b46 |
-| latency, ingress to dispatch | at most 11 cycles | 9 | signoff bench, runs 63, 57 and 60 |
-| main clock, setup at SS | 1.176 ns, slack >= 0 | flow_slice +6.1 ps; reseq +13.9 ps; fdr_top +15.9 ps; flat +12.6 ps | sign-off, runs 63, 57, 60; `make flat-timing-slow`, run 60 |
-| hold at FF | slack >= 0 | flow_slice +8.0 ps; reseq +7.5 ps; fdr_top +4.6 ps; flat +5.8 ps | sign-off, runs 63, 57, 60; `make flat-timing-fast`, run 60 |
-| clock skew across the hierarchy | at most 100 ps | **missed**: clk 128.1 ps at SS, 79.1 ps at FF; axi_clk 131.3 and 92.3 ps; 160.7 and 101.6 ps over both clocks; the slice's own now 46.7 ps at SS and 32.8 ps at FF against its 50 ps (run 63) | `make flat-timing-slow flat-timing-fast`, run 60; final report, run 63 |
-| clock-pin slew | at most 60 ps at typical | flow_slice 44.6 ps; reseq 35.6 ps; fdr_top 35.8 ps | sign-off, runs 63, 57, 60 |
-| SLVT share | at most 28% of cells | flow_slice 22.4%, reseq 15.8%, fdr_top 6.0% | final reports, runs 63, 57, 60 (`scripts/check_targets.py`) |
-| hold buffers | under 10% of cell area | flow_slice 4.9%, reseq 4.3%, fdr_top 9.2% | final reports, runs 63, 57, 60 (`scripts/check_targets.py`) |
-| partition start utilization | 56% | flow_slice 56.0% (core sized at 56%, not checked on run 63), reseq 56.7% | `scripts/check_floorplan.py`, runs 59, 27; floorplan log, run 63 |
-| channels between partitions | at most 10 um | 9.912 to 9.960 um | `scripts/check_floorplan.py`, run 60 |
-| static IR drop | 2% top, 1% each partition | flow_slice 0.394%; reseq 0.316%; fdr_top 1.51% VDD, **2.18% VSS (missed)** | sign-off, runs 63, 57, 60; `scripts/check_ir_split.py`, run 33 |
-| cells | 53,000 unique, about 116,000 placed | 16,244 + 22,892 + 21,693 synthesized; 18,872 + 25,621 + 33,624 placed | sign-off and final reports, runs 63, 57, 60 |
-| coverage (lines, branches) | 90%, 90% | flow_slice 100%, 100%; reseq 98.9%, 98.1%; fdr_top 99.7%, 99.6% | sign-off, runs 63, 54, 60 |
-| mutants (all, control) | 85%, 70% | flow_slice 100%, 95%; reseq 100%, 100%; fdr_top 96.7%, 100% | sign-off, runs 63, 54, 60 |
+| throughput | 1 descriptor a cycle (1,000 per kcycle) | 1,000 per kcycle; under flow churn 1,000 in every 1,000 cycles in every run of seeds 1 to 64 (`churn`, `churn_new`) and 1 to 32 (`churn_6000`, `churn_10000`) | signoff bench, run 66's sign-off; the sweep of `doc/verification.rst` at daee421 |
+| latency, ingress to dispatch | at most 11 cycles | 9 | signoff bench, run 66's sign-off |
+| main clock, setup at SS | 1.176 ns, slack >= 0 | flow_slice +15.3 ps; reseq +13.9 ps (run 57); fdr_top +15.9 ps (run 60); flat +12.6 ps (run 60) | sign-off; `make flat-timing-slow`, run 60 |
+| hold at FF | slack >= 0 | **flow_slice -7.2 ps (-17.2 ps at SS), 4 endpoints**; reseq +7.5 ps (run 57); fdr_top +4.6 ps (run 60); flat +5.8 ps (run 60) | sign-off; `make flat-timing-fast`, run 60 |
+| clock skew across the hierarchy | at most 100 ps | **missed** in run 60 (160.7 ps at SS over both clocks); the slice's own **80.5 ps** at SS against its 50 ps | `make flat-timing-slow`, run 60; sign-off, run 66 |
+| clock-pin slew | at most 60 ps at typical | **flow_slice 77.1 ps (14 pins)**; reseq 35.6 ps (run 57); fdr_top 35.8 ps (run 60) | sign-off |
+| partition start utilization | 56% | flow_slice 56% (core 106.65 x 168.48 um), reseq 56.7% | floorplan log, run 66; `scripts/check_floorplan.py`, run 27 |
+| static IR drop | 2% top, 1% each partition | flow_slice 0.431%; reseq 0.316% (run 57); fdr_top 1.51% VDD, **2.18% VSS (missed, run 60)** | sign-off |
+| cells | 53,000 unique, about 116,000 placed | flow_slice 25,792 synthesized, 30,504 placed | sign-off, run 66 |
+| coverage (lines, branches) | 90%, 90% | flow_slice 100%, 100% | sign-off, run 66 |
+| mutants (all, control) | 85%, 70% | flow_slice 100%, 95% (survivor 92, argued in `doc/verification.rst`) | sign-off, run 66 |
+
+The SLVT share, the hold buffers' area and the channels between partitions
+were not measured on run 66 (`scripts/check_targets.py` and the top's
+floorplan check were not run).
 
 ## Closed and open
 
 Closed:
 
-- RTL of all three levels, with the two changes of the second plan review
-  and the scanner's push rule for flow churn (f9ced3b, 70b3b46).
-- The specification, the review table (rows 17 and 18 new), two Murphi
-  models (`make model`), the Python reference model and the self-checking
+- RTL of all three levels, with the two changes of the second plan review,
+  the scanner's push rule for flow churn (f9ced3b, 70b3b46) and the
+  32-entry write buffer (daee421) with the scan chains it needs (064160e,
+  28a00f6).
+- The specification, the review table (row 19 new), two Murphi models
+  (`make model`; the slice models pass on the new push rule, 1,832,820 and
+  665,095 states), the Python reference model and the self-checking
   testbench with eleven sign-off runs, the cases of the second review among
-  them, and the churn runs `churn` and `churn_new` (`make bench-churn`, in
-  CI).
+  them, and the churn runs `churn`, `churn_6000`, `churn_10000` and
+  `churn_new` (`make bench-churn`, in CI).
 - Unit checks for the AXI slave across `rst_n`, the ports across resets and
   the scanner's row collisions (`make unit-checks`, in CI).
 - The flow from make for every level, from synthesis through scan, clock
   tree, routing, an ECO stage on the extracted routed database (margins for
   slew, hold and setup taken from the level, constraints read again on the
   extracted wires), finishing and views, with content-hash stamps.
-- `flow_slice` on the scanner of 70b3b46 and the tree step of 1899949 (run
-  63): SIGNOFF PASS, 27 checks passed (setup +6.1 ps at SS, hold +8.0 ps
-  at FF); scan shift of its final netlist passes (`make
-  scan-shift-flow_slice`: 8 chains, 3,142 scan flops, 0 problems). Run 59 had signed it off on the scanner of f9ced3b
-  (SIGNOFF PASS, 27 checks passed), as runs 29, 47 and 51 had on earlier
-  scanners.
+- `flow_slice` was last signed off on the 16-entry buffer (run 63, SIGNOFF
+  PASS, 27 checks passed), as runs 29, 47, 51 and 59 were on earlier
+  scanners. Run 66 is not signed off (open, below).
 - The supply bridges: a bridge no longer crosses another supply's rail via
   stack (the VDD-to-VSS short at four of the `reseq`'s window macros, found
   by the top's sign-off) and keeps a rail segment's only stack. The
   `reseq`'s grid passes again (run 34).
-- The `reseq` was signed off before this pass's tree step (run 54, SIGNOFF PASS, 27 checks passed:
+- The `reseq` was signed off before the last pass's tree step (run 54, SIGNOFF PASS, 27 checks passed:
   setup +13.9 ps at SS, hold +7.5 ps at FF, no router marker, no short;
   repeated figure for figure by run 57 on the present build machine).
   Its ECO repairs slew 10% inside the limit and hold, draws the clock root
@@ -203,7 +196,15 @@ Closed:
 
 Open (rows in `signoff/pending`):
 
-- The top is not built on runs 63 and 64's views. Its mends are in the
+- `flow_slice` on the 32-entry buffer (run 66): rows `flow_slice:slack`
+  and `flow_slice:clocks`, and its register clock skew, 80.5 ps at SS
+  against its 50 ps (row `partition_skew`). The tree step (`flow/lib/post_cts.tcl`)
+  serves the larger slice worse: split leaves fed from buffers 90 um away,
+  six left without a load, a leaf driver 20 um from its registers.
+- `reseq` (run 65): not signed off on this pass's flow (its ECO was
+  routing at this commit).
+- The top is not built on the new partitions (its RTL has 66 scan chains
+  and its die grows with the slice). Its mends of the last pass are in the
   flow and not yet through a build and sign-off (rows `fdr_top:clocks`,
   `fdr_top:ir`, `flat_timing`; `doc/floorplan_top.rst`):
   - `axi_main_rst_q` placed among the `axi_clk` registers, and the AXI
@@ -212,15 +213,21 @@ Open (rows in `signoff/pending`):
     +16.9 ps from the `axi_clk` mean at SS, and the tree step's hold at SS
     +13.4 ps. The check gate's far leaf driver reads 91.3 ps of input
     slew at SS there, over the 60 ps the tree step aims for on clock nets.
-  - The M9 straps on the bump pitch: 440 VDD and 352 VSS feed points (run
-    60: 380 and 288).
+  - The M9 straps on the bump pitch: 440 VDD and 352 VSS feed points on
+    run 60's netlist (run 60: 380 and 288). `signoff/fdr_top_bumps.toml`
+    is still run 60's and must be written again (`make bumps-fdr_top`).
   - The hold round measures the partitions again on the ECO's routed wires;
     on run 60's ECO database it brought flat skew to 138.9 ps at SS over
     both clocks (81.8 ps on clk) and flat hold at FF to -3.3 ps into
     `u_reseq`. Its sizing step (f5ec4ef) has not been through a route.
-- Under `churn_new`, seeds 14 and 18 of seeds 1 to 24 hold the ingress for
-  3 and 1 cycles (row `churn_bursts`): bursts of one slice's lookups meet
-  the 16-entry buffer's reserve.
+- The tree step leaves split leaves without a load (six in run 66, removed
+  by the slice's ECO) and feeds some split leaves from a buffer 90 um away;
+  the cause in `flow/lib/post_cts.tcl` was not found this pass.
+- A tree edit ahead of the ECO's repair stopped its incremental route on
+  GRT-0703 on run 66's database, although run 63's split moves had not;
+  the cause was not found, and the slice's clock step was moved after the
+  setup repair instead. The reseq's and the top's clock steps still run
+  ahead of the repair.
 - The ECO revision: with the completion ports moved east, its trial on run
   53's placed top congests 2,639 gcells, most of them at x 400 to 500 um,
   y 150 to 218 um, over the `reseq`'s west half and the band above it
@@ -261,12 +268,13 @@ Open (rows in `signoff/pending`):
     make eco-trial-fdr_top       # global route of the ECO revision's nets on the base floorplan
     make unit-checks             # the unit checks of the AXI slave, the port resets, the scanner
     make check-tests             # the project checks on their bad and good inputs
-    make bench-churn             # the testbench's churn runs, seeds 1 to 4 of each (Verilator, about 6 min)
+    make bench-churn             # the testbench's four churn runs, three seeds each (Verilator, about 7 min)
     make model                   # the Murphi models (outside CI; needs rumur)
 
-CI (`.ci/run`) in a fresh clone of 0e2f5ca with an empty HOME passed every
-step (11 passed, 0 failed, the churn runs among them). The commit after
-0e2f5ca changes this paragraph of the README only.
+CI (`.ci/run`) in a fresh clone of 4439e6b with an empty HOME passed every
+step (11 passed, 0 failed, the churn runs among them). The commits after
+4439e6b change the slice's ECO settings and clock step, the records and the
+documents.
 
 `build/` is a scratch folder (a link to a cache folder on the build machine);
 everything in it is rebuilt from committed files.
