@@ -81,8 +81,16 @@ um, y 76 to 84 um). The ECO (at cd1b209) read setup +12.3 ps and hold
 +23.2 ps at SS and +9.0 ps at FF on the extracted route, released one clock
 net (FLW 955), repaired 4 slew violations and routed on the kept wires:
 1,260, 354, 298, 127, 69, 60, 55 and 55 markers, which is where run 64's
-ECO route held too. At the 11th iteration it read 2 markers and was still routing when this
-record was written.
+ECO route held too.Its route went on to 2, 2, 2, 1, 1 and 1 markers at the 14-iteration cut,
+fewer than the 7 it started from, so the repair was kept: after the ECO
+setup +11.9 ps and hold +23.4 ps at SS, hold +9.0 ps at FF. The one marker
+is a short of net ``_21627_`` against VSS on M3 at (57.615, 83.683) um.
+The stage then stopped on ``invalid command name "markers"`` after its last
+command: ``flow/lib/eco_route.tcl`` was edited (4439e6b) while OpenROAD,
+which reads a script as it runs it, was still inside it, and the shifted
+text after the end was read as commands. Its outputs were written, but the
+stage is not marked done, and with the short the reseq cannot pass drc or
+lvs. The reseq was therefore not finished or signed off this pass.
 
 Run 66: flow_slice
 ------------------

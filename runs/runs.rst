@@ -885,12 +885,13 @@ repository that the run read; a run on a scratch copy says what it changed.
    * - 65
      - reseq from synthesis (6 threads) on a new build machine, ``make views-reseq``
      - daee421 (to the route); the ECO at cd1b209
-     - ECO route on the kept wires, under way at the record (2 markers at its 11th iteration)
-     - +12.3 routed (ECO's extraction)
+     - ECO route on the kept wires, 1 marker (a short against VSS); the stage stopped after its
+       last command (its script was edited while it ran)
+     - +12.3 routed, +11.9 after the ECO (its extraction)
      - not recorded
-     - +23.2 at SS and +9.0 at FF routed
+     - +23.2 at SS and +9.0 at FF routed; +23.4 and +9.0 after the ECO
      - 0
-     - 7 router markers at the route's 14-iteration cut; ECO route under way
+     - 7 router markers at the route's 14-iteration cut; the ECO's route 1,260 to 1 in 14
      - not recorded
      - not recorded
    * - 66

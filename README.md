@@ -35,8 +35,9 @@ synthesis on a new build machine. At this commit:
   TT against 60, 14 pins of one leaf); its other 25 checks passed, drc, lvs
   and mutants among them. Its ECO was run again with a 20 ps hold margin and
   a clock pin slew step (48bcd74); that run was routing at this commit.
-- `reseq` (run 65): rebuilt from synthesis; its ECO was routing at this
-  commit (2 markers after 11 iterations). It is not signed
+- `reseq` (run 65): rebuilt from synthesis to its ECO, whose route on the
+  kept wires ends with one short (a signal net against VSS on M3). It is
+  not finished, not signed
   off on this pass's flow; run 54 (repeated by run 57) was its last SIGNOFF
   PASS.
 - `fdr_top`: not built on the new partitions. Its RTL changed (66 scan
@@ -201,8 +202,11 @@ Open (rows in `signoff/pending`):
   against its 50 ps (row `partition_skew`). The tree step (`flow/lib/post_cts.tcl`)
   serves the larger slice worse: split leaves fed from buffers 90 um away,
   six left without a load, a leaf driver 20 um from its registers.
-- `reseq` (run 65): not signed off on this pass's flow (its ECO was
-  routing at this commit).
+- `reseq` (run 65): not signed off on this pass's flow. Its ECO's route
+  on the kept wires went from 1,260 to 1 marker, a short of net `_21627_`
+  against VSS on M3 at (57.6, 83.7) um, which no step of the flow mends;
+  the stage also stopped after its last command because its script was
+  edited while it ran (`runs/r21_sixteenth_pass.rst`).
 - The top is not built on the new partitions (its RTL has 66 scan chains
   and its die grows with the slice). Its mends of the last pass are in the
   flow and not yet through a build and sign-off (rows `fdr_top:clocks`,
