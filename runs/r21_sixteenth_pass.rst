@@ -161,4 +161,22 @@ on the same wires).
 The ECO at 48bcd74 (8 threads) moved entry 12's and entry 13's leaf
 drivers to their registers' centre, gave three of entry 3's pins a BUFx16f
 of their own, inserted 57 hold buffers at the 20 ps margin and changed
-1,930 cells in all. It was routing when this record was written.
+1,930 cells in all. Its whole route read 15,370, 4,008, 3,371, 190, 37, 20,
+19, 19, 3, 3, 3, 3, 1, 1, 1, 1, 1, 1 and 0 markers (8 threads, 1 h 10 min),
+and its extraction setup +12.9 ps and hold -1.4 ps at SS, -0.5 ps at FF.
+``signoff run signoff/flow_slice.toml --out build/signoff/flow_slice -j 12``
+(not recorded)::
+
+    OPEN  slack   fail hold/func/SS: -0.001428 ns, u_write_buffer.g_entry[27].u_payload.q[20]$_DFF_P_/QN
+                  to u_write_buffer.g_entry[25].u_payload.q[20]$_DFF_P_/SI; 1 of 10921 endpoints miss
+                  fail hold/func/FF: -0.000517 ns, ...g_entry[4]...q[44]/QN to ...g_entry[7]...q[74]/SI
+    FAIL  clocks  fail pending/*: nothing fails under the pending row flow_slice:clocks: remove the row
+    SIGNOFF FAIL flow_slice (not signed off): 25 passed; failed: clocks, record; open: slack
+
+Clock pin slew 46.4 ps at TT, register clock skew 83.0 ps and port skew
+40.7 ps at SS, setup +12.9 ps, IR drop 0.431%, 32,326 cells placed (60.5%).
+The row ``flow_slice:clocks`` was removed. The whole route after the hold
+repair moves the clock wires that the clock step changed, so the repair's
+margin was spent on other paths; a hold round on the routed database, as
+the top has, was not run this pass. The record check fails because the
+last recorded run is run 63's smaller slice; this run was not recorded.

@@ -897,15 +897,18 @@ repository that the run read; a run on a scratch copy says what it changed.
    * - 66
      - flow_slice from synthesis (6 threads) with the 32-entry write buffer and 12 scan chains
      - 064160e (to the route); ECO at 4439e6b
-     - first finish and an unrecorded sign-off (SIGNOFF FAIL: slack, clocks); the ECO again at 48bcd74, under way
+     - two finishes, each with an unrecorded sign-off (first: slack and clocks failed; second: hold
+       open by 1.4 ps, 25 checks passed)
      - -75.3 at global route before repair, -11.8 after; -41.0 routed (ECO's extraction);
-       +10.1 after the ECO's setup repair; +15.3 first finish (sign-off)
-     - 0 first finish
-     - +3.9 at SS and -1.7 at FF routed; -17.2 at SS and -7.2 at FF first finish (sign-off, 4 endpoints); register clock skew 80.5 ps at SS, clock pin slew 77.1 ps at TT
+       +10.1 after the ECO's setup repair; +15.3 first finish, +12.9 second finish (sign-off)
+     - 0 both finishes
+     - +3.9 at SS and -1.7 at FF routed; -17.2 at SS and -7.2 at FF first finish (sign-off, 4 endpoints), -1.4 and -0.5 second finish
+       (1 endpoint each); register clock skew 80.5 and 83.0 ps at SS, clock pin slew 77.1 and
+       46.4 ps at TT
      - 0
-     - route 15,570 to 0 in 15 iterations; the ECO's whole route 14,883 to 0 in 7; drc passed (44 windows)
-     - 25,792 synthesized, 30,504 placed (first finish)
-     - 4,728.8 (cells, first finish)
+     - route 15,570 to 0 in 15 iterations; the ECO's whole route 14,883 to 0 in 7 (first) and 15,370 to 0 in 19 (second); drc passed
+     - 25,792 synthesized, 32,326 placed (second finish)
+     - 4,915.6 (cells, second finish)
 
 Records of the runs that decided something:
 

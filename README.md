@@ -9,7 +9,7 @@ hardened partitions: `flow_slice`, placed four times, and `reseq`.
 
 ![flow_slice after routing](doc/pictures/flow_slice_final.png)
 
-`flow_slice` after routing and fill (run 66's first finish, not signed off):
+`flow_slice` after routing and fill (run 66's second finish, not signed off):
 the four way macros at the west and east edges, the age macro at the north
 end of the centre column, and the slice's logic between them, coloured by
 unit, the 32-entry write buffer filling most of the column (drawn
@@ -30,11 +30,12 @@ slice 12 scan chains and the top 66. Every level was then built again from
 synthesis on a new build machine. At this commit:
 
 - `flow_slice` (run 66, `runs/r21_sixteenth_pass.rst`): **not signed off**.
-  Its first finish failed sign-off on hold (-17.2 ps at SS, -7.2 ps at FF,
-  four scan inputs of one buffer entry) and on clock pin slew (77.1 ps at
-  TT against 60, 14 pins of one leaf); its other 25 checks passed, drc, lvs
-  and mutants among them. Its ECO was run again with a 20 ps hold margin and
-  a clock pin slew step (48bcd74); that run was routing at this commit.
+  Its second finish (ECO at 48bcd74) misses hold by 1.4 ps at SS and 0.5 ps
+  at FF on one scan input each (row `flow_slice:slack`); every other check
+  of its sign-off passes, clocks, drc, lvs and mutants among them (setup
+  +12.9 ps at SS, clock pin slew 46.4 ps at TT). Its register clock skew is
+  83.0 ps against its 50 ps (row `partition_skew`). The first finish had
+  missed hold by 17.2 ps and clock pin slew by 17.1 ps.
 - `reseq` (run 65): rebuilt from synthesis to its ECO, whose route on the
   kept wires ends with one short (a signal net against VSS on M3). It is
   not finished, not signed
@@ -101,8 +102,9 @@ the 36 um north band and the 15 um ECO margin above the `reseq`
 
 ## Targets and results
 
-`flow_slice`'s figures are those of run 66's first finish and its sign-off
-(not recorded), on the RTL of this pass. The `reseq`'s are run 57's and the
+`flow_slice`'s figures are those of run 66's second finish and its
+sign-off (`signoff run signoff/flow_slice.toml --out build/signoff/flow_slice
+-j 12`, not recorded), on the RTL of this pass. The `reseq`'s are run 57's and the
 top's run 60's: both were built on the 16-entry slice and the tree step
 before the last pass, so they do not describe the present design.
 
@@ -110,13 +112,13 @@ before the last pass, so they do not describe the present design.
 |---|---|---|---|
 | throughput | 1 descriptor a cycle (1,000 per kcycle) | 1,000 per kcycle; under flow churn 1,000 in every 1,000 cycles in every run of seeds 1 to 64 (`churn`, `churn_new`) and 1 to 32 (`churn_6000`, `churn_10000`) | signoff bench, run 66's sign-off; the sweep of `doc/verification.rst` at daee421 |
 | latency, ingress to dispatch | at most 11 cycles | 9 | signoff bench, run 66's sign-off |
-| main clock, setup at SS | 1.176 ns, slack >= 0 | flow_slice +15.3 ps; reseq +13.9 ps (run 57); fdr_top +15.9 ps (run 60); flat +12.6 ps (run 60) | sign-off; `make flat-timing-slow`, run 60 |
-| hold at FF | slack >= 0 | **flow_slice -7.2 ps (-17.2 ps at SS), 4 endpoints**; reseq +7.5 ps (run 57); fdr_top +4.6 ps (run 60); flat +5.8 ps (run 60) | sign-off; `make flat-timing-fast`, run 60 |
-| clock skew across the hierarchy | at most 100 ps | **missed** in run 60 (160.7 ps at SS over both clocks); the slice's own **80.5 ps** at SS against its 50 ps | `make flat-timing-slow`, run 60; sign-off, run 66 |
-| clock-pin slew | at most 60 ps at typical | **flow_slice 77.1 ps (14 pins)**; reseq 35.6 ps (run 57); fdr_top 35.8 ps (run 60) | sign-off |
+| main clock, setup at SS | 1.176 ns, slack >= 0 | flow_slice +12.9 ps; reseq +13.9 ps (run 57); fdr_top +15.9 ps (run 60); flat +12.6 ps (run 60) | sign-off; `make flat-timing-slow`, run 60 |
+| hold at FF | slack >= 0 | **flow_slice -0.5 ps (-1.4 ps at SS), one endpoint each**; reseq +7.5 ps (run 57); fdr_top +4.6 ps (run 60); flat +5.8 ps (run 60) | sign-off; `make flat-timing-fast`, run 60 |
+| clock skew across the hierarchy | at most 100 ps | **missed** in run 60 (160.7 ps at SS over both clocks); the slice's own **83.0 ps** at SS against its 50 ps | `make flat-timing-slow`, run 60; sign-off, run 66 |
+| clock-pin slew | at most 60 ps at typical | flow_slice 46.4 ps; reseq 35.6 ps (run 57); fdr_top 35.8 ps (run 60) | sign-off |
 | partition start utilization | 56% | flow_slice 56% (core 106.65 x 168.48 um), reseq 56.7% | floorplan log, run 66; `scripts/check_floorplan.py`, run 27 |
 | static IR drop | 2% top, 1% each partition | flow_slice 0.431%; reseq 0.316% (run 57); fdr_top 1.51% VDD, **2.18% VSS (missed, run 60)** | sign-off |
-| cells | 53,000 unique, about 116,000 placed | flow_slice 25,792 synthesized, 30,504 placed | sign-off, run 66 |
+| cells | 53,000 unique, about 116,000 placed | flow_slice 25,792 synthesized, 32,326 placed | sign-off, run 66 |
 | coverage (lines, branches) | 90%, 90% | flow_slice 100%, 100% | sign-off, run 66 |
 | mutants (all, control) | 85%, 70% | flow_slice 100%, 95% (survivor 92, argued in `doc/verification.rst`) | sign-off, run 66 |
 
@@ -197,8 +199,8 @@ Closed:
 
 Open (rows in `signoff/pending`):
 
-- `flow_slice` on the 32-entry buffer (run 66): rows `flow_slice:slack`
-  and `flow_slice:clocks`, and its register clock skew, 80.5 ps at SS
+- `flow_slice` on the 32-entry buffer (run 66): hold 1.4 ps short at SS
+  (row `flow_slice:slack`), and its register clock skew, 83.0 ps at SS
   against its 50 ps (row `partition_skew`). The tree step (`flow/lib/post_cts.tcl`)
   serves the larger slice worse: split leaves fed from buffers 90 um away,
   six left without a load, a leaf driver 20 um from its registers.
